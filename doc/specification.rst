@@ -165,7 +165,7 @@ snap(f)       f x 256 rounded to an integer, ties to even, and saturated to
 ============= ===================================================================
 
 ``recip`` is correctly rounded, so it is defined bit for bit by the rounding
-rule together with the flush rule of 4.1 (1/a flushes for |a| > 2^126 when
+rule together with the flush rule of 4.1 (1/a flushes for ``|a| > 2^126`` when
 the rounded result is below 2^-126).
 
 4.3 Fixed point
@@ -198,13 +198,14 @@ header    63:62 = 1 beat kind
           12:9      configuration tag expected in the pending set
 ========= ========= ===========================================================
 
-Other bits are ignored. The topology codes are given in the table below; codes
+Other bits are ignored. Beats of kinds 2 and 3 cause no read and no release
+pulse. The topology codes are given in the table below; codes
 6 and 7 assemble no primitive, and their index beats are taken and released.
 
 ==== ================= ===================================================
 Code Topology          Primitive n uses
 ==== ================= ===================================================
-0    point list        (n)
+0    point list        n
 1    line list         (2n, 2n+1)
 2    line strip        (n, n+1)
 3    triangle list     (3n, 3n+1, 3n+2)
@@ -213,8 +214,8 @@ Code Topology          Primitive n uses
 ==== ================= ===================================================
 
 Positions count index beats since the draw header or the last restart. A
-header or restart discards a partial primitive. Index beats before the first
-header of a draw use topology 0.
+header or restart discards a partial primitive. Index beats taken after core reset
+and before the first header use topology 0 and the default configuration.
 
 5.2 Vertex writes
 -----------------
@@ -223,8 +224,8 @@ A vertex write taken in cycle c is written to bank ``vtx_index[1:0]`` at row
 ``vtx_index[9:2]`` in cycle c+2. Each bank is a single-port
 ``fakeram_256x128``. A write has priority at its bank, so a read that would use
 the same bank in the same cycle waits one cycle. A write taken in the same
-cycle as an index beat, or earlier, is seen by every primitive that beat
-starts.
+cycle as an index beat, or earlier, is seen by the read of that beat's
+vertex. A read waits for as long as writes claim its bank.
 
 5.3 Reads and release
 ---------------------
@@ -234,8 +235,9 @@ uses again are kept in the assembler, so they are not read again.
 ``idx_release`` pulses in the cycle after the read of an index beat's vertex
 issues, once for each such beat and in acceptance order. Restart and header
 beats give no pulse. After the pulse for a beat, the slot that it named may be
-overwritten. The vertex stage must not overwrite a slot that an accepted index
-beat names before that beat's pulse.
+overwritten: a write taken in the cycle of the pulse or later is safe. Reads
+issue in acceptance order. The vertex stage must not overwrite a slot that an
+accepted index beat names before that beat's pulse.
 
 5.4 Launch
 ----------
@@ -264,7 +266,8 @@ line              1        1
 point             1        1
 ================= ======== ==================
 
-At a header with the new-configuration flag the assembler first waits until
+No later beat is read while a header waits. At a header with the
+new-configuration flag the assembler first waits until
 every primitive launched earlier has left the expander. It then waits for a
 pending set (section 9.3). If the pending set's tag differs from the header's,
 the pending set is discarded and the wait goes on. When the tags match, the
@@ -276,7 +279,8 @@ pending set becomes the active set and the draw starts.
 6.1 Near plane and reject
 -------------------------
 
-A vertex is behind the near plane when z < 0 (so -0 and NaN are not behind). A
+A vertex is behind the near plane when z < 0 (so -0, a negative denormal,
+which reads as -0, and NaN are not behind). A
 primitive whose vertices are all behind is rejected and its reservation is
 returned. A primitive with no vertex behind passes in ``LAT_CLIP`` cycles, and
 the surplus of its reservation over the unsplit count is returned in that
@@ -286,8 +290,8 @@ pass.
 ---------
 
 A primitive with some but not all vertices behind is split by the clip engine,
-which holds the assembler from the cycle after its read data returns until its
-last part has left. Each intersection point P on an edge from a front vertex F
+and no primitive launches after a split primitive until its last part has
+left the clip stage. Each intersection point P on an edge from a front vertex F
 to a behind vertex K is computed by the operations below, in this order.
 
 ::
@@ -303,6 +307,9 @@ to a behind vertex K is computed by the operations below, in this order.
 For a triangle, rotate (v0, v1, v2) without changing the winding so that the
 odd vertex comes first, and call the result (A, B, C).
 
+Mask values are written with bit 2 first, so 100 masks edge 2 (C to A of the
+part).
+
 * One vertex behind (A): P lies on AB (F = B, K = A) and Q on CA (F = C,
   K = A). The visible quadrilateral P, B, C, Q leaves as a pair: the first
   part (P, B, C) with edge mask 100 and vertex mask 000, then the second part
@@ -316,7 +323,8 @@ A line with one vertex behind is shortened to its intersection point, which
 replaces the behind vertex. The engine issues parts at least ``INTERVAL``
 cycles apart in fill mode and ``3 x INTERVAL`` apart in line and point mode.
 When the first part leaves, the link booking counter is set to
-``max(counter, LATENCY - 6) + 4 x reserved``. The first part carries the whole
+``max(counter, LATENCY - 6) + 4 x reserved``, where 6 is the read,
+assembler and clip latency (3 + 1 + 2). The first part carries the whole
 reservation, and the second carries none.
 
 7. Divide, edge and cull
@@ -347,8 +355,8 @@ vertex k to vertex k+1 (mod 3) the coefficients ``A_k = Y_k - Y_(k+1)`` and
 ``B_k = X_(k+1) - X_k``.
 
 Lines and points use virtual vertices, so that the plane pipeline runs one
-schedule for every kind. A line takes v2 = v0 + (0, 1) pixel when |dx1| >=
-|dy1| and v2 = v0 + (1, 0) otherwise. A point takes v1 = v0 + (1, 0) and
+schedule for every kind. A line takes v2 = v0 + (0, 1) pixel when ``|dx1| >=
+|dy1|`` and v2 = v0 + (1, 0) otherwise. A point takes v1 = v0 + (1, 0) and
 v2 = v0 + (0, 1). A virtual vertex has the depth and 1/w of v0. The record's
 coefficients and area are those of the virtual triangle.
 
@@ -392,10 +400,12 @@ Step   i = 0                   i = 1                   i = 2                   i
 3      dzdy = mul(uz2, ra)     dzdx = mul(uz1, ra)     dqdy = mul(uq2, ra)     dqdx = mul(uq1, ra)
 ====== ======================= ======================= ======================= =======================
 
-Operation i of each step uses only results of operation i or earlier of the
-step before, so results are ready when needed. A lane holds one triangle for
+Operation i of each step uses only results of the step before with index i or
+lower, or of any earlier step, so results are ready when needed. A lane holds one triangle for
 four consecutive cycles, so any two launches at least ``INTERVAL`` cycles apart
-never claim one lane in one cycle. The area reciprocal has its own unit, which
+never claim one lane in one cycle. This holds for ``LANES = 4``, the built
+value. Three lanes would need launches on multiples of six cycles, with the
+operations scheduled modulo six. The area reciprocal has its own unit, which
 must deliver ``ra`` by cycle t + 15. The plane origins are ``z0`` and ``q0``
 of vertex 0.
 
@@ -407,7 +417,9 @@ triangle. In line mode it writes one record (kind line, element k) for each
 edge k whose mask bit is clear, and in point mode one record (kind point,
 element k) for each vertex k whose mask bit is clear, in increasing k. Every
 such record carries the triangle's coefficients and planes and has the
-expanded bit set. Native lines and points write one record with element 0.
+expanded bit set. Native lines and points write one record with element 0. Fill-mode records
+have element 0 and the expanded bit clear, and lines and points have the back
+bit clear.
 The expander returns every reserved record that it does not write.
 
 The link booking counter counts the cycles until the link has sent every
