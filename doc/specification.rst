@@ -506,15 +506,21 @@ Address Name         Default      Meaning
 A packet is a header flit followed by two data flits in consecutive valid
 cycles, and packets are separated by at least one idle cycle. The header holds
 the hop count in bits 15:10, the operation in bit 9 (1 write, 0 read) and the
-register address in bits 3:0. The first data flit is the low half. Each node
-has one register stage. A node forwards every header with its hop count
-decremented modulo 64. The node that receives a hop count of zero performs the
-packet: a write takes effect after the second data flit, and a read replaces
-the two data flits with the register's value. A packet cut short by an idle
-cycle is forwarded as it arrived and performed by no node. A fourth
-consecutive flit, and every flit after it until an idle cycle, is forwarded
-and ignored. After ring reset a node forwards and decodes nothing until it has
-seen an idle input cycle.
+register address in bits 3:0. The first data flit is the low half.
+
+A flit leaves a node three ring cycles after it arrives (input register,
+decode stage and output register), so that a cut read packet can still pass
+unchanged. A node forwards every header, that of a cut packet too, with its
+hop count decremented modulo 64. The node that receives a hop count of zero
+performs the packet: a write takes effect after the second data flit, and a
+read replaces the two data flits with the register's value. A packet cut short
+by an idle cycle keeps its data flits as they arrived and is performed by no
+node. A fourth consecutive flit, and every flit after it until an idle cycle,
+is forwarded and ignored. After ring reset a node forwards and decodes nothing
+until it has seen an idle input cycle after the synchronized reset falls.
+MODE is stored and read back at 32 bits, and a polygon mode of 3 becomes fill
+when the hold set is written. COMMIT reads busy while the request or the
+synchronized acknowledge is high.
 
 9.3 Commit handshake
 --------------------

@@ -101,18 +101,19 @@ package scu_pkg;
     logic [31:0] guard_y;
   } config_t;
 
-  localparam config_t CONFIG_DEFAULT = '{
-    cull_mode: 2'd0,
-    front_cw:  1'b0,
-    poly_mode: POLY_FILL,
-    vp_xscale: FP_ONE,
-    vp_yscale: FP_ONE,
-    vp_xoff:   FP_ZERO,
-    vp_yoff:   FP_ZERO,
-    z_scale:   FP_ONE,
-    z_off:     FP_ZERO,
-    guard_x:   FP_ONE,
-    guard_y:   FP_ONE
+  // Positional, in field order, for tools without named patterns
+  localparam config_t CONFIG_DEFAULT = {
+    2'd0,       // cull_mode
+    1'b0,       // front_cw
+    POLY_FILL,  // poly_mode
+    FP_ONE,     // vp_xscale
+    FP_ONE,     // vp_yscale
+    FP_ZERO,    // vp_xoff
+    FP_ZERO,    // vp_yoff
+    FP_ONE,     // z_scale
+    FP_ZERO,    // z_off
+    FP_ONE,     // guard_x
+    FP_ONE      // guard_y
   };
 
   // --------------------------------------------------------------------------

@@ -1,0 +1,89 @@
+// ============================================================================
+// scu_config.sv
+// Commit handshake sink, pending and active configuration
+// ============================================================================
+
+module scu_config
+  import scu_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst,
+  input  config_t    hold_cfg,
+  input  logic [3:0] hold_tag,
+  input  logic       req,
+  output logic       ack,
+  output logic       pending_full,
+  output logic [3:0] pending_tag,
+  input  logic       apply,
+  input  logic       discard,
+  output config_t    active
+);
+
+  // --------------------------------------------------------------------------
+  // Request synchronizer
+  // --------------------------------------------------------------------------
+  logic req_sync;
+
+  scu_sync #(.WIDTH(1)) req_sync_inst (
+    .clk (clk),
+    .d   (req),
+    .q   (req_sync)
+  );
+
+  // --------------------------------------------------------------------------
+  // Handshake
+  // --------------------------------------------------------------------------
+  logic take;
+  logic release_pending;
+
+  // A high request seen out of reset is taken as new. The hold set cannot
+  // change while the request is high, so a repeated copy is the same set.
+  assign take            = req_sync && !ack && !pending_full;
+  assign release_pending = pending_full && (apply || discard);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack <= 1'b0;
+    end else if (take) begin
+      ack <= 1'b1;
+    end else if (!req_sync) begin
+      ack <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pending set
+  // --------------------------------------------------------------------------
+  config_t pending_cfg;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_full <= 1'b0;
+    end else if (take) begin
+      pending_full <= 1'b1;
+    end else if (release_pending) begin
+      pending_full <= 1'b0;
+    end
+  end
+
+  // Hold set is stable while req_sync is high, so these paths cross clocks
+  // without a synchronizer of their own.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      pending_cfg <= hold_cfg;
+      pending_tag <= hold_tag;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Active set
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= CONFIG_DEFAULT;
+    end else if (pending_full && apply) begin
+      active <= pending_cfg;
+    end
+  end
+
+endmodule
