@@ -146,6 +146,8 @@ states bit for bit.
 * An exact zero sum has the sign of ``+0`` except when both addends are
   negative zeros (the product counts as one addend).
 * Negation flips the sign bit and never signals.
+* Comparisons read denormals as zero, and every comparison with a NaN is
+  false. ``|x|`` is x with its sign bit cleared.
 
 4.2 Operations
 --------------
@@ -341,7 +343,8 @@ For each vertex, with the active configuration:
    q = r                       Y = snap(fma(mul(y, r), vp_yscale, vp_yoff))
                                Z = fma(mul(z, r), z_scale, z_off)
 
-The guard-band test runs on the clip-space vertices after the split. A
+The guard-band test runs on the real clip-space vertices after the split (v0
+of a point, v0 and v1 of a line, intersection points included). A
 primitive is rejected when any vertex has ``!(w > 0)``, ``!(|x| <=
 mul(guard_x, w))`` or ``!(|y| <= mul(guard_y, w))``. A rejected primitive is
 marked and dropped at the expander.
@@ -357,7 +360,10 @@ vertex k to vertex k+1 (mod 3) the coefficients ``A_k = Y_k - Y_(k+1)`` and
 Lines and points use virtual vertices, so that the plane pipeline runs one
 schedule for every kind. A line takes v2 = v0 + (0, 1) pixel when ``|dx1| >=
 |dy1|`` and v2 = v0 + (1, 0) otherwise. A point takes v1 = v0 + (1, 0) and
-v2 = v0 + (0, 1). A virtual vertex has the depth and 1/w of v0. The record's
+v2 = v0 + (0, 1). A virtual vertex has the depth and 1/w of v0, and its coordinates wrap modulo
+2^24 like any 16.8 value, so a line or point within one pixel of the range
+limit gets wrong planes. The guard band is expected to keep snapped
+coordinates well inside the range. The record's
 coefficients and area are those of the virtual triangle.
 
 7.3 Facing and cull
@@ -376,7 +382,17 @@ sum. Within a drawn pair, a part with zero area writes no record in fill or
 line mode, and in line mode the other part then also draws its diagonal. In
 point mode a part with zero area still draws its unmasked vertices, with the
 planes of the line from its v0 to its v1, or to its v2 where v1 equals v0, or
-zero gradients where all three are equal.
+zero gradients where all three are equal. Such a part keeps its own
+coordinates, coefficients and zero area in its records, and "v1 equals v0"
+compares the snapped coordinates. Zero gradients come from the normal schedule
+run on a point's virtual triangle, so finite depth gives zeros of either sign.
+Both parts of a drawn pair carry the facing of the summed area in their back
+bit.
+
+Where one part has zero area, the drawn diagonal covers the lost side exactly
+when the collinear vertex lies between the diagonal's ends. After snapping it
+can lie just outside, and a piece of the outline up to a pixel long is then
+not drawn.
 
 8. Planes, records and output
 =============================
