@@ -183,7 +183,9 @@ cases are listed in the table below.
      - Every launch condition, including the split worst-case reservation,
        is met before the last read issues, and that read is the launch. The
        surplus is returned at the clip. ``RAST_CREDITS`` was raised from 16
-       to 20 to carry the extra credit in flight (sections 5.4, 6.1 and 8.4).
+       to 24 to carry the extra credit in flight and a constant latency of
+       62 cycles, with 20 cycles left for the rasterizer's return (sections
+       5.4, 6.1 and 8.4).
      - ``stalls``, measuring the latency of every unclipped primitive under
        credit stalls and bank conflicts, and ``workload``, measuring the
        sustained interval.

@@ -25,8 +25,8 @@ Parameter      Value   Meaning
 ============== ======= ======================================================
 LANES          4       fused multiply-add lanes in the plane pipeline
 INTERVAL       4       minimum spacing of two launches, core cycles
-RAST_CREDITS   20      records that the rasterizer's receive buffer holds
-LATENCY        61      last bank read to first beat, unclipped primitive
+RAST_CREDITS   24      records that the rasterizer's receive buffer holds
+LATENCY        62      last bank read to first beat, unclipped primitive
 ============== ======= ======================================================
 
 2. Clocks and resets
@@ -321,7 +321,7 @@ negative denormal z reads as -0, and neither -0 nor a NaN is below zero. The
 first beat of a drawn unclipped primitive is driven exactly ``LATENCY`` cycles
 after its launch. At the ports, if the completing index beat's ``idx_release`` pulse is
 in cycle p, ``rast_valid`` for that record's first beat is in cycle
-p + ``LATENCY`` - 1, which is p + 60. The latency does not depend on credit
+p + ``LATENCY`` - 1, which is p + 61. The latency does not depend on credit
 stalls, bank conflicts or the records ahead.
 
 The minimum spacing of a launch after the previous one is given in the table
@@ -489,9 +489,11 @@ them.
 
 The number of records sent and not yet returned does not exceed
 ``RAST_CREDITS``. The rasterizer must not return more credits than records it
-has received. At the full fill rate the credits cover a loop of 72 cycles
-from launch to a usable return, so the rasterizer must pulse ``rast_credit``
-within six cycles after a record's last beat. A later return lowers the rate
+has received. At the full fill rate a record's credit is in use for 67 cycles
+from launch to the last beat's cycle plus two, and the split worst case holds
+one more credit for each of the two newest launches. The full rate therefore
+holds when the rasterizer pulses ``rast_credit`` within 20 cycles after a
+record's last beat. A later return lowers the rate
 but does not change the latency.
 
 7. Register ring

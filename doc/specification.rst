@@ -15,7 +15,7 @@ corner (0.63 V, 100 C).
 In fill mode the unit sustains one triangle every ``INTERVAL`` core cycles,
 where ``INTERVAL = ceil(16 / LANES)``. With the built value ``LANES = 4`` the
 interval is 4 cycles. An unclipped primitive reaches its first output beat a
-constant ``LATENCY = 61`` cycles after the cycle that issues its last
+constant ``LATENCY = 62`` cycles after the cycle that issues its last
 vertex-bank read.
 
 The sizing parameters are given in the table below.
@@ -25,8 +25,8 @@ Parameter      Value   Meaning
 ============== ======= ===================================================
 LANES          4       fused multiply-add lanes in the plane pipeline
 INTERVAL       4       minimum launch spacing, cycles
-RAST_CREDITS   20      records that the rasterizer's receive buffer holds
-LATENCY        61      last bank read to first beat, unclipped primitive
+RAST_CREDITS   24      records that the rasterizer's receive buffer holds
+LATENCY        62      last bank read to first beat, unclipped primitive
 ============== ======= ===================================================
 
 2. Clocks and resets
@@ -326,8 +326,11 @@ replaces the behind vertex. The engine issues parts at least ``INTERVAL``
 cycles apart in fill mode and ``3 x INTERVAL`` apart in line and point mode.
 When the first part leaves, the link booking counter is set to
 ``max(counter, LATENCY - 6) + 4 x reserved``, where 6 is the read,
-assembler and clip latency (3 + 1 + 2). The first part carries the whole
-reservation, and the second carries none.
+assembler and clip latency (3 + 1 + 2). When the second part leaves, the
+counter is set again to ``max(counter, LATENCY - 6) + 4 x n``, with n = 3 in
+line and point mode and 1 in fill mode, because the second part may leave
+later than the first part's records and draw up to three records. The first
+part carries the whole reservation, and the second carries none.
 
 7. Divide, edge and cull
 ========================

@@ -10,7 +10,7 @@ package scu_pkg;
   // --------------------------------------------------------------------------
   localparam int LANES        = 4;
   localparam int INTERVAL     = (16 + LANES - 1) / LANES;
-  localparam int RAST_CREDITS = 20;
+  localparam int RAST_CREDITS = 24;
 
   // --------------------------------------------------------------------------
   // Arithmetic unit latencies (input register to result register)
@@ -27,7 +27,7 @@ package scu_pkg;
   localparam int LAT_READ  = 3;   // bank read, read register, distance stage
   localparam int LAT_ASM   = 1;   // assembler output register
   localparam int LAT_CLIP  = 2;   // near-plane test, pass-through
-  localparam int LAT_DIV   = 22;  // 1/w, projection, viewport, snap
+  localparam int LAT_DIV   = 23;  // 1/w, projection, viewport, snap
   localparam int LAT_XFER  = 1;   // distance stage, edge stage to lanes
   localparam int LAT_EDGE  = 5;   // edge coefficients, area, cull
   localparam int LAT_PLANE = 23;  // lane schedule, 4 steps of 5
