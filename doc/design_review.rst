@@ -33,7 +33,7 @@ of the specification.
      - Each primitive carries its reservation down the datapath. A reject or
        a cull returns all of it, and the expander returns what it does not
        write (sections 6.1 and 8.2).
-     - ``culling``, with more than 64 culled triangles in a row followed by
+     - ``cull``, with more than 64 culled triangles in a row followed by
        near-plane and guard-band rejects, checking that traffic goes on and
        that every record matches the model.
    * - 2
@@ -83,7 +83,7 @@ of the specification.
        The split worst case is reserved at launch, 2 records in fill mode and
        4 in line or point mode (sections 5.4 and 6.2).
      - ``clip``, with split triangles in line and point mode under a stalled
-       link and records checked against the model, and ``polymodes``.
+       link and records checked against the model, and ``polygon``.
    * - 6
      - A commit raised the request in ring cycle R0, and the next packet's
        write fell due in R3 while the request was still high. Shadow writes
@@ -102,7 +102,7 @@ of the specification.
      - serious
      - ``ring_rst_n`` returns the shadow registers to the core's defaults,
        and the hold set has no reset (sections 2.2 and 9.1).
-     - ``resets``, with a ring reset alone in mid-traffic followed by a
+     - ``reset_mid``, with a ring reset alone in mid-traffic followed by a
        partial rewrite and a commit, and the four-state reset simulation.
    * - 8
      - The core reset was asserted in the cycle that would raise the
@@ -113,7 +113,7 @@ of the specification.
        empty, also straight after reset. A second copy is harmless because
        the hold set cannot change while the request is high, and the tag
        check of row B4 discards it (section 9.3).
-     - ``resets``, with the core reset asserted in each cycle of the
+     - ``reset_min``, with the core reset asserted in each cycle of the
        handshake, each followed by a commit that must take effect.
    * - 9
      - A ring reset in the middle of a packet left the node decoding a data
@@ -125,8 +125,8 @@ of the specification.
        virtual vertices, so their area is not zero. A line's planes hold its
        gradient along its major axis and a point's planes have zero gradients
        (section 7.2).
-     - ``resets``, with a ring reset in each cycle of a packet, and
-       ``topologies``, with line and point lists checked bit for bit against
+     - ``ring``, with a ring reset in each cycle of a packet, and
+       ``topology``, with line and point lists checked bit for bit against
        the model.
    * - 10
      - Every four cycles the divide forms three reciprocals, nine products
@@ -197,8 +197,9 @@ cases are listed in the table below.
      - ``idx_release`` pulses once for each index beat after its read issues,
        in acceptance order. Vertices that a strip or fan uses again are kept
        in the assembler, so each beat is read once (section 5.3).
-     - ``topologies``, with slots rewritten from the cycle of their release
-       on in strips and fans, and ``review``.
+     - ``topology``, with slots rewritten from the cycle of their release
+       on in strips and fans, and ``credit_hold``, which withholds credits for
+       800 to 1,200 cycles while the vertex driver waits for releases.
    * - B3
      - Line mode with a split pair in which one part had zero area. That part
        was culled alone, and the other part's diagonal was masked, so a whole
@@ -208,7 +209,7 @@ cases are listed in the table below.
        areas. A part with zero area writes no record, and in line mode the
        other part then draws its diagonal (section 7.3).
      - ``clip``, with split pairs that have a zero-area part in each polygon
-       mode, and ``polymodes``.
+       mode, and ``polygon``.
    * - B4
      - A reset of one domain during a commit could leave the commit taken
        once, twice or not at all, and software could not tell which. A copy
@@ -217,7 +218,7 @@ cases are listed in the table below.
      - COMMIT carries a tag, and the draw header names the tag that it
        expects. A pending set with another tag is discarded. Software repeats
        an uncertain commit with the same tag (sections 5.4 and 9.3).
-     - ``resets``, with each reset in each cycle of the handshake followed by
+     - ``reset_min``, with each reset in each cycle of the handshake followed by
        a repeated commit, and ``config``.
    * - B5
      - A ring node leaving reset in the middle of a packet forwarded the
@@ -226,7 +227,7 @@ cases are listed in the table below.
      - After reset a node forwards nothing until an idle input cycle. The
        flits of a packet are consecutive, and a packet cut short by an idle
        cycle is performed by no node (section 9.2).
-     - ``resets``, with the ring reset released in each cycle of a packet.
+     - ``ring``, with the ring reset released in each cycle of a packet.
    * - B6
      - With three lanes the 16 operations of a triangle need six cycles, and
        no static schedule is free of conflicts at all launch spacings of six

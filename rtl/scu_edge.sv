@@ -290,6 +290,7 @@ module scu_edge
   logic [24:0] s2_dx2;
   logic [24:0] s2_dy2;
   logic [50:0] s2_virtual_area;
+  logic        s2_virtual_zero;
   logic        s2_virtual;
   logic [24:0] s2_alt_dx1;
   logic [24:0] s2_alt_dy1;
@@ -329,6 +330,7 @@ module scu_edge
     s2_dx1     <= s1_is_point ? step_x : s1_dx1;
     s2_dy1     <= s1_is_point ? 25'd0     : s1_dy1;
     s2_virtual <= s1_is_point || s1_is_line;
+    s2_virtual_zero <= s1_is_line && (s1_dx1 == 25'd0) && (s1_dy1 == 25'd0);
     if (s1_is_point) begin
       s2_dx2          <= 25'd0;
       s2_dy2          <= step_y;
@@ -389,9 +391,19 @@ module scu_edge
   logic        record_zero;
   logic        alternate;
 
-  assign triangle_area = s2_sum + s2_carry;
+  // The zero test works on the carry-save pair, beside the adder, because
+  // the alternate operands must be chosen in this same cycle.
+  logic triangle_zero;
+
+  scu_prefix_add #(.WIDTH(51)) u_area_add (
+    .a   (s2_sum),
+    .b   (s2_carry),
+    .sum (triangle_area)
+  );
+
+  assign triangle_zero = ((s2_sum ^ s2_carry) == {(s2_sum[49:0] | s2_carry[49:0]), 1'b0});
   assign record_area   = s2_virtual ? s2_virtual_area : triangle_area;
-  assign record_zero   = (record_area == 51'd0);
+  assign record_zero   = s2_virtual ? s2_virtual_zero : triangle_zero;
   assign alternate     = s2_alt_use && record_zero;
 
   logic [24:0] s3_dx1;
@@ -496,7 +508,11 @@ module scu_edge
 
   logic [51:0] pair_sum;
 
-  assign pair_sum = {first_area[50], first_area} + {s3_area[50], s3_area};
+  scu_prefix_add #(.WIDTH(52)) u_pair_add (
+    .a   ({first_area[50], first_area}),
+    .b   ({s3_area[50], s3_area}),
+    .sum (pair_sum)
+  );
 
   edge_side_t s4_side;
   depth_t     s4_depth;
