@@ -1,0 +1,49 @@
+# ==============================================================================
+# Makefile
+# Drives ORFS for gyula_scu
+# ==============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME    ?= /opt/orfs/flow
+WORK         ?= $(PROJECT_ROOT)/build/flow
+NUM_CORES    ?= 4
+
+RESULTS = $(WORK)/results/asap7/gyula_scu/base
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
+# DFFHQx4 has no scan twin, so flops map to DFFHQN and swap to SDFH.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+
+# Synthesis maps to LVT only. SLVT and RVT enter later, by slack.
+SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+       WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
+
+.PHONY: synth floorplan place cts route final check clean
+
+synth:
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+
+floorplan: synth
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" floorplan
+
+place: floorplan
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" place
+
+cts: place
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" cts
+
+route: cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" route
+
+final: route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" finish
+
+check: place
+	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+	  openroad -no_init -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+clean:
+	$(ORFS) clean_all

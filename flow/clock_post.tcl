@@ -1,0 +1,66 @@
+# ==============================================================================
+# clock_post.tcl
+# SRAM clocks onto the register tree, then timing repair
+# ==============================================================================
+
+source $::env(SCU_ROOT)/flow/setup.tcl
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+# Each SRAM clock pin joins the leaf net of the nearest register on the same
+# clock, so it arrives with the registers that talk to it.
+proc ::scu::clock_net_root {net} {
+  while {1} {
+    set driver [scu::driver_of $net]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+}
+
+foreach entry $::scu_sram_clocks {
+  lassign $entry sram root_name
+  set root [$block findNet $root_name]
+  set box [$sram getBBox]
+  set pin_x [expr {[$sram getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  set best NULL
+  set best_distance inf
+  foreach flop [scu::instances_of SDFH*] {
+    set clock [[$flop findITerm CLK] getNet]
+    if {[scu::clock_net_root $clock] ne $root} {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $clock
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    set best $root
+  }
+  [$sram findITerm clk] connect $best
+}
+
+# ------------------------------------------------------------------------------
+# Timing repair against the built tree
+# ------------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival, so the SDC is read again
+# once the tree exists, then setup and hold are repaired.
+set ::clock_tree_built 1
+read_sdc $::env(SCU_ROOT)/flow/gyula_scu.sdc
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,96 @@
+# ==============================================================================
+# config.mk
+# ORFS settings for gyula_scu by flow stage
+# ==============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+
+export DESIGN_NAME     = gyula_scu
+export DESIGN_NICKNAME = gyula_scu
+export PLATFORM        = asap7
+export SCU_ROOT        = $(PROJECT_ROOT)
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+# LVT is the primary flavor, so flops, ties and clock buffers are LVT. RVT is
+# loaded for the clock-gate cell and SLVT for repair by slack.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+SRAM_MASTERS = fakeram_256x128 fakeram7_64x256
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+RTL_DIR ?= $(PROJECT_ROOT)/rtl
+export VERILOG_FILES ?= $(RTL_DIR)/scu_pkg.sv \
+                        $(filter-out %/scu_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SYNTH_HDL_FRONTEND      = slang
+export SDC_FILE                = $(FLOW_SCRIPTS)/gyula_scu.sdc
+export ABC_CLOCK_PERIOD_IN_PS  = 909
+
+# The stock adder map (FAx1, HAxp5) is slow at this period, so adders are
+# left to ABC. Modules keep their hierarchy until the end of synthesis so that
+# the statistics count cells per unit.
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# The notched core is sized for 54% utilization. The first synthesis gave
+# 20,568 um2 of cells, scan flops add 1,725 um2 and the SRAMs 8,730 um2, so
+# the core needs 57,452 um2 and the bounding box is 284.04 um square.
+export SCU_BOX_UM    ?= 284.04
+export SCU_MARGIN_UM  = 2.16
+export DIE_AREA       = $(shell awk -v b=$(SCU_BOX_UM) 'BEGIN { h = b / 2; \
+                          print 0, 0, b, 0, b, h, h, h, h, b, 0, b }')
+export CORE_AREA      = $(shell awk -v b=$(SCU_BOX_UM) -v m=$(SCU_MARGIN_UM) \
+                          'BEGIN { h = b / 2; print m, m, b-m, m, b-m, h-m, \
+                          h-m, h-m, h-m, b-m, m, b-m }')
+export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export REMOVE_ABC_BUFFERS  = 1
+
+# Rows stop short of every SRAM, further at the sides, where the pins are
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 1.08
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+# Port budgets follow the built tree, so the stock repair is skipped and the
+# post-tree hook reads the constraints again before it repairs.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+export TNS_END_PERCENT        = 100
+
+# ------------------------------------------------------------------------------
+# Routing and final report
+# ------------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/eco.tcl

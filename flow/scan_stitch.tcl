@@ -1,0 +1,248 @@
+# ==============================================================================
+# scan_stitch.tcl
+# Stitches the scan chains by placement
+# ==============================================================================
+
+source $::env(SCU_ROOT)/flow/setup.tcl
+
+set block [ord::get_db_block]
+
+set core_chains  15
+set strip_height 8.64
+set reset_ports  {core_rst_n ring_rst_n}
+
+# ------------------------------------------------------------------------------
+# Netlist queries
+# ------------------------------------------------------------------------------
+proc ::scu::is_buffer {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc ::scu::input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The port that clocks a pin, through buffers and clock gates
+proc ::scu::clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [scu::driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set clock_in [$driver findITerm CLK]
+    if {$clock_in eq "NULL"} {
+      set clock_in [scu::input_of $driver]
+    }
+    set net [$clock_in getNet]
+  }
+  return ""
+}
+
+# What drives a pin through buffers and inverters: a port name or an instance
+proc ::scu::data_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [scu::driver_of $net]
+    if {$driver eq "NULL" || ![scu::is_buffer $driver]} {
+      return $driver
+    }
+    set net [[scu::input_of $driver] getNet]
+  }
+  return NULL
+}
+
+proc ::scu::qn_net {flop} {
+  set iterm [$flop findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# ------------------------------------------------------------------------------
+# Flops by domain
+# ------------------------------------------------------------------------------
+set domain [dict create core_clk {} ring_clk {}]
+set clock_of [dict create]
+foreach flop [scu::instances_of SDFH*] {
+  set clock [scu::clock_port [$flop findITerm CLK]]
+  if {![dict exists $domain $clock]} {
+    error "[$flop getName] is clocked from '$clock', which has no chain"
+  }
+  dict lappend domain $clock $flop
+  dict set clock_of $flop $clock
+}
+
+# ------------------------------------------------------------------------------
+# Synchronizers
+# ------------------------------------------------------------------------------
+# A first stage samples a reset pin or a flop of the other clock. Each first
+# stage is stitched straight into its own second stage, so no chain ends on
+# it and the metastable flop feeds nothing but the next flop.
+set second_of [dict create]
+set first_stages {}
+foreach flop [dict keys $clock_of] {
+  set source [scu::data_source [$flop findITerm D]]
+  if {$source in $reset_ports} {
+    lappend first_stages $flop
+  } elseif {[dict exists $clock_of $source] &&
+            [dict get $clock_of $source] ne [dict get $clock_of $flop]} {
+    lappend first_stages $flop
+  }
+}
+foreach flop [dict keys $clock_of] {
+  set source [scu::data_source [$flop findITerm D]]
+  if {$source in $first_stages} {
+    dict set second_of $source $flop
+  }
+}
+foreach first $first_stages {
+  if {![dict exists $second_of $first]} {
+    error "synchronizer stage [$first getName] has no second stage"
+  }
+}
+set seconds [dict values $second_of]
+
+# ------------------------------------------------------------------------------
+# Order by placement
+# ------------------------------------------------------------------------------
+# Flops are visited in horizontal strips, west to east and back, so that each
+# chain is a compact band. A synchronizer pair moves as one unit.
+proc ::scu::serpentine {flops seconds second_of strip} {
+  set keyed {}
+  foreach flop $flops {
+    if {$flop in $seconds} {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    set row [expr {int([scu::um $y] / $strip)}]
+    set along [expr {$row % 2 ? -[scu::um $x] : [scu::um $x]}]
+    set unit [list $flop]
+    if {[dict exists $second_of $flop]} {
+      lappend unit [dict get $second_of $flop]
+    }
+    lappend keyed [list $row $along $unit]
+  }
+  set order {}
+  foreach entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {
+    lappend order {*}[lindex $entry 2]
+  }
+  return $order
+}
+
+# Cuts an order into chains whose lengths differ by one flop at most. A cut
+# that would end a chain on a first stage moves that pair one place earlier.
+proc ::scu::cut {order count first_stages} {
+  set total [llength $order]
+  set chains {}
+  set start 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set end [expr {($chain + 1) * $total / $count - 1}]
+    if {[lindex $order $end] in $first_stages} {
+      set before [expr {$end - 1}]
+      while {$before >= $start && ([lindex $order $before] in $first_stages ||
+             [lindex $order [expr {$before - 1}]] in $first_stages)} {
+        incr before -1
+      }
+      set single [lindex $order $before]
+      set order [lreplace $order $before [expr {$end + 1}] \
+                   {*}[lrange $order [expr {$before + 1}] [expr {$end + 1}]] $single]
+    }
+    lappend chains [lrange $order $start $end]
+    set start [expr {$end + 1}]
+  }
+  return $chains
+}
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+# The net behind an input port, past the port buffer if there is one
+proc ::scu::port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [scu::is_buffer [[lindex $loads 0] getInst]]} {
+    set buffer [[lindex $loads 0] getInst]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  return $net
+}
+
+# Drives an output port from a chain's last flop. A port buffer is kept and
+# its input moved; otherwise the port leaves its tie cell.
+proc ::scu::drive_port {name net} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set port_net [$bterm getNet]
+  set driver [expr {$port_net eq "NULL" ? "NULL" : [scu::driver_of $port_net]}]
+  if {$driver ne "NULL" && [scu::is_buffer $driver]} {
+    set input [scu::input_of $driver]
+    $input disconnect
+    $input connect $net
+  } else {
+    $bterm disconnect
+    $bterm connect $net
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Stitch
+# ------------------------------------------------------------------------------
+set core_order [scu::serpentine [dict get $domain core_clk] $seconds $second_of $strip_height]
+set ring_order [scu::serpentine [dict get $domain ring_clk] $seconds $second_of $strip_height]
+
+set chains [scu::cut $core_order $core_chains $first_stages]
+lappend chains {*}[scu::cut $ring_order 1 $first_stages]
+
+set chain 0
+foreach flops $chains {
+  set net [scu::port_net scan_in\[$chain\]]
+  foreach flop $flops {
+    [$flop findITerm SI] connect $net
+    set net [scu::qn_net $flop]
+  }
+  scu::drive_port scan_out\[$chain\] $net
+  puts "scan_stitch: chain $chain holds [llength $flops] flops"
+  incr chain
+}
+
+# ------------------------------------------------------------------------------
+# Ties left without a load
+# ------------------------------------------------------------------------------
+foreach tie [scu::instances_of TIE*] {
+  set net [[lindex [$tie getITerms] 0] getNet]
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL"} {
+    odb::dbInst_destroy $tie
+  } elseif {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
