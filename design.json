@@ -15,6 +15,7 @@
     "rtl/scu_fp_fma.sv",
     "rtl/scu_fp_mul.sv",
     "rtl/scu_fp_recip.sv",
+    "rtl/scu_fp_recip_seq.sv",
     "rtl/scu_output.sv",
     "rtl/scu_plane.sv",
     "rtl/scu_plane_lane.sv",

@@ -348,8 +348,10 @@ For each vertex, with the active configuration:
 
 The guard-band test runs on the real clip-space vertices after the split (v0
 of a point, v0 and v1 of a line, intersection points included). A
-primitive is rejected when any vertex has ``!(w > 0)``, ``!(|x| <=
-mul(guard_x, w))`` or ``!(|y| <= mul(guard_y, w))``. A rejected primitive is
+primitive is rejected when any vertex has ``!(w > 0)``, ``!(|mul(x, r)| <=
+guard_x)`` or ``!(|mul(y, r)| <= guard_y)``, with r = recip(w) as above. The
+test uses the projected products that the divide forms anyway, so it needs no
+multiplier of its own. A rejected primitive is
 marked and dropped at the expander.
 
 7.2 Edge coefficients and area

@@ -183,6 +183,7 @@ module gyula_scu
   scu_edge edge_stage (
     .clk              (core_clk),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .in_valid         (div_valid),
     .in_prim          (div_prim),
     .out_valid        (edge_valid),
@@ -238,6 +239,7 @@ module gyula_scu
   scu_plane plane (
     .clk       (core_clk),
     .rst       (core_rst),
+    .scan_en   (scan_en),
     .in_valid  (xfer_valid),
     .in_plane  (xfer_plane),
     .in_side   (xfer_side),

@@ -26,15 +26,22 @@ module scu_clip
   // Engine schedule, in cycles after the split primitive is registered
   // --------------------------------------------------------------------------
   // Operands are registered, so an operation loaded at step n issues at n + 1
-  // and its result is on the multiply-add output at n + 1 + FMA_LATENCY.
+  // and its result is on the multiply-add output at n + 1 + FMA_LATENCY. The
+  // sequential reciprocal takes d of P at STEP_START_P and d of Q when 1/d of
+  // P is out. 1/d of P waits in the multiplier operand register, because the
+  // next result replaces it on the reciprocal output.
+  localparam int RECIP_SEQ_LATENCY = 27;
+
   localparam int STEP_D_P      = 0;
   localparam int STEP_D_Q      = 1;
   localparam int STEP_SUB_0    = 2;                                  // six differences K - F
   localparam int STEP_RECIP_P  = STEP_D_P + 1 + FMA_LATENCY;         // d of P on the output
   localparam int STEP_RECIP_Q  = STEP_D_Q + 1 + FMA_LATENCY;
   localparam int STEP_SUB_OUT  = STEP_SUB_0 + 1 + FMA_LATENCY;       // first difference out
-  localparam int STEP_T_P      = STEP_RECIP_P + 1 + RECIP_LATENCY;   // 1/d of P on the output
-  localparam int STEP_T_Q      = STEP_T_P + 3;                       // input held, so 1/d of Q stays
+  localparam int STEP_START_P  = STEP_RECIP_P + 1;                   // d of P in the operand register
+  localparam int STEP_START_Q  = STEP_START_P + RECIP_SEQ_LATENCY;   // 1/d of P out, d of Q in
+  localparam int STEP_T_Q      = STEP_START_Q + RECIP_SEQ_LATENCY;   // 1/d of Q out
+  localparam int STEP_T_P      = STEP_T_Q - 3;
   localparam int STEP_LERP_P   = STEP_T_P + 1 + FMA_LATENCY;         // t of P on the output
   localparam int STEP_LERP_Q   = STEP_T_Q + 1 + FMA_LATENCY;
   localparam int STEP_LERP_OUT = STEP_LERP_P + 1 + FMA_LATENCY;
@@ -190,27 +197,27 @@ module scu_clip
   // Engine sequencer
   // --------------------------------------------------------------------------
   logic       active;
-  logic [5:0] step;
-  logic [5:0] step_second;
-  logic [5:0] step_done;
+  logic [6:0] step;
+  logic [6:0] step_second;
+  logic [6:0] step_done;
   logic       emit_first;
   logic       emit_second;
 
-  assign step_second = held_expanded ? 6'(STEP_EMIT + GAP_EXPANDED) : 6'(STEP_EMIT + GAP_FILL);
-  assign step_done   = (held_one_behind && !held_line) ? step_second + 6'd1 : 6'(STEP_EMIT + 1);
-  assign emit_first  = active && (step == 6'(STEP_EMIT));
+  assign step_second = held_expanded ? 7'(STEP_EMIT + GAP_EXPANDED) : 7'(STEP_EMIT + GAP_FILL);
+  assign step_done   = (held_one_behind && !held_line) ? step_second + 7'd1 : 7'(STEP_EMIT + 1);
+  assign emit_first  = active && (step == 7'(STEP_EMIT));
   assign emit_second = active && held_one_behind && !held_line && (step == step_second);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
-      step   <= 6'd0;
+      step   <= 7'd0;
     end else if (in_split) begin
       active <= 1'b1;
-      step   <= 6'd0;
+      step   <= 7'd0;
     end else if (active) begin
       active <= (step != step_done);
-      step   <= step + 6'd1;
+      step   <= step + 7'd1;
     end
   end
 
@@ -241,7 +248,7 @@ module scu_clip
     c_constant = 1'b0;
 
     case (step)
-      6'(STEP_D_P): begin
+      7'(STEP_D_P): begin
         a_vertex = held_fp;
         a_comp   = COMP_Z;
         a_source = 2'd0;
@@ -250,7 +257,7 @@ module scu_clip
         c_comp   = COMP_Z;
         c_negate = 1'b1;
       end
-      6'(STEP_D_Q): begin
+      7'(STEP_D_Q): begin
         a_vertex = held_fq;
         a_comp   = COMP_Z;
         a_source = 2'd0;
@@ -259,49 +266,51 @@ module scu_clip
         c_comp   = COMP_Z;
         c_negate = 1'b1;
       end
-      6'(STEP_SUB_0), 6'(STEP_SUB_0 + 1), 6'(STEP_SUB_0 + 2): begin
+      7'(STEP_SUB_0), 7'(STEP_SUB_0 + 1), 7'(STEP_SUB_0 + 2): begin
         a_vertex = held_kp;
-        a_comp   = (step == 6'(STEP_SUB_0)) ? COMP_X : (step == 6'(STEP_SUB_0 + 1)) ? COMP_Y : COMP_W;
+        a_comp   = (step == 7'(STEP_SUB_0)) ? COMP_X : (step == 7'(STEP_SUB_0 + 1)) ? COMP_Y : COMP_W;
         a_source = 2'd0;
         b_source = 2'd0;
         c_vertex = held_fp;
         c_comp   = a_comp;
         c_negate = 1'b1;
       end
-      6'(STEP_SUB_0 + 3), 6'(STEP_SUB_0 + 4), 6'(STEP_SUB_0 + 5): begin
+      7'(STEP_SUB_0 + 3), 7'(STEP_SUB_0 + 4), 7'(STEP_SUB_0 + 5): begin
         a_vertex = held_kq;
-        a_comp   = (step == 6'(STEP_SUB_0 + 3)) ? COMP_X : (step == 6'(STEP_SUB_0 + 4)) ? COMP_Y : COMP_W;
+        a_comp   = (step == 7'(STEP_SUB_0 + 3)) ? COMP_X : (step == 7'(STEP_SUB_0 + 4)) ? COMP_Y : COMP_W;
         a_source = 2'd0;
         b_source = 2'd0;
         c_vertex = held_fq;
         c_comp   = a_comp;
         c_negate = 1'b1;
       end
-      6'(STEP_T_P): begin
+      7'(STEP_START_Q): begin
+        b_source = 2'd1;
+      end
+      7'(STEP_T_P): begin
         a_vertex   = held_fp;
         a_comp     = COMP_Z;
         a_source   = 2'd0;
-        b_source   = 2'd1;
         c_constant = 1'b1;
       end
-      6'(STEP_T_Q): begin
+      7'(STEP_T_Q): begin
         a_vertex   = held_fq;
         a_comp     = COMP_Z;
         a_source   = 2'd0;
         b_source   = 2'd1;
         c_constant = 1'b1;
       end
-      6'(STEP_LERP_P), 6'(STEP_LERP_P + 1), 6'(STEP_LERP_P + 2): begin
-        a_source = (step == 6'(STEP_LERP_P)) ? 2'd1 : 2'd2;
+      7'(STEP_LERP_P), 7'(STEP_LERP_P + 1), 7'(STEP_LERP_P + 2): begin
+        a_source = (step == 7'(STEP_LERP_P)) ? 2'd1 : 2'd2;
         b_source = 2'd2;
         c_vertex = held_fp;
-        c_comp   = (step == 6'(STEP_LERP_P)) ? COMP_X : (step == 6'(STEP_LERP_P + 1)) ? COMP_Y : COMP_W;
+        c_comp   = (step == 7'(STEP_LERP_P)) ? COMP_X : (step == 7'(STEP_LERP_P + 1)) ? COMP_Y : COMP_W;
       end
-      6'(STEP_LERP_Q), 6'(STEP_LERP_Q + 1), 6'(STEP_LERP_Q + 2): begin
-        a_source = (step == 6'(STEP_LERP_Q)) ? 2'd1 : 2'd2;
+      7'(STEP_LERP_Q), 7'(STEP_LERP_Q + 1), 7'(STEP_LERP_Q + 2): begin
+        a_source = (step == 7'(STEP_LERP_Q)) ? 2'd1 : 2'd2;
         b_source = 2'd2;
         c_vertex = held_fq;
-        c_comp   = (step == 6'(STEP_LERP_Q)) ? COMP_X : (step == 6'(STEP_LERP_Q + 1)) ? COMP_Y : COMP_W;
+        c_comp   = (step == 7'(STEP_LERP_Q)) ? COMP_X : (step == 7'(STEP_LERP_Q + 1)) ? COMP_Y : COMP_W;
       end
       default: ;
     endcase
@@ -350,10 +359,14 @@ module scu_clip
       fma_c <= {c_operand[31] ^ c_negate, c_operand[30:0]};
   end
 
-  // The reciprocal input is held after the second load, so 1/d of Q stays
-  // on the output until it is used.
+  // d of Q waits here while the reciprocal of P runs
+  logic recip_start;
+  logic recip_done;
+
+  assign recip_start = active && ((step == 7'(STEP_START_P)) || (step == 7'(STEP_START_Q)));
+
   always_ff @(posedge clk) begin
-    if ((step == 6'(STEP_RECIP_P)) || (step == 6'(STEP_RECIP_Q)))
+    if ((step == 7'(STEP_RECIP_P)) || (step == 7'(STEP_RECIP_Q)))
       recip_a <= fma_y;
   end
 
@@ -365,10 +378,13 @@ module scu_clip
     .y   (fma_y)
   );
 
-  scu_fp_recip u_recip (
-    .clk (clk),
-    .a   (recip_a),
-    .y   (recip_y)
+  scu_fp_recip_seq u_recip (
+    .clk   (clk),
+    .rst   (rst),
+    .start (recip_start),
+    .a     (recip_a),
+    .done  (recip_done),
+    .y     (recip_y)
   );
 
   // Difference and result stash
@@ -377,9 +393,9 @@ module scu_clip
   logic stash_shift;
   logic stash_rotate;
 
-  assign stash_shift  = active && (((step >= 6'(STEP_SUB_OUT)) && (step < 6'(STEP_SUB_OUT + 6)))
-                               || ((step >= 6'(STEP_LERP_OUT)) && (step < 6'(STEP_LERP_OUT + 6))));
-  assign stash_rotate = active && (step >= 6'(STEP_LERP_P)) && (step < 6'(STEP_LERP_P + 6));
+  assign stash_shift  = active && (((step >= 7'(STEP_SUB_OUT)) && (step < 7'(STEP_SUB_OUT + 6)))
+                               || ((step >= 7'(STEP_LERP_OUT)) && (step < 7'(STEP_LERP_OUT + 6))));
+  assign stash_rotate = active && (step >= 7'(STEP_LERP_P)) && (step < 7'(STEP_LERP_P + 6));
 
   always_ff @(posedge clk) begin
     if (stash_shift || stash_rotate) begin
@@ -472,10 +488,13 @@ module scu_clip
       book_records <= held.reserve;
   end
 
-  // Nothing may arrive while the engine works
+  // Nothing may arrive while the engine works, and each reciprocal is out
+  // exactly when the schedule takes it
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (!rst) begin
       assert (!(in_valid && active));
+      assert (!(active && ((step == 7'(STEP_START_Q)) || (step == 7'(STEP_T_Q)))) || recip_done);
+    end
   end
 
 endmodule

@@ -20,8 +20,8 @@ module scu_divide
   // The three vertices share one lane and enter it on consecutive cycles, so
   // vertex i of a primitive arriving at T enters at T + i. Snap takes one more
   // register after the multiply-add, which puts the output at T + 23.
-  localparam int GUARD_AT  = MUL_LATENCY;
   localparam int PROJ_AT   = RECIP_LATENCY;
+  localparam int GUARD_AT  = RECIP_LATENCY + MUL_LATENCY;
   localparam int WRITE_AT  = RECIP_LATENCY + MUL_LATENCY + FMA_LATENCY;
   localparam int DIV_DEPTH = WRITE_AT + 3;
   localparam int Q_DELAY   = MUL_LATENCY + FMA_LATENCY;
@@ -57,8 +57,7 @@ module scu_divide
   // Vertex lane
   // --------------------------------------------------------------------------
   // Vertex 0 comes straight from the input, vertices 1 and 2 from hold
-  // registers, so the lane is one 2:1 mux ahead of the reciprocal and the
-  // guard-band multipliers.
+  // registers, so the lane is one 2:1 mux ahead of the reciprocal.
   vertex_t hold_next;
   vertex_t hold_last;
   vertex_t lane;
@@ -81,65 +80,6 @@ module scu_divide
     position[1] <= '{z: lane.z, y: lane.y, x: lane.x};
     for (int k = 2; k <= PROJ_AT; k++)
       position[k] <= position[k - 1];
-  end
-
-  // --------------------------------------------------------------------------
-  // Guard band
-  // --------------------------------------------------------------------------
-  // Comparisons read denormals as zeros, like every arithmetic input, and
-  // any NaN operand fails them.
-  function automatic logic fp_is_nan(input logic [31:0] v);
-    fp_is_nan = (v[30:23] == 8'hFF) && (v[22:0] != 23'd0);
-  endfunction
-
-  function automatic logic fp_abs_le(input logic [31:0] a, input logic [31:0] b);
-    logic a_zero;
-    logic b_zero;
-    a_zero = (a[30:23] == 8'h00);
-    b_zero = (b[30:23] == 8'h00);
-    if (fp_is_nan(a) || fp_is_nan(b))
-      fp_abs_le = 1'b0;
-    else if (a_zero && b_zero)
-      fp_abs_le = 1'b1;
-    else
-      fp_abs_le = !b[31] && (a[30:0] <= b[30:0]);
-  endfunction
-
-  logic [31:0] guard_x_w;
-  logic [31:0] guard_y_w;
-  logic        lane_w_positive;
-  logic [GUARD_AT:1] w_positive;
-  logic        vertex_bad;
-  logic        bad [GUARD_AT+1:WRITE_AT];
-
-  assign lane_w_positive = !lane.w[31] && (lane.w[30:23] != 8'h00) && !fp_is_nan(lane.w);
-
-  scu_fp_mul u_guard_x (
-    .clk (clk),
-    .a   (cfg.guard_x),
-    .b   (lane.w),
-    .y   (guard_x_w)
-  );
-
-  scu_fp_mul u_guard_y (
-    .clk (clk),
-    .a   (cfg.guard_y),
-    .b   (lane.w),
-    .y   (guard_y_w)
-  );
-
-  always_ff @(posedge clk) begin
-    w_positive <= {w_positive[GUARD_AT-1:1], lane_w_positive};
-  end
-
-  assign vertex_bad = !w_positive[GUARD_AT]
-                   || !fp_abs_le({1'b0, position[GUARD_AT].x[30:0]}, guard_x_w)
-                   || !fp_abs_le({1'b0, position[GUARD_AT].y[30:0]}, guard_y_w);
-
-  always_ff @(posedge clk) begin
-    bad[GUARD_AT + 1] <= vertex_bad;
-    for (int k = GUARD_AT + 2; k <= WRITE_AT; k++)
-      bad[k] <= bad[k - 1];
   end
 
   // --------------------------------------------------------------------------
@@ -209,6 +149,51 @@ module scu_divide
     q_delay[1] <= w_recip;
     for (int k = 2; k <= Q_DELAY; k++)
       q_delay[k] <= q_delay[k - 1];
+  end
+
+  // --------------------------------------------------------------------------
+  // Guard band
+  // --------------------------------------------------------------------------
+  // Comparisons read denormals as zeros, like every arithmetic input, and
+  // any NaN operand fails them.
+  function automatic logic fp_is_nan(input logic [31:0] v);
+    fp_is_nan = (v[30:23] == 8'hFF) && (v[22:0] != 23'd0);
+  endfunction
+
+  function automatic logic fp_abs_le(input logic [31:0] a, input logic [31:0] b);
+    logic a_zero;
+    logic b_zero;
+    a_zero = (a[30:23] == 8'h00);
+    b_zero = (b[30:23] == 8'h00);
+    if (fp_is_nan(a) || fp_is_nan(b))
+      fp_abs_le = 1'b0;
+    else if (a_zero && b_zero)
+      fp_abs_le = 1'b1;
+    else
+      fp_abs_le = !b[31] && (a[30:0] <= b[30:0]);
+  endfunction
+
+  // The test reads the projected products x_clip and y_clip, so the sign of
+  // w waits beside the reciprocal and the first multiply.
+  logic [GUARD_AT:1] w_positive;
+  logic              lane_w_positive;
+  logic              vertex_bad;
+  logic              bad [GUARD_AT+1:WRITE_AT];
+
+  assign lane_w_positive = !lane.w[31] && (lane.w[30:23] != 8'h00) && !fp_is_nan(lane.w);
+
+  always_ff @(posedge clk) begin
+    w_positive <= {w_positive[GUARD_AT-1:1], lane_w_positive};
+  end
+
+  assign vertex_bad = !w_positive[GUARD_AT]
+                   || !fp_abs_le({1'b0, x_clip[30:0]}, cfg.guard_x)
+                   || !fp_abs_le({1'b0, y_clip[30:0]}, cfg.guard_y);
+
+  always_ff @(posedge clk) begin
+    bad[GUARD_AT + 1] <= vertex_bad;
+    for (int k = GUARD_AT + 2; k <= WRITE_AT; k++)
+      bad[k] <= bad[k - 1];
   end
 
   // Snap

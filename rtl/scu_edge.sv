@@ -8,6 +8,7 @@ module scu_edge
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  div_prim_t   in_prim,
@@ -111,7 +112,20 @@ module scu_edge
   tag_t        s1_tag;
   depth_t      s1_depth;
 
-  always_ff @(posedge clk) begin
+  // Stage 1 loads only with a primitive and then holds it for the whole
+  // pass, because primitives arrive at least four cycles apart. Coefficients,
+  // corner position, mode fields and depths are therefore taken from here by
+  // the later stages instead of riding along.
+  logic input_clk;
+
+  scu_clock_gate input_gate (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (scan_en),
+    .gclk    (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     s1_dx1       <= in_dx1;
     s1_dy1       <= in_dy1;
     s1_dx2       <= in_dx2;
@@ -285,107 +299,97 @@ module scu_edge
   assign line2_dy2  = s1_x_major2 ? step_y : 25'd0;
   assign line2_area = apex_area(s1_dx2, s1_dy2, s1_x_major2, s1_x_wrap, s1_y_wrap);
 
-  logic [24:0] s2_dx1;
-  logic [24:0] s2_dy1;
-  logic [24:0] s2_dx2;
-  logic [24:0] s2_dy2;
+  // Stage 2 registers: the area in carry-save form, the virtual areas and
+  // the choices that the plane operands need
+  logic [50:0] s2_sum;
+  logic [50:0] s2_carry;
   logic [50:0] s2_virtual_area;
   logic        s2_virtual_zero;
   logic        s2_virtual;
-  logic [24:0] s2_alt_dx1;
-  logic [24:0] s2_alt_dy1;
-  logic [24:0] s2_alt_dx2;
-  logic [24:0] s2_alt_dy2;
   logic [50:0] s2_alt_area;
-  logic [31:0] s2_alt_z1;
-  logic [31:0] s2_alt_q1;
   logic        s2_alt_use;
-  logic [50:0] s2_sum;
-  logic [50:0] s2_carry;
-  logic [24:0] s2_a0;
-  logic [24:0] s2_b0;
-  logic [24:0] s2_a1;
-  logic [24:0] s2_b1;
-  logic [24:0] s2_a2;
-  logic [24:0] s2_b2;
-  logic [23:0] s2_x0;
-  logic [23:0] s2_y0;
-  tag_t        s2_tag;
-  depth_t      s2_depth;
 
   always_ff @(posedge clk) begin
-    s2_sum   <= tree_sum;
-    s2_carry <= tree_carry;
-    s2_a0    <= next_a0;
-    s2_b0    <= next_b0;
-    s2_a1    <= next_a1;
-    s2_b1    <= next_b1;
-    s2_a2    <= next_a2;
-    s2_b2    <= next_b2;
-    s2_x0    <= s1_x0;
-    s2_y0    <= s1_y0;
-    s2_tag   <= s1_tag;
-
-    // Primary plane operands
-    s2_dx1     <= s1_is_point ? step_x : s1_dx1;
-    s2_dy1     <= s1_is_point ? 25'd0     : s1_dy1;
-    s2_virtual <= s1_is_point || s1_is_line;
+    s2_sum          <= tree_sum;
+    s2_carry        <= tree_carry;
+    s2_virtual      <= s1_is_point || s1_is_line;
     s2_virtual_zero <= s1_is_line && (s1_dx1 == 25'd0) && (s1_dy1 == 25'd0);
-    if (s1_is_point) begin
-      s2_dx2          <= 25'd0;
-      s2_dy2          <= step_y;
-      s2_virtual_area <= point_area;
-    end else if (s1_is_line) begin
-      s2_dx2          <= line1_dx2;
-      s2_dy2          <= line1_dy2;
-      s2_virtual_area <= line1_area;
-    end else begin
-      s2_dx2          <= s1_dx2;
-      s2_dy2          <= s1_dy2;
-      s2_virtual_area <= line1_area;
-    end
-
-    // Primary depths, virtual vertices take those of v0
-    s2_depth.z0 <= s1_depth.z0;
-    s2_depth.q0 <= s1_depth.q0;
-    s2_depth.z1 <= s1_is_point ? s1_depth.z0 : s1_depth.z1;
-    s2_depth.q1 <= s1_is_point ? s1_depth.q0 : s1_depth.q1;
-    s2_depth.z2 <= (s1_is_point || s1_is_line) ? s1_depth.z0 : s1_depth.z2;
-    s2_depth.q2 <= (s1_is_point || s1_is_line) ? s1_depth.q0 : s1_depth.q2;
-
-    // Alternate operands: line to v1, else line to v2, else a point
-    s2_alt_use <= (s1_tag.mode.kind == KIND_TRI) && (s1_tag.mode.poly_mode == POLY_POINT)
-               && (s1_tag.part != PART_WHOLE);
-    if (!s1_v1_at_v0) begin
-      s2_alt_dx1  <= s1_dx1;
-      s2_alt_dy1  <= s1_dy1;
-      s2_alt_dx2  <= line1_dx2;
-      s2_alt_dy2  <= line1_dy2;
+    s2_virtual_area <= s1_is_point ? point_area : line1_area;
+    s2_alt_use      <= (s1_tag.mode.kind == KIND_TRI) && (s1_tag.mode.poly_mode == POLY_POINT)
+                    && (s1_tag.part != PART_WHOLE);
+    if (!s1_v1_at_v0)
       s2_alt_area <= line1_area;
-      s2_alt_z1   <= s1_depth.z1;
-      s2_alt_q1   <= s1_depth.q1;
-    end else if (!s1_v2_at_v0) begin
-      s2_alt_dx1  <= s1_dx2;
-      s2_alt_dy1  <= s1_dy2;
-      s2_alt_dx2  <= line2_dx2;
-      s2_alt_dy2  <= line2_dy2;
+    else if (!s1_v2_at_v0)
       s2_alt_area <= line2_area;
-      s2_alt_z1   <= s1_depth.z2;
-      s2_alt_q1   <= s1_depth.q2;
-    end else begin
-      s2_alt_dx1  <= step_x;
-      s2_alt_dy1  <= 25'd0;
-      s2_alt_dx2  <= 25'd0;
-      s2_alt_dy2  <= step_y;
+    else
       s2_alt_area <= point_area;
-      s2_alt_z1   <= s1_depth.z0;
-      s2_alt_q1   <= s1_depth.q0;
-    end
   end
 
   // --------------------------------------------------------------------------
   // Stage 3: area and conversion operands
   // --------------------------------------------------------------------------
+  // Primary plane operands are the record's triangle. The alternate set is
+  // the line or point that a zero-area part uses in point mode: the line to
+  // v1, else the line to v2, else a point. Both come straight from stage 1.
+  logic [24:0] primary_dx1;
+  logic [24:0] primary_dy1;
+  logic [24:0] primary_dx2;
+  logic [24:0] primary_dy2;
+  logic [24:0] alt_dx1;
+  logic [24:0] alt_dy1;
+  logic [24:0] alt_dx2;
+  logic [24:0] alt_dy2;
+
+  always_comb begin
+    primary_dx1 = s1_is_point ? step_x : s1_dx1;
+    primary_dy1 = s1_is_point ? 25'd0  : s1_dy1;
+    if (s1_is_point) begin
+      primary_dx2 = 25'd0;
+      primary_dy2 = step_y;
+    end else if (s1_is_line) begin
+      primary_dx2 = line1_dx2;
+      primary_dy2 = line1_dy2;
+    end else begin
+      primary_dx2 = s1_dx2;
+      primary_dy2 = s1_dy2;
+    end
+
+    if (!s1_v1_at_v0) begin
+      alt_dx1 = s1_dx1;
+      alt_dy1 = s1_dy1;
+      alt_dx2 = line1_dx2;
+      alt_dy2 = line1_dy2;
+    end else if (!s1_v2_at_v0) begin
+      alt_dx1 = s1_dx2;
+      alt_dy1 = s1_dy2;
+      alt_dx2 = line2_dx2;
+      alt_dy2 = line2_dy2;
+    end else begin
+      alt_dx1 = step_x;
+      alt_dy1 = 25'd0;
+      alt_dx2 = 25'd0;
+      alt_dy2 = step_y;
+    end
+  end
+
+  // Kogge-Stone sum, written here rather than as a submodule so that the
+  // mapper sees the whole stage and keeps the prefix tree shallow
+  function automatic logic [51:0] prefix_sum(input logic [51:0] a, input logic [51:0] b);
+    logic [51:0] generate_bits;
+    logic [51:0] propagate_bits;
+    logic [51:0] half_sum;
+    half_sum       = a ^ b;
+    generate_bits  = a & b;
+    propagate_bits = half_sum;
+    for (int span = 1; span < 52; span = span * 2) begin
+      for (int i = 51; i >= span; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
+    end
+    prefix_sum = half_sum ^ {generate_bits[50:0], 1'b0};
+  endfunction
+
   logic [50:0] triangle_area;
   logic [50:0] record_area;
   logic        record_zero;
@@ -395,12 +399,7 @@ module scu_edge
   // the alternate operands must be chosen in this same cycle.
   logic triangle_zero;
 
-  scu_prefix_add #(.WIDTH(51)) u_area_add (
-    .a   (s2_sum),
-    .b   (s2_carry),
-    .sum (triangle_area)
-  );
-
+  assign triangle_area = 51'(prefix_sum({1'b0, s2_sum}, {1'b0, s2_carry}));
   assign triangle_zero = ((s2_sum ^ s2_carry) == {(s2_sum[49:0] | s2_carry[49:0]), 1'b0});
   assign record_area   = s2_virtual ? s2_virtual_area : triangle_area;
   assign record_zero   = s2_virtual ? s2_virtual_zero : triangle_zero;
@@ -413,40 +412,17 @@ module scu_edge
   logic [50:0] s3_plane_area;
   logic [50:0] s3_area;
   logic        s3_zero;
-  logic [24:0] s3_a0;
-  logic [24:0] s3_b0;
-  logic [24:0] s3_a1;
-  logic [24:0] s3_b1;
-  logic [24:0] s3_a2;
-  logic [24:0] s3_b2;
-  logic [23:0] s3_x0;
-  logic [23:0] s3_y0;
-  tag_t        s3_tag;
-  depth_t      s3_depth;
+  logic        s3_alternate;
 
   always_ff @(posedge clk) begin
-    s3_dx1        <= alternate ? s2_alt_dx1  : s2_dx1;
-    s3_dy1        <= alternate ? s2_alt_dy1  : s2_dy1;
-    s3_dx2        <= alternate ? s2_alt_dx2  : s2_dx2;
-    s3_dy2        <= alternate ? s2_alt_dy2  : s2_dy2;
+    s3_dx1        <= alternate ? alt_dx1     : primary_dx1;
+    s3_dy1        <= alternate ? alt_dy1     : primary_dy1;
+    s3_dx2        <= alternate ? alt_dx2     : primary_dx2;
+    s3_dy2        <= alternate ? alt_dy2     : primary_dy2;
     s3_plane_area <= alternate ? s2_alt_area : record_area;
     s3_area       <= record_area;
     s3_zero       <= record_zero;
-    s3_a0         <= s2_a0;
-    s3_b0         <= s2_b0;
-    s3_a1         <= s2_a1;
-    s3_b1         <= s2_b1;
-    s3_a2         <= s2_a2;
-    s3_b2         <= s2_b2;
-    s3_x0         <= s2_x0;
-    s3_y0         <= s2_y0;
-    s3_tag        <= s2_tag;
-    s3_depth.z0   <= s2_depth.z0;
-    s3_depth.q0   <= s2_depth.q0;
-    s3_depth.z1   <= alternate ? s2_alt_z1 : s2_depth.z1;
-    s3_depth.q1   <= alternate ? s2_alt_q1 : s2_depth.q1;
-    s3_depth.z2   <= alternate ? s2_depth.z0 : s2_depth.z2;
-    s3_depth.q2   <= alternate ? s2_depth.q0 : s2_depth.q2;
+    s3_alternate  <= alternate;
   end
 
   // --------------------------------------------------------------------------
@@ -490,103 +466,142 @@ module scu_edge
   logic        s3_negative;
   logic        s3_back;
   logic        s3_cull;
+  logic        first_clk;
   logic [50:0] first_area;
   logic        first_zero;
   logic        first_reject;
 
   assign s3_negative = s3_area[50];
-  assign s3_back     = (!s3_negative && !s3_zero) == s3_tag.mode.front_cw;
-  assign s3_cull     = s3_zero || (s3_back ? s3_tag.mode.cull_mode[1] : s3_tag.mode.cull_mode[0]);
+  assign s3_back     = (!s3_negative && !s3_zero) == s1_tag.mode.front_cw;
+  assign s3_cull     = s3_zero || (s3_back ? s1_tag.mode.cull_mode[1] : s1_tag.mode.cull_mode[0]);
 
-  always_ff @(posedge clk) begin
-    if (valid[3] && (s3_tag.part == PART_FIRST)) begin
-      first_area   <= s3_area;
-      first_zero   <= s3_zero;
-      first_reject <= s3_tag.guard_reject;
-    end
-  end
-
-  logic [51:0] pair_sum;
-
-  scu_prefix_add #(.WIDTH(52)) u_pair_add (
-    .a   ({first_area[50], first_area}),
-    .b   ({s3_area[50], s3_area}),
-    .sum (pair_sum)
+  scu_clock_gate first_gate (
+    .clk     (clk),
+    .en      (valid[3] && (s1_tag.part == PART_FIRST)),
+    .test_en (scan_en),
+    .gclk    (first_clk)
   );
 
-  edge_side_t s4_side;
-  depth_t     s4_depth;
-  logic       s4_second;
-  logic       s4_pair_reject;
-  logic       s4_pair_zero;
-  logic       s4_pair_negative;
-  logic       s4_first_zero;
-  logic       s4_pair_cw;
-  logic [1:0] s4_pair_cull;
+  always_ff @(posedge first_clk) begin
+    first_area   <= s3_area;
+    first_zero   <= s3_zero;
+    first_reject <= s1_tag.guard_reject;
+  end
+
+  logic [51:0] pair_first;
+  logic [51:0] pair_second;
+  logic [51:0] pair_sum;
+  logic        pair_zero;
+
+  assign pair_first  = {first_area[50], first_area};
+  assign pair_second = {s3_area[50], s3_area};
+  assign pair_sum    = prefix_sum(pair_first, pair_second);
+  assign pair_zero   = ((pair_first ^ pair_second) == {(pair_first[50:0] | pair_second[50:0]), 1'b0});
+
+  logic [50:0] s4_area;
+  logic        s4_zero;
+  logic        s4_back;
+  logic        s4_drop;
+  logic        s4_alternate;
+  logic        s4_pair_reject;
+  logic        s4_pair_zero;
+  logic        s4_pair_negative;
+  logic        s4_first_zero;
 
   always_ff @(posedge clk) begin
-    s4_side.mode                <= s3_tag.mode;
-    s4_side.part                <= s3_tag.part;
-    s4_side.edge_mask           <= s3_tag.edge_mask;
-    s4_side.vtx_mask            <= s3_tag.vtx_mask;
-    s4_side.reserve             <= s3_tag.reserve;
-    s4_side.zero_area           <= s3_zero;
-    s4_side.back_facing         <= (s3_tag.mode.kind == KIND_TRI) && s3_back;
-    s4_side.fields.area         <= s3_area;
-    s4_side.fields.b2           <= s3_b2;
-    s4_side.fields.a2           <= s3_a2;
-    s4_side.fields.b1           <= s3_b1;
-    s4_side.fields.a1           <= s3_a1;
-    s4_side.fields.b0           <= s3_b0;
-    s4_side.fields.a0           <= s3_a0;
-    s4_side.fields.y0           <= s3_y0;
-    s4_side.fields.x0           <= s3_x0;
-    s4_depth                    <= s3_depth;
-    s4_second                   <= (s3_tag.part == PART_SECOND);
-    s4_pair_reject              <= first_reject || s3_tag.guard_reject;
-    s4_pair_zero                <= (pair_sum == 52'd0);
-    s4_pair_negative            <= pair_sum[51];
-    s4_first_zero               <= first_zero;
-    s4_pair_cw                  <= s3_tag.mode.front_cw;
-    s4_pair_cull                <= s3_tag.mode.cull_mode;
+    s4_area          <= s3_area;
+    s4_zero          <= s3_zero;
+    s4_back          <= (s1_tag.mode.kind == KIND_TRI) && s3_back;
+    s4_alternate     <= s3_alternate;
+    s4_pair_reject   <= first_reject || s1_tag.guard_reject;
+    s4_pair_zero     <= pair_zero;
+    s4_pair_negative <= pair_sum[51];
+    s4_first_zero    <= first_zero;
 
     // Parts are decided as a pair, so a part drops here only on its own
     // guard-band reject. Lines drop when their end points coincide.
-    case (s3_tag.mode.kind)
-      KIND_TRI:   s4_side.drop <= s3_tag.guard_reject || ((s3_tag.part == PART_WHOLE) && s3_cull);
-      KIND_LINE:  s4_side.drop <= s3_tag.guard_reject || s3_zero;
-      default:    s4_side.drop <= s3_tag.guard_reject;
+    case (s1_tag.mode.kind)
+      KIND_TRI:   s4_drop <= s1_tag.guard_reject || ((s1_tag.part == PART_WHOLE) && s3_cull);
+      KIND_LINE:  s4_drop <= s1_tag.guard_reject || s3_zero;
+      default:    s4_drop <= s1_tag.guard_reject;
     endcase
   end
 
   // --------------------------------------------------------------------------
   // Stage 5: pair decision and output registers
   // --------------------------------------------------------------------------
-  logic pair_back_next;
-  logic pair_cull_next;
+  // Virtual vertices take the depth of v0. The alternate line or point takes
+  // the depth of the vertex it runs to.
+  logic       pair_back_next;
+  logic       pair_cull_next;
+  logic [31:0] alt_z1;
+  logic [31:0] alt_q1;
 
-  assign pair_back_next = (!s4_pair_negative && !s4_pair_zero) == s4_pair_cw;
-  assign pair_cull_next = s4_pair_zero || (pair_back_next ? s4_pair_cull[1] : s4_pair_cull[0]);
+  assign pair_back_next = (!s4_pair_negative && !s4_pair_zero) == s1_tag.mode.front_cw;
+  assign pair_cull_next = s4_pair_zero || (pair_back_next ? s1_tag.mode.cull_mode[1]
+                                                          : s1_tag.mode.cull_mode[0]);
+
+  always_comb begin
+    if (!s1_v1_at_v0) begin
+      alt_z1 = s1_depth.z1;
+      alt_q1 = s1_depth.q1;
+    end else if (!s1_v2_at_v0) begin
+      alt_z1 = s1_depth.z2;
+      alt_q1 = s1_depth.q2;
+    end else begin
+      alt_z1 = s1_depth.z0;
+      alt_q1 = s1_depth.q0;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    out_side         <= s4_side;
-    out_plane.z0     <= s4_depth.z0;
-    out_plane.z1     <= s4_depth.z1;
-    out_plane.z2     <= s4_depth.z2;
-    out_plane.q0     <= s4_depth.q0;
-    out_plane.q1     <= s4_depth.q1;
-    out_plane.q2     <= s4_depth.q2;
+    out_side.mode               <= s1_tag.mode;
+    out_side.part               <= s1_tag.part;
+    out_side.edge_mask          <= s1_tag.edge_mask;
+    out_side.vtx_mask           <= s1_tag.vtx_mask;
+    out_side.reserve            <= s1_tag.reserve;
+    out_side.drop               <= s4_drop;
+    out_side.zero_area          <= s4_zero;
+    out_side.back_facing        <= s4_back;
+    out_side.fields.area        <= s4_area;
+    out_side.fields.b2          <= next_b2;
+    out_side.fields.a2          <= next_a2;
+    out_side.fields.b1          <= next_b1;
+    out_side.fields.a1          <= next_a1;
+    out_side.fields.b0          <= next_b0;
+    out_side.fields.a0          <= next_a0;
+    out_side.fields.y0          <= s1_y0;
+    out_side.fields.x0          <= s1_x0;
+
+    out_plane.z0 <= s1_depth.z0;
+    out_plane.q0 <= s1_depth.q0;
+    if (s4_alternate) begin
+      out_plane.z1 <= alt_z1;
+      out_plane.q1 <= alt_q1;
+    end else begin
+      out_plane.z1 <= s1_is_point ? s1_depth.z0 : s1_depth.z1;
+      out_plane.q1 <= s1_is_point ? s1_depth.q0 : s1_depth.q1;
+    end
+    out_plane.z2 <= (s4_alternate || s1_is_point || s1_is_line) ? s1_depth.z0 : s1_depth.z2;
+    out_plane.q2 <= (s4_alternate || s1_is_point || s1_is_line) ? s1_depth.q0 : s1_depth.q2;
+
     pair_drop        <= s4_pair_reject || pair_cull_next;
     pair_back        <= pair_back_next;
     pair_first_zero  <= s4_first_zero;
-    pair_second_zero <= s4_side.zero_area;
+    pair_second_zero <= s4_zero;
   end
 
   always_ff @(posedge clk) begin
     if (rst)
       pair_valid <= 1'b0;
     else
-      pair_valid <= valid[4] && s4_second;
+      pair_valid <= valid[4] && (s1_tag.part == PART_SECOND);
+  end
+
+  // Stage 1 holds a primitive for four cycles
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!(in_valid && (valid[3:1] != 3'd0)));
   end
 
 endmodule

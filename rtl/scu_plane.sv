@@ -8,6 +8,7 @@ module scu_plane
 (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
   input  logic       in_valid,
   input  plane_in_t  in_plane,
   input  edge_side_t in_side,
@@ -63,13 +64,29 @@ module scu_plane
     .y   (reciprocal)
   );
 
-  always_ff @(posedge clk) begin
-    if (valid_delay[RECIP_LATENCY]) begin
-      reciprocal_first <= reciprocal;
-    end
-    if (valid_delay[RECIP_LATENCY+2]) begin
-      reciprocal_lane <= reciprocal_first;
-    end
+  logic first_clk;
+  logic lane_clk;
+
+  scu_clock_gate reciprocal_first_gate (
+    .clk     (clk),
+    .en      (valid_delay[RECIP_LATENCY]),
+    .test_en (scan_en),
+    .gclk    (first_clk)
+  );
+
+  scu_clock_gate reciprocal_lane_gate (
+    .clk     (clk),
+    .en      (valid_delay[RECIP_LATENCY+2]),
+    .test_en (scan_en),
+    .gclk    (lane_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    reciprocal_first <= reciprocal;
+  end
+
+  always_ff @(posedge lane_clk) begin
+    reciprocal_lane <= reciprocal_first;
   end
 
   // --------------------------------------------------------------------------
@@ -84,37 +101,74 @@ module scu_plane
   logic [31:0] dy1_first;
   logic [31:0] dx2_lane;
   logic [31:0] dy1_lane;
-  logic [31:0] dx1_delay [3];
-  logic [31:0] dy2_delay [3];
+  logic [31:0] dx1_first;
+  logic [31:0] dy2_first;
+  logic [31:0] dx1_middle;
+  logic [31:0] dy2_middle;
+  logic [31:0] dx1_late;
+  logic [31:0] dy2_late;
   logic [31:0] dx1_lane;
   logic [31:0] dy2_lane;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      z0_hold      <= in_plane.z0;
-      z2_hold      <= in_plane.z2;
-      q0_hold      <= in_plane.q0;
-      q1_hold      <= in_plane.q1;
-      q2_hold      <= in_plane.q2;
-      dx2_first    <= in_plane.dx2;
-      dy1_first    <= in_plane.dy1;
-      dx1_delay[0] <= in_plane.dx1;
-      dy2_delay[0] <= in_plane.dy2;
-    end
-    if (valid_delay[4]) begin
-      dx2_lane     <= dx2_first;
-      dy1_lane     <= dy1_first;
-      dx1_delay[1] <= dx1_delay[0];
-      dy2_delay[1] <= dy2_delay[0];
-    end
-    if (valid_delay[8]) begin
-      dx1_delay[2] <= dx1_delay[1];
-      dy2_delay[2] <= dy2_delay[1];
-    end
-    if (valid_delay[9]) begin
-      dx1_lane <= dx1_delay[2];
-      dy2_lane <= dy2_delay[2];
-    end
+  // Operand registers load on gated clocks, one gate for each tap
+  logic       input_clk;
+  logic [2:0] tap_clk;
+
+  scu_clock_gate input_gate (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (scan_en),
+    .gclk    (input_clk)
+  );
+
+  scu_clock_gate tap4_gate (
+    .clk     (clk),
+    .en      (valid_delay[4]),
+    .test_en (scan_en),
+    .gclk    (tap_clk[0])
+  );
+
+  scu_clock_gate tap8_gate (
+    .clk     (clk),
+    .en      (valid_delay[8]),
+    .test_en (scan_en),
+    .gclk    (tap_clk[1])
+  );
+
+  scu_clock_gate tap9_gate (
+    .clk     (clk),
+    .en      (valid_delay[9]),
+    .test_en (scan_en),
+    .gclk    (tap_clk[2])
+  );
+
+  always_ff @(posedge input_clk) begin
+    z0_hold      <= in_plane.z0;
+    z2_hold      <= in_plane.z2;
+    q0_hold      <= in_plane.q0;
+    q1_hold      <= in_plane.q1;
+    q2_hold      <= in_plane.q2;
+    dx2_first    <= in_plane.dx2;
+    dy1_first    <= in_plane.dy1;
+    dx1_first    <= in_plane.dx1;
+    dy2_first    <= in_plane.dy2;
+  end
+
+  always_ff @(posedge tap_clk[0]) begin
+    dx2_lane     <= dx2_first;
+    dy1_lane     <= dy1_first;
+    dx1_middle <= dx1_first;
+    dy2_middle <= dy2_first;
+  end
+
+  always_ff @(posedge tap_clk[1]) begin
+    dx1_late <= dx1_middle;
+    dy2_late <= dy2_middle;
+  end
+
+  always_ff @(posedge tap_clk[2]) begin
+    dx1_lane <= dx1_late;
+    dy2_lane <= dy2_late;
   end
 
   // Differences from lane 0, held for step 2. Taps 4 and 6 line up dz2, dz1,
@@ -208,12 +262,27 @@ module scu_plane
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SIDE_SLOTS; slot++) begin
-      if (in_valid && write_slot == 3'(slot)) begin
-        side_slot[slot] <= '{side: in_side, z0: in_plane.z0, q0: in_plane.q0};
-      end
+  // Each slot loads on its own gated clock, which saves an enable mux on
+  // every bit because the library has no enable flop
+  for (genvar slot = 0; slot < SIDE_SLOTS; slot++) begin : g_slot
+    logic        slot_clk;
+    side_entry_t entry;
+
+    scu_clock_gate slot_gate (
+      .clk     (clk),
+      .en      (in_valid && (write_slot == 3'(slot))),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      entry <= '{side: in_side, z0: in_plane.z0, q0: in_plane.q0};
     end
+
+    assign side_slot[slot] = entry;
+  end
+
+  always_ff @(posedge clk) begin
     side_out <= side_slot[read_slot];
   end
 
@@ -224,16 +293,27 @@ module scu_plane
   logic [31:0] dzdx;
   logic [31:0] dqdy;
 
-  always_ff @(posedge clk) begin
-    if (valid_delay[20]) begin
-      dzdy <= gradient;
-    end
-    if (valid_delay[21]) begin
-      dzdx <= gradient;
-    end
-    if (valid_delay[22]) begin
-      dqdy <= gradient;
-    end
+  logic [2:0] result_clk;
+
+  for (genvar k = 0; k < 3; k++) begin : g_result_gate
+    scu_clock_gate result_gate (
+      .clk     (clk),
+      .en      (valid_delay[20 + k]),
+      .test_en (scan_en),
+      .gclk    (result_clk[k])
+    );
+  end
+
+  always_ff @(posedge result_clk[0]) begin
+    dzdy <= gradient;
+  end
+
+  always_ff @(posedge result_clk[1]) begin
+    dzdx <= gradient;
+  end
+
+  always_ff @(posedge result_clk[2]) begin
+    dqdy <= gradient;
   end
 
   assign out_plane = '{

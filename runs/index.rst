@@ -1,0 +1,12 @@
+==========================================
+Gyula-SCU run records
+==========================================
+
+Each run of the flow that decided something is listed in the table below. Its
+record has the run's number in its title. Figures are at the SS corner unless a record says otherwise.
+
+==== ============ ================ ========== ======== ======= ========= ========= ============
+Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC       Cells       
+==== ============ ================ ========== ======== ======= ========= ========= ============
+01   2026-12-23   placement        -144       -53.6    +14     23.6% est n/a       167,145     
+==== ============ ================ ========== ======== ======= ========= ========= ============
