@@ -49,10 +49,12 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# The notched core is sized for 54% utilization. The first synthesis gave
-# 20,568 um2 of cells, scan flops add 1,725 um2 and the SRAMs 8,730 um2, so
-# the core needs 57,452 um2 and the bounding box is 284.04 um square.
-export SCU_BOX_UM    ?= 284.04
+# The notched core is sized for 54% utilization. The second synthesis gave
+# 17,692 um2 of cells (137,914 cells), the scan swap adds 1,505 um2 (20,649
+# flops at 0.0729 um2) and the SRAMs 8,730 um2, so the core needs 51,717 um2.
+# A notched core of (b - 2m)(b/2 - 2m) + (b/2 - 2m)(b/2) with m = 2.16 um
+# reaches that at b = 268.38 um, a whole number of 0.54 um row pairs.
+export SCU_BOX_UM    ?= 268.38
 export SCU_MARGIN_UM  = 2.16
 export DIE_AREA       = $(shell awk -v b=$(SCU_BOX_UM) 'BEGIN { h = b / 2; \
                           print 0, 0, b, 0, b, h, h, h, h, b, 0, b }')
