@@ -567,3 +567,37 @@ balanced within one flop, and chain 15 holds the ring flops. The chains invert
 because the ASAP7 scan flop has only an inverted output. Clock gates
 (``scu_clock_gate``) take ``scan_en`` on their test enable. No chain ends on a
 synchronizer's first stage.
+
+11. Size
+========
+
+The planned sizes are corrected from the second full-size synthesis (run 02 of
+the run records), as the table below gives. Counts include each unit's
+arithmetic instances.
+
+======================== ========= ======== ===================================
+Unit                     Planned   Built    Main contents
+======================== ========= ======== ===================================
+scu_divide               9,000     46,415   1 reciprocal, 3 multipliers, 3 FMA,
+                                            2 snap units, 23 stages
+scu_plane and lanes      22,000    37,817   2 FMA, 2 multipliers, 1 reciprocal,
+                                            6 sideband slots
+scu_edge                 7,000     18,066   25 x 25 area products, 5 converters
+scu_clip                 6,000     15,272   1 FMA, sequential reciprocal, engine
+assembler and expander   6,000     7,274    assembler, expander, vertex store
+output, ring, config     2,000     11,791   record staging, ring node, hold,
+                                            pending and active sets
+top level                          1,267    port registers
+total                    52,000    137,914
+======================== ========= ======== ===================================
+
+The floating-point units set the size. A pipelined FMA maps to about 6,900
+cells, a multiplier to about 3,600 and a correctly rounded reciprocal to about
+6,250 in the kit's cells, each with 230 to 1,250 pipeline flops, and the
+divide needs three FMAs and three multipliers to form nine products and nine
+multiply-adds every four cycles. The flops of the kit have only an inverted
+output, so most of the 20,649 flops bring an inverter too.
+
+``LANES`` stays at 4. Three lanes give an interval of 6 cycles, which misses
+the throughput target of 4, and a fifth lane would never be used by the
+four-step schedule.

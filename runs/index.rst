@@ -9,4 +9,5 @@ record has the run's number in its title. Figures are at the SS corner unless a 
 Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC       Cells       
 ==== ============ ================ ========== ======== ======= ========= ========= ============
 01   2026-12-23   placement        -144       -53.6    +14     23.6% est n/a       167,145     
+02   2026-12-23   placement        -89        -10.8    +13     23.6% est n/a       138,574     
 ==== ============ ================ ========== ======== ======= ========= ========= ============
