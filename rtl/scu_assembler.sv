@@ -637,9 +637,9 @@ module scu_assembler
     out_prim <= build_prim;
   end
 
-  // The clip raises busy only once a split primitive sits at its input, so
-  // launches stay blocked while the primitive is in the output register and
-  // for one cycle more, until the clip's own busy is seen.
+  // The clip's busy is registered and rises two cycles after the build, so
+  // launches are held here while the split primitive is in the output
+  // register and in the clip's input register.
   always_ff @(posedge clk) begin
     if (port_rst) begin
       out_valid  <= 1'b0;
@@ -647,6 +647,37 @@ module scu_assembler
     end else begin
       out_valid  <= build_load;
       split_hold <= {split_hold[0], build_load & build_split};
+    end
+  end
+
+  // Split window check
+  // The window runs from the build until the first cycle after it in which
+  // the clip's busy has been seen and has fallen again.
+  logic split_pending;
+  logic split_busy_seen;
+  logic split_window;
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      split_pending   <= 1'b0;
+      split_busy_seen <= 1'b0;
+    end else if (build_load && build_split) begin
+      split_pending   <= 1'b1;
+      split_busy_seen <= 1'b0;
+    end else if (split_pending && clip_busy) begin
+      split_busy_seen <= 1'b1;
+    end else if (split_pending && split_busy_seen) begin
+      split_pending   <= 1'b0;
+      split_busy_seen <= 1'b0;
+    end
+  end
+
+  assign split_window = (build_load && build_split)
+                     || (split_pending && !(split_busy_seen && !clip_busy));
+
+  always_ff @(posedge clk) begin
+    if (!port_rst) begin
+      assert (!(launch && split_window));
     end
   end
 

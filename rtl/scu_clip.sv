@@ -208,22 +208,24 @@ module scu_clip
   assign emit_first  = active && (step == 7'(STEP_EMIT));
   assign emit_second = active && held_one_behind && !held_line && (step == step_second);
 
+  // Busy is a copy of active in its own flop, so the assembler's launch path
+  // starts at a register. It rises one cycle after the split primitive is at
+  // the input, and the assembler blocks that cycle itself.
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
+      busy   <= 1'b0;
       step   <= 7'd0;
     end else if (in_split) begin
       active <= 1'b1;
+      busy   <= 1'b1;
       step   <= 7'd0;
     end else if (active) begin
       active <= (step != step_done);
+      busy   <= (step != step_done);
       step   <= step + 7'd1;
     end
   end
-
-  // Busy covers the input cycle, so the assembler cannot launch while a split
-  // primitive waits here. This is a short combinational path from in_prim.
-  assign busy = in_split || active;
 
   // --------------------------------------------------------------------------
   // Operand selection
@@ -493,6 +495,7 @@ module scu_clip
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(in_valid && active));
+      assert (busy == active);
       assert (!(active && ((step == 7'(STEP_START_Q)) || (step == 7'(STEP_T_Q)))) || recip_done);
     end
   end

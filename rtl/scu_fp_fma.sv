@@ -52,7 +52,7 @@ module scu_fp_fma (
   endfunction
 
   // --------------------------------------------------------------------------
-  // Stage 1: unpack, exponents, Booth rows, three carry-save levels
+  // Stage 1: unpack, exponents, Booth rows, two carry-save levels
   // --------------------------------------------------------------------------
   logic        sign_a;
   logic        sign_b;
@@ -86,7 +86,6 @@ module scu_fp_fma (
   logic [WINDOW-1:0] rows [ROWS];
   logic [WINDOW-1:0] level1 [9];
   logic [WINDOW-1:0] level2 [6];
-  logic [WINDOW-1:0] level3 [4];
 
   assign sign_a = a[31];
   assign sign_b = b[31];
@@ -169,7 +168,7 @@ module scu_fp_fma (
     end
   end
 
-  // Carry-save levels 13 to 9 to 6 to 4
+  // Carry-save levels 13 to 9 to 6
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       level1[2*g]   = csa_sum(rows[3*g], rows[3*g+1], rows[3*g+2]);
@@ -181,15 +180,10 @@ module scu_fp_fma (
       level2[2*g]   = csa_sum(level1[3*g], level1[3*g+1], level1[3*g+2]);
       level2[2*g+1] = csa_carry(level1[3*g], level1[3*g+1], level1[3*g+2]);
     end
-
-    for (int g = 0; g < 2; g++) begin
-      level3[2*g]   = csa_sum(level2[3*g], level2[3*g+1], level2[3*g+2]);
-      level3[2*g+1] = csa_carry(level2[3*g], level2[3*g+1], level2[3*g+2]);
-    end
   end
 
   // Stage 1 registers
-  logic [WINDOW-1:0] rows_2 [4];
+  logic [WINDOW-1:0] rows_2 [6];
   logic [23:0]       mant_c_2;
   logic [6:0]        shift_amount_2;
   logic [9:0]        exponent_base_2;
@@ -201,7 +195,7 @@ module scu_fp_fma (
   logic              special_sign_2;
 
   always_ff @(posedge clk) begin
-    rows_2          <= level3;
+    rows_2          <= level2;
     mant_c_2        <= mant_c;
     shift_amount_2  <= shift_amount;
     exponent_base_2 <= exponent_base;
@@ -216,6 +210,7 @@ module scu_fp_fma (
   // --------------------------------------------------------------------------
   // Stage 2: product rows to two, addend alignment, merge
   // --------------------------------------------------------------------------
+  logic [WINDOW-1:0] level3 [4];
   logic [WINDOW-1:0] level4 [3];
   logic [WINDOW-1:0] product_sum;
   logic [WINDOW-1:0] product_carry;
@@ -224,9 +219,14 @@ module scu_fp_fma (
   logic [WINDOW-1:0] addend_window;
 
   always_comb begin
-    level4[0]     = csa_sum(rows_2[0], rows_2[1], rows_2[2]);
-    level4[1]     = csa_carry(rows_2[0], rows_2[1], rows_2[2]);
-    level4[2]     = rows_2[3];
+    for (int g = 0; g < 2; g++) begin
+      level3[2*g]   = csa_sum(rows_2[3*g], rows_2[3*g+1], rows_2[3*g+2]);
+      level3[2*g+1] = csa_carry(rows_2[3*g], rows_2[3*g+1], rows_2[3*g+2]);
+    end
+
+    level4[0]     = csa_sum(level3[0], level3[1], level3[2]);
+    level4[1]     = csa_carry(level3[0], level3[1], level3[2]);
+    level4[2]     = level3[3];
     product_sum   = csa_sum(level4[0], level4[1], level4[2]);
     product_carry = csa_carry(level4[0], level4[1], level4[2]);
   end

@@ -11,6 +11,7 @@ module scu_plane_lane
   input  logic             clk,
   input  logic             rst,
   input  logic [3:0]       issue,
+  input  logic [3:1]       issue_next,
   input  logic [3:0][31:0] multiplicand,
   input  logic [3:0][31:0] multiplier,
   input  logic [3:0][31:0] addend,
@@ -24,14 +25,37 @@ module scu_plane_lane
   localparam logic [31:0] ONE = 32'h3F80_0000;
 
   logic [1:0]  operation;
+  logic [1:0]  operation_next;
   logic [31:0] operand_a;
   logic [31:0] operand_b;
   logic [31:0] operand_c;
 
-  assign operation = {issue[3] | issue[2], issue[3] | issue[1]};
-  assign operand_a = multiplicand[operation];
-  assign operand_b = (STEP == 0) ? ONE : multiplier[operation];
-  assign operand_c = addend[operation];
+  assign operation      = {issue[3] | issue[2], issue[3] | issue[1]};
+  assign operation_next = {issue_next[3] | issue_next[2], issue_next[3] | issue_next[1]};
+
+  // Operand select copies
+  // The select is decoded a cycle early into one flop pair per 16 operand
+  // bits, so each mux bit is driven straight from a lightly loaded flop. The
+  // keep attribute stops synthesis from merging the copies.
+  (* keep *) logic [1:0] select_a_low;
+  (* keep *) logic [1:0] select_a_high;
+  (* keep *) logic [1:0] select_b_low;
+  (* keep *) logic [1:0] select_b_high;
+  (* keep *) logic [1:0] select_c_low;
+  (* keep *) logic [1:0] select_c_high;
+
+  always_ff @(posedge clk) begin
+    select_a_low  <= operation_next;
+    select_a_high <= operation_next;
+    select_b_low  <= operation_next;
+    select_b_high <= operation_next;
+    select_c_low  <= operation_next;
+    select_c_high <= operation_next;
+  end
+
+  assign operand_a = {multiplicand[select_a_high][31:16], multiplicand[select_a_low][15:0]};
+  assign operand_b = (STEP == 0) ? ONE : {multiplier[select_b_high][31:16], multiplier[select_b_low][15:0]};
+  assign operand_c = {addend[select_c_high][31:16], addend[select_c_low][15:0]};
 
   // Steps 1 and 3 add -0.0, and mul(a, b) is defined as exactly that sum, so
   // these lanes use the multiplier and delay its result to the lane latency.
@@ -65,7 +89,8 @@ module scu_plane_lane
     );
   end
 
-  // One operation per cycle
+  // One operation per cycle, and the early select matches the issue
   assert property (@(posedge clk) disable iff (rst) (issue & (issue - 4'd1)) == 4'd0);
+  assert property (@(posedge clk) disable iff (rst) (issue == 4'd0) || (select_a_low == operation));
 
 endmodule
