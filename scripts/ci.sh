@@ -67,12 +67,13 @@ placed=build/flow/results/asap7/gyula_scu/base/3_place.odb
 # ----------------------------------------------------------------------------
 # Function and flow side by side
 # ----------------------------------------------------------------------------
-step model-selftest env BUILD_DIR="$root/build/ci/model" tests/model/run.sh &
-model_pid=$!
-( step signoff-function function_checks ) > "$out/function.summary" &
+# The background group reports through its summary file, which is counted below.
+(
+  step model-selftest env BUILD_DIR="$root/build/ci/model" tests/model/run.sh
+  step signoff-function function_checks
+) > "$out/function.summary" &
 function_pid=$!
 step flow-place make -C flow place NUM_CORES="$NUM_CORES" WORK="$root/build/flow"
-wait $model_pid
 wait $function_pid
 cat "$out/function.summary"
 passed=$((passed + $(grep -c '^PASS' "$out/function.summary")))
