@@ -95,5 +95,3 @@ constrained and exceptions passing, and the floorplan check passed all 16 of
 its checks. Timing repair after placement, the clock tree and routing were
 not run.
 
-.. image:: images/run01_placed.png
-   :width: 400
