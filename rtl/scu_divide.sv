@@ -83,6 +83,20 @@ module scu_divide
   end
 
   // --------------------------------------------------------------------------
+  // Local copy of the viewport and guard band
+  // --------------------------------------------------------------------------
+  // The active configuration lies beside the ring pins, far from the divide,
+  // and its operands feed the first stage of each FMA. They change only
+  // while the pipeline is empty (the configuration hold), and a primitive
+  // reaches the FMAs at least RECIP_LATENCY + MUL_LATENCY cycles after it
+  // enters, so a copy one cycle late serves every primitive.
+  config_t cfg_q;
+
+  always_ff @(posedge clk) begin
+    cfg_q <= cfg;
+  end
+
+  // --------------------------------------------------------------------------
   // Reciprocal and projection
   // --------------------------------------------------------------------------
   logic [31:0] w_recip;
@@ -124,24 +138,24 @@ module scu_divide
   scu_fp_fma u_fma_x (
     .clk (clk),
     .a   (x_clip),
-    .b   (cfg.vp_xscale),
-    .c   (cfg.vp_xoff),
+    .b   (cfg_q.vp_xscale),
+    .c   (cfg_q.vp_xoff),
     .y   (x_view)
   );
 
   scu_fp_fma u_fma_y (
     .clk (clk),
     .a   (y_clip),
-    .b   (cfg.vp_yscale),
-    .c   (cfg.vp_yoff),
+    .b   (cfg_q.vp_yscale),
+    .c   (cfg_q.vp_yoff),
     .y   (y_view)
   );
 
   scu_fp_fma u_fma_z (
     .clk (clk),
     .a   (z_clip),
-    .b   (cfg.z_scale),
-    .c   (cfg.z_off),
+    .b   (cfg_q.z_scale),
+    .c   (cfg_q.z_off),
     .y   (z_view)
   );
 
@@ -187,8 +201,8 @@ module scu_divide
   end
 
   assign vertex_bad = !w_positive[GUARD_AT]
-                   || !fp_abs_le({1'b0, x_clip[30:0]}, cfg.guard_x)
-                   || !fp_abs_le({1'b0, y_clip[30:0]}, cfg.guard_y);
+                   || !fp_abs_le({1'b0, x_clip[30:0]}, cfg_q.guard_x)
+                   || !fp_abs_le({1'b0, y_clip[30:0]}, cfg_q.guard_y);
 
   always_ff @(posedge clk) begin
     bad[GUARD_AT + 1] <= vertex_bad;

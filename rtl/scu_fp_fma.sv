@@ -129,8 +129,12 @@ module scu_fp_fma (
   assign exponent_base = clamp_low ? 10'(c[30:23])
                                    : 10'(a[30:23]) + 10'(b[30:23]) - 10'd100;
 
-  // A zero operand clears the product, so the window then holds c exactly
-  assign mant_a = zero_product ? 24'd0 : {1'b1, a[22:0]};
+  // The Booth rows take both significands unmasked. A zero operand clears
+  // the product rows at the stage 1 registers instead, beside the carry-save
+  // tree rather than ahead of it, so the window then holds c exactly. Cleared
+  // rows and rows of a zero multiplicand both sum to 0 modulo 2^76, which is
+  // all the later stages read.
+  assign mant_a = {1'b1, a[22:0]};
   assign mant_c = zero_c ? 24'd0 : {1'b1, c[22:0]};
 
   // Booth radix-4 digits of b
@@ -195,7 +199,8 @@ module scu_fp_fma (
   logic              special_sign_2;
 
   always_ff @(posedge clk) begin
-    rows_2          <= level2;
+    for (int r = 0; r < 6; r++)
+      rows_2[r]     <= level2[r] & {WINDOW{~zero_product}};
     mant_c_2        <= mant_c;
     shift_amount_2  <= shift_amount;
     exponent_base_2 <= exponent_base;

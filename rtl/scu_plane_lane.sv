@@ -28,7 +28,6 @@ module scu_plane_lane
   logic [1:0]  operation_next;
   logic [31:0] operand_a;
   logic [31:0] operand_b;
-  logic [31:0] operand_c;
 
   assign operation      = {issue[3] | issue[2], issue[3] | issue[1]};
   assign operation_next = {issue_next[3] | issue_next[2], issue_next[3] | issue_next[1]};
@@ -36,26 +35,31 @@ module scu_plane_lane
   // Operand select copies
   // The select is decoded a cycle early into one flop pair per 16 operand
   // bits, so each mux bit is driven straight from a lightly loaded flop. The
-  // keep attribute stops synthesis from merging the copies.
+  // keep attribute stops synthesis from merging the copies, so each copy
+  // stands only in a lane that reads its operand.
   (* keep *) logic [1:0] select_a_low;
   (* keep *) logic [1:0] select_a_high;
-  (* keep *) logic [1:0] select_b_low;
-  (* keep *) logic [1:0] select_b_high;
-  (* keep *) logic [1:0] select_c_low;
-  (* keep *) logic [1:0] select_c_high;
 
   always_ff @(posedge clk) begin
     select_a_low  <= operation_next;
     select_a_high <= operation_next;
-    select_b_low  <= operation_next;
-    select_b_high <= operation_next;
-    select_c_low  <= operation_next;
-    select_c_high <= operation_next;
   end
 
   assign operand_a = {multiplicand[select_a_high][31:16], multiplicand[select_a_low][15:0]};
-  assign operand_b = (STEP == 0) ? ONE : {multiplier[select_b_high][31:16], multiplier[select_b_low][15:0]};
-  assign operand_c = {addend[select_c_high][31:16], addend[select_c_low][15:0]};
+
+  if (STEP == 0) begin : g_unit_multiplier
+    assign operand_b = ONE;
+  end else begin : g_select_multiplier
+    (* keep *) logic [1:0] select_b_low;
+    (* keep *) logic [1:0] select_b_high;
+
+    always_ff @(posedge clk) begin
+      select_b_low  <= operation_next;
+      select_b_high <= operation_next;
+    end
+
+    assign operand_b = {multiplier[select_b_high][31:16], multiplier[select_b_low][15:0]};
+  end
 
   // Steps 1 and 3 add -0.0, and mul(a, b) is defined as exactly that sum, so
   // these lanes use the multiplier and delay its result to the lane latency.
@@ -80,6 +84,17 @@ module scu_plane_lane
 
     assign result = product_delay[FMA_LATENCY - MUL_LATENCY - 1];
   end else begin : g_fused
+    (* keep *) logic [1:0] select_c_low;
+    (* keep *) logic [1:0] select_c_high;
+    logic [31:0]           operand_c;
+
+    always_ff @(posedge clk) begin
+      select_c_low  <= operation_next;
+      select_c_high <= operation_next;
+    end
+
+    assign operand_c = {addend[select_c_high][31:16], addend[select_c_low][15:0]};
+
     scu_fp_fma fma (
       .clk (clk),
       .a   (operand_a),

@@ -23,6 +23,8 @@ module scu_snap (
   logic        sticky;
   logic        round_up;
   logic [23:0] result;
+  logic [23:0] flipped;
+  logic [23:0] flipped_plus_one;
 
   assign sign     = f[31];
   assign exponent = f[30:23];
@@ -37,8 +39,12 @@ module scu_snap (
   assign sticky    = |shifted[22:0];
   assign round_up  = round_bit && (sticky || magnitude[0]);
 
-  // Rounding and negation share one incrementer: -(m + r) = ~m + (1 - r)
-  assign result = (magnitude ^ {24{sign}}) + 24'(sign ^ round_up);
+  // Rounding and negation share one incrementer: -(m + r) = ~m + (1 - r).
+  // The incrementer runs on the shifted significand alone, and the round
+  // decision, which waits for the sticky bits, only selects its output.
+  assign flipped          = magnitude ^ {24{sign}};
+  assign flipped_plus_one = flipped + 24'd1;
+  assign result           = (sign ^ round_up) ? flipped_plus_one : flipped;
 
   always_comb begin
     if (is_nan || is_small)
