@@ -31,11 +31,20 @@ reset4:
 	scripts/reset4.sh
 
 # Whole sign-off from a clean checkout to GDS
+FINAL_ODB := build/flow/results/asap7/gyula_scu/base/6_final.odb
+
+# Every step runs, and the target fails at the end if any of them failed.
 signoff: final
-	signoff run $(CONFIG) --out build/signoff-full
-	ODB=build/flow/results/asap7/gyula_scu/base/6_final.odb openroad -no_init -exit scripts/check_fanout.tcl
-	ODB=build/flow/results/asap7/gyula_scu/base/6_final.odb openroad -no_init -exit scripts/check_vt_mix.tcl
-	scripts/reset4.sh
+	@failed=""; \
+	signoff run $(CONFIG) --out build/signoff-full || failed="$$failed signoff"; \
+	ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_fanout.tcl || failed="$$failed fanout"; \
+	ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_vt_mix.tcl || failed="$$failed vt-mix"; \
+	CHECK_ODB=$(FINAL_ODB) CHECK_CONFIG=flow/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl || failed="$$failed floorplan"; \
+	ODB=$(FINAL_ODB) scripts/scan_shift.sh || failed="$$failed scan-shift"; \
+	scripts/reset4.sh || failed="$$failed reset4"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 clean:
 	rm -rf build/flow build/ci build/signoff-*

@@ -88,6 +88,7 @@ step fanout env ODB="$placed" openroad -no_init -exit scripts/check_fanout.tcl
 step fanout-fails-on-bad-limit expect_fail "FANOUT FAIL" env ODB="$placed" FANOUT_LIMIT=1 openroad -no_init -exit scripts/check_fanout.tcl
 step vt-mix env ODB="$placed" openroad -no_init -exit scripts/check_vt_mix.tcl
 step vt-mix-fails-on-bad-limit expect_fail "VTMIX FAIL" env ODB="$placed" SLVT_LIMIT_PCT=-1 openroad -no_init -exit scripts/check_vt_mix.tcl
+step scan-shift-self-test env SCAN_OUT="$root/build/ci/scan" scripts/scan_shift.sh --self-test
 step reset4 scripts/reset4.sh
 step reset4-fails-without-reset expect_fail "RESET4 FAIL" scripts/reset4.sh +skip_reset
 

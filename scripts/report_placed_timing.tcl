@@ -3,7 +3,8 @@
 # Setup and hold at SS on a placed database
 # ============================================================================
 # Usage: openroad -no_init -exit scripts/report_placed_timing.tcl
-# Environment: ODB (database), SDC (constraints), PATHS (paths to list, default 30)
+# Environment: ODB (database), SDC (constraints), PATHS (paths to list, default 30),
+#              CLOCK_TREE_BUILT (set to 1 on a database with clock trees)
 
 foreach name {ODB SDC} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
@@ -29,6 +30,9 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 
 read_db $::env(ODB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
