@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
        WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final check clean
+.PHONY: synth floorplan place cts grt route final check clean
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -35,7 +35,10 @@ place: floorplan
 cts: place
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" cts
 
-route: cts
+grt: cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" grt
+
+route: grt
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" route
 
 final: route

@@ -11,4 +11,5 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 01   2026-12-23   placement        -144       -53.6    +14     23.6% est n/a       167,145     
 02   2026-12-23   placement        -89        -10.8    +13     23.6% est n/a       138,574     
 03   2026-12-23   placement        -82        -12.3    +13     23.7% est n/a       140,360     
+04   2026-12-23   clock tree       -21        -0.72    +16     1,758 trk n/a       157,941     
 ==== ============ ================ ========== ======== ======= ========= ========= ============

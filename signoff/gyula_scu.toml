@@ -6,6 +6,9 @@
 include = "signoff/gyula_scu.limits.toml"
 design  = "design.json"
 
+# About 160,000 cells flat: every tool's time-out is stretched four times.
+patience = 4
+
 [files]
 synth = "build/flow/results/asap7/gyula_scu/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/gyula_scu/base/6_final.odb"

@@ -18,43 +18,58 @@ red, pins in green, the notch in grey.*
 ## Status
 
 **Not signed off.** The trial netlist is placed at full size on the designed
-notched floorplan. Placed setup timing misses the trial target, and the clock
-tree, routing, GDS and the full `signoff run` have not been run. Figures come
-from commit `6ef68b7` (RTL of run 03) unless a row says otherwise; the run
-records in `runs/` give each run's commands and reports.
+notched floorplan and its clock trees are built (run 04). Global routing is
+in progress; detailed routing, GDS and the full `signoff run` have not been
+run. Figures come from commit `f758e96` (RTL of run 04) unless a row says
+otherwise; the run records in `runs/` give each run's commands and reports.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sustained interval, fill mode | at most 4 cycles per triangle | 4 | bench `workload`, signoff `--only lock,design,bench` at 6ef68b7 |
+| Sustained interval, fill mode | at most 4 cycles per triangle | 4 | bench `workload`, signoff `--only lock,design,bench` at f758e96 |
 | Unclipped latency | constant, at most 64 cycles | 62 for every unclipped primitive | same run, all twelve bench runs |
 | Bench | every run passes | 12 of 12 | same run |
-| Coverage | 90% of lines and branches | 98.9% lines, 98.2% branches | signoff `--only coverage` at 56b4a3e |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (default draw), 86.7% and 95% (seed 7) | signoff `--only bench,mutants` at 7969989 with the bench of 16dedaf |
-| Cells | about 52,000 placed | 139,919 synthesized, 140,360 placed | run 03; cause in run 01's record and the specification's size section |
-| Setup at SS, placed | WNS not worse than about -45 ps | -82.4 ps (TNS -12.3 ns) | run 03, `scripts/report_placed_timing.tcl` |
-| Hold at SS, placed | met | +13.1 ps, ideal clocks | run 03 |
-| Register fanout | at most 24 sinks | 24 | run 03, `scripts/check_fanout.tcl` |
-| SLVT share | at most 32% | 0% (no timing repair yet) | run 03, `scripts/check_vt_mix.tcl` |
-| Utilization, notched core | 54% at start | 56.5% placed | run 03, `scripts/check_floorplan.tcl` |
-| Floorplan and scan targets | pin sides, macro rows and orientation, 16 chains balanced | all 16 checks pass; chains 15 x 1335/1336 and ring 853 | run 03 |
+| Coverage | 90% of lines and branches | 99.5% lines, 99.1% branches | signoff `--only coverage` at f758e96 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (default draw) | signoff `--only mutants` at f758e96 |
+| Cells | about 52,000 placed | 140,466 synthesized, 157,941 after the clock tree and hold repair | run 04; cause in run 01's record and the specification's size section |
+| Setup at SS, placed | WNS not worse than about -45 ps | -66.8 ps (TNS -6.6 ns) before timing repair | run 04, `scripts/report_placed_timing.tcl` |
+| Setup at SS, after the clock tree | met | -21.1 ps core_clk (TNS -0.72 ns); `scan_out[6]` -42 ps against its own one-period bound | run 04, same script with propagated clocks |
+| Hold, after the clock tree | met | +15.7 ps | run 04 |
+| Register fanout | at most 24 sinks | 23 | run 04, `scripts/check_fanout.tcl` |
+| SLVT share | at most 32% | 0.3% | run 04 after the tree, `scripts/check_vt_mix.tcl` |
+| Utilization, notched core | 54% at start | 56.6% placed | run 04, `scripts/check_floorplan.tcl` |
+| Floorplan and scan targets | pin sides, macro rows and orientation, 16 chains balanced | all 16 checks pass; chains 15 x 1353 and ring 853 | run 04 |
+| Scan shift | every chain returns its pattern | 16 of 16 chains | run 04 placed and tree databases, `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | `scripts/reset4.sh` at 56b4a3e |
 | Early sign-off | lock, sdc, constrained, exceptions, taps | SIGNOFF PARTIAL, all judged items pass | `.ci/run` dry run at 16dedaf |
-| Clock tree, routing, IR, DRC, LVS, full timing | sign-off clean | not run | |
+| Routing, IR, DRC, LVS, full timing | sign-off clean | not run | |
 
 Open items:
 
-- Placed setup timing: -82 ps at SS. The worst paths run from the active
-  configuration registers into the divide's FMAs (run 03's record gives the
-  fix: registered local copies of the static configuration operands).
-- Size: 139,919 cells against the planned 52,000, set by the floating-point
+- Placed setup timing before repair is -66.8 ps against the trial target of
+  about -45 ps; the worst paths run from the divide's FMA output through the
+  snap. After the clock tree and its repair the worst core path is -21 ps.
+- Global routing: the stock layer adjustments leave overflow at the inner
+  corner of the notch (run 04's record); run 05 tries lighter adjustments on
+  the upper layers.
+- `scan_out[6]` is driven over a long wire from a flop in the northwest arm
+  (963 ps slew at placement).
+- Size: 140,466 cells against the planned 52,000, set by the floating-point
   units; the synthesized count is within the sign-off size bar of 156,000.
-- Placement overflow estimate of about 24% of tiles, not yet looked at.
-- One mutant survives in every draw: bit 0 of the assembler's `settle_count`
-  (a two-cycle wait after a configuration is applied or discarded); no test
-  has shown a difference, and no proof that it is redundant was made.
-- Not run: timing repair after placement, clock trees, routing, GDS, the scan
-  shift simulation, gate-level simulation and every layout, decks and timing
-  check of `signoff run`.
+- Two mutants survive the default draw. Bit 0 of the assembler's
+  `settle_count` shortens the wait after a configuration is applied or
+  discarded by one cycle; every record still matches the model, and the
+  specification does not fix that cycle, so no test written from it can
+  catch the mutant. The inverted test enable of one plane clock gate makes
+  its registers load every cycle; they then hold the same values as the gated
+  ones in every cycle, so no output differs (signoff's own proof ran out of
+  time). Both were examined by tracing every output of all twelve runs with
+  and without the mutant.
+- The assembler's launch-window assertion was seen to fail: with the split
+  hold removed from the launch condition, five of the twelve runs stop on it
+  (`runs/excerpts/assert_launch_window.txt`). Signoff's bench build compiles
+  the RTL's assertions.
+- Not run: detailed routing, GDS, gate-level simulation and every layout,
+  decks and timing check of `signoff run`.
 
 ## Layout of the repository
 
