@@ -95,4 +95,7 @@ export TNS_END_PERCENT        = 100
 # ------------------------------------------------------------------------------
 # Routing and final report
 # ------------------------------------------------------------------------------
+# Layer adjustments are read before each global route, since FASTROUTE_TCL is
+# only sourced at the floorplan.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route.tcl
 export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/eco.tcl

@@ -1,0 +1,95 @@
+# ==============================================================================
+# eco_ties.tcl
+# Constant nets driven by a tie cell of their own
+# ==============================================================================
+
+# Hierarchical synthesis maps each kept module before its constant inputs are
+# known, so a constant can reach a wide net through an inverter or buffer fed
+# by a tie cell. The resizer leaves such nets alone, and their slew breaks the
+# library limit. Each such gate becomes the tie cell of its output value, and
+# repair_tie_fanout then gives every load a tie cell beside it.
+
+set block [ord::get_db_block]
+
+proc ::scu_tie_value {master} {
+  if {[string match TIEHI* $master]} {
+    return 1
+  }
+  if {[string match TIELO* $master]} {
+    return 0
+  }
+  return ""
+}
+
+proc ::scu_output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# ------------------------------------------------------------------------------
+# Gates fed by tie cells
+# ------------------------------------------------------------------------------
+# The edits go through the timer's own netlist commands, so that it follows
+# every change.
+set gates {}
+foreach tie [$block getInsts] {
+  set value [::scu_tie_value [[$tie getMaster] getName]]
+  if {$value eq ""} {
+    continue
+  }
+  set tie_net [[::scu_output_of $tie] getNet]
+  if {$tie_net eq "NULL"} {
+    continue
+  }
+  foreach load [$tie_net getITerms] {
+    set gate_master [[[$load getInst] getMaster] getName]
+    if {[regexp {^(INV|BUF|HB)} $gate_master]} {
+      set out_value [expr {[string match INV* $gate_master] ? 1 - $value : $value}]
+      lappend gates [list [$load getInst] $out_value]
+    }
+  }
+}
+
+set replaced 0
+foreach entry $gates {
+  lassign $entry gate out_value
+  set name       [$gate getName]
+  set out_net    [[::scu_output_of $gate] getNet]
+  set out_name   [$out_net getName]
+  set location   [$gate getLocation]
+  set tie_master [expr {$out_value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
+  set tie_pin    [expr {$out_value ? "H" : "L"}]
+
+  set tie_name   eco_tie_$replaced
+
+  delete_instance [get_cells $name]
+  make_instance $tie_name [get_lib_cells */$tie_master]
+  connect_pin $out_name $tie_name/$tie_pin
+  set new_tie [$block findInst $tie_name]
+  $new_tie setLocation {*}$location
+  $new_tie setPlacementStatus PLACED
+  incr replaced
+}
+puts "eco_ties: $replaced gates fed by tie cells replaced by tie cells"
+
+# Tie cells left without a load
+foreach tie [$block getInsts] {
+  if {[::scu_tie_value [[$tie getMaster] getName]] eq ""} {
+    continue
+  }
+  set net [[::scu_output_of $tie] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+    delete_instance [get_cells [$tie getName]]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# One tie cell per load
+# ------------------------------------------------------------------------------
+global_connect
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
