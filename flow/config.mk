@@ -63,6 +63,7 @@ export CORE_AREA      = $(shell awk -v b=$(SCU_BOX_UM) -v m=$(SCU_MARGIN_UM) \
                           h-m, h-m, h-m, b-m, m, b-m }')
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/ties.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
 export MIN_ROUTING_LAYER   = M2

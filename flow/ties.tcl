@@ -1,13 +1,14 @@
 # ==============================================================================
-# eco_ties.tcl
-# Constant nets driven by a tie cell of their own
+# ties.tcl
+# Constant nets driven by tie cells of their own
 # ==============================================================================
 
 # Hierarchical synthesis maps each kept module before its constant inputs are
 # known, so a constant can reach a wide net through an inverter or buffer fed
 # by a tie cell. The resizer leaves such nets alone, and their slew breaks the
 # library limit. Each such gate becomes the tie cell of its output value, and
-# repair_tie_fanout then gives every load a tie cell beside it.
+# repair_tie_fanout then gives every load a tie cell beside it: the floorplan
+# step does that after this hook, and a later stage must call it itself.
 
 set block [ord::get_db_block]
 
@@ -61,20 +62,23 @@ foreach entry $gates {
   set out_net    [[::scu_output_of $gate] getNet]
   set out_name   [$out_net getName]
   set location   [$gate getLocation]
+  set placed     [$gate isPlaced]
   set tie_master [expr {$out_value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
   set tie_pin    [expr {$out_value ? "H" : "L"}]
 
-  set tie_name   eco_tie_$replaced
+  set tie_name   const_tie_$replaced
 
   delete_instance [get_cells $name]
-  make_instance $tie_name [get_lib_cells */$tie_master]
+  make_instance $tie_name [lindex [get_lib_cells */$tie_master] 0]
   connect_pin $out_name $tie_name/$tie_pin
-  set new_tie [$block findInst $tie_name]
-  $new_tie setLocation {*}$location
-  $new_tie setPlacementStatus PLACED
+  if {$placed} {
+    set new_tie [$block findInst $tie_name]
+    $new_tie setLocation {*}$location
+    $new_tie setPlacementStatus PLACED
+  }
   incr replaced
 }
-puts "eco_ties: $replaced gates fed by tie cells replaced by tie cells"
+puts "ties: $replaced gates fed by tie cells replaced by tie cells"
 
 # Tie cells left without a load
 foreach tie [$block getInsts] {
@@ -86,10 +90,3 @@ foreach tie [$block getInsts] {
     delete_instance [get_cells [$tie getName]]
   }
 }
-
-# ------------------------------------------------------------------------------
-# One tie cell per load
-# ------------------------------------------------------------------------------
-global_connect
-repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
-repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L

@@ -18,10 +18,13 @@ red, pins in green, the notch in grey.*
 ## Status
 
 **Not signed off.** The trial netlist is placed at full size on the designed
-notched floorplan and its clock trees are built (run 04). Global routing is
-in progress; detailed routing, GDS and the full `signoff run` have not been
-run. Figures come from commit `f758e96` (RTL of run 04) unless a row says
-otherwise; the run records in `runs/` give each run's commands and reports.
+notched floorplan, its clock trees are built (run 04), and its global route
+has no overflow (run 05). The first detailed route stopped on unreachable
+pins at the south edge; the fix (closed pin margins) is in `flow/route.tcl`
+and the route is being repeated. GDS and the full `signoff run` have not been
+run. Figures come from commit `f758e96` (RTL of runs 04 and 05) unless a row
+says otherwise; the run records in `runs/` give each run's commands and
+reports.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -48,9 +51,13 @@ Open items:
 - Placed setup timing before repair is -66.8 ps against the trial target of
   about -45 ps; the worst paths run from the divide's FMA output through the
   snap. After the clock tree and its repair the worst core path is -21 ps.
-- Global routing: the stock layer adjustments leave overflow at the inner
-  corner of the notch (run 04's record); run 05 tries lighter adjustments on
-  the upper layers.
+- Global routing reaches no overflow with lighter adjustments on the upper
+  layers (run 05); its repair step takes 80 minutes on one thread.
+- Thirty constant nets drive up to 110 loads through an inverter or buffer
+  fed by a tie cell (hierarchical synthesis maps modules before their
+  constant inputs are known), with slews up to 1,169 ps. `flow/eco_ties.tcl`
+  replaces them by tie cells; it runs on run 05's global-route database as a
+  one-off step, and is not yet part of the make flow.
 - `scan_out[6]` is driven over a long wire from a flop in the northwest arm
   (963 ps slew at placement).
 - Size: 140,466 cells against the planned 52,000, set by the floating-point
