@@ -45,9 +45,15 @@ scu::close_margin {M2 M4 M6} 0 0 $::scu::box [expr {$::scu::core_bottom - $clear
 # West edge, pins on M4 and M6
 scu::close_margin {M3 M5 M7} 0 0 [expr {$::scu::core_left - $clear}] $::scu::box
 
-# Notch edge, pins on M5 and M7
+# Notch edge, pins on M5 and M7. Pins above the upper record buffer leave
+# along the margin, since the buffer blocks the layers below M5, so the strip
+# ends 1 um short of the buffers' west edge.
+set record_west $::scu::box
+foreach record [scu::instances_of $scu::record_sram] {
+  set record_west [expr {min($record_west, [scu::um [[$record getBBox] xMin]])}]
+}
 scu::close_margin {M2 M4 M6} [expr {$::scu::notch_x + $clear}] [expr {$::scu::notch_y + $clear}] \
-  $::scu::box $::scu::half
+  [expr {$record_west - 1.0}] $::scu::half
 
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -68,3 +68,16 @@ M3, M5 and M7 on the west edge), 0.2 um short of the core. Because the repair
 above took 80 minutes, the global route was run again on run 05's repaired
 ``5_1_grt.odb`` with the closed margins, instead of from ``4_cts.odb``; a run
 from a clean checkout reads the same file before its first global route.
+
+The second detailed route stopped at its guide check:
+
+::
+
+   [ERROR DRT-0222] Pin rast_data[130] is not visited by any guide
+
+The 30 pins in question (``rast_data[130]`` to ``rast_data[159]``) lie on the
+notch edge above the upper record buffer, which blocks the layers below M5,
+so their wires must first run west along the margin that the first version
+of the fix had closed. The notch strip now ends 1 um short of the record
+buffers' west edge, and the global route was run once more from the same
+database.
