@@ -601,3 +601,35 @@ output, so most of the 20,649 flops bring an inverter too.
 ``LANES`` stays at 4. Three lanes give an interval of 6 cycles, which misses
 the throughput target of 4, and a fifth lane would never be used by the
 four-step schedule.
+
+12. Floorplan
+=============
+
+The block is one flat macro on a notched outline: a square of side
+b = 268.38 um with its northeast quarter (side b/2 = 134.19 um) removed. The
+core keeps a margin of m = 2.16 um from every edge of the die. The outline is
+sized from the second full-size synthesis: 17,692 um2 of cells, 1,505 um2
+more once every flop is a scan flop, and 8,730 um2 of SRAMs need a core of
+51,717 um2 at 54% utilization. The notched core,
+(b - 2m)(b/2 - 2m) + (b/2 - 2m)(b/2), reaches that at b = 268.38 um, a whole
+number of 0.54 um row pairs. The outline is frozen at these figures.
+
+The table below gives the areas of the frozen outline.
+
+=========================== ================ ==============
+Figure                      Size (um)        Area (um2)
+=========================== ================ ==============
+bounding box                268.38 x 268.38  72,027.8
+notched die                 L, arms 134.19   54,020.9
+notched core (margin 2.16)  L, arms 129.87   51,720.7
+=========================== ================ ==============
+
+The four vertex banks stand along the north edge of the northwest arm as two
+back-to-back pairs, pins facing the logic, and the two record buffers stand
+against the east edge of the southeast arm, pins facing west. Ports are
+placed by interface: vertex writes on the upper west edge, the index stream
+on the lower west edge, the rasterizer link on the notch's north-facing edge,
+and the ring, clocks, resets and scan on the south edge. ``core_clk`` enters
+on the south edge below the square where the arms meet, and ``ring_clk``
+beside the ring pins. Signals are routed on M2 to M7, and M8 and M9 carry the
+power mesh, with the block's supply pins on M9.

@@ -134,7 +134,8 @@ if {$rows_in_notch || $cells_in_notch} {
 # Utilization over the notched core
 # ------------------------------------------------------------------------------
 set core_width   [expr {$box - 2 * $margin}]
-set notch_width  [expr {$box - $half + $margin}]
+# The core's notch runs from (half - margin) to (box - margin) in both axes
+set notch_width  [expr {$box - $half}]
 set core_area    [expr {$core_width * $core_width - $notch_width * $notch_width}]
 set utilization  [expr {($cell_area + $macro_area) / $core_area}]
 set figure [format "%.1f%% (cells %.0f um2, macros %.0f um2, notched core %.0f um2)" \
