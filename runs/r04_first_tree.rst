@@ -21,7 +21,7 @@ clocks), and the clock-tree figures from the same script with
 Figure                            Run 03               Run 04
 ================================= ==================== ====================
 synthesized cells                 139,919              140,466
-utilization of notched core       56.5%                56.6%
+utilization of notched core       56.5%                56.0%
 placed setup WNS at SS            -82.4 ps             -66.8 ps
 placed setup TNS at SS            -12.3 ns             -6.6 ns
 placed hold WNS (ideal clocks)    +13.1 ps             +12.5 ps
@@ -35,7 +35,10 @@ hold buffers                      not run              12,912
 SLVT share after repair           not run              0.3%
 ================================= ==================== ====================
 
-The floorplan check passed all 16 of its checks on ``3_place.odb``, and the
+Run 04's utilization is from the corrected floorplan check of commit ebd6cca;
+run 03's 56.5% came from the earlier formula, which overstated utilization by
+about 0.6 points. The floorplan check passed all 16 of its checks on
+``3_place.odb``, and the
 fanout and Vt-mix checks passed. The scan shift simulation passed all 16
 chains on ``3_place.odb`` and on ``4_cts.odb`` (``runs/excerpts``).
 

@@ -39,7 +39,7 @@ reports.
 | Hold, after the clock tree | met | +15.7 ps | run 04 |
 | Register fanout | at most 24 sinks | 23 | run 04, `scripts/check_fanout.tcl` |
 | SLVT share | at most 32% | 0.3% | run 04 after the tree, `scripts/check_vt_mix.tcl` |
-| Utilization, notched core | 54% at start | 56.6% placed | run 04, `scripts/check_floorplan.tcl` |
+| Utilization, notched core | 54% at start | 56.0% placed (51,721 um2 core) | run 04, `scripts/check_floorplan.tcl` at ebd6cca |
 | Floorplan and scan targets | pin sides, macro rows and orientation, 16 chains balanced | all 16 checks pass; chains 15 x 1353 and ring 853 | run 04 |
 | Scan shift | every chain returns its pattern | 16 of 16 chains | run 04 placed and tree databases, `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | `scripts/reset4.sh` at 56b4a3e |
