@@ -23,8 +23,8 @@ set_global_routing_layer_adjustment M7 0.10
 # Between the die edge and the core, the global router ran wires along the
 # edge on the layers that cross the pins, and the detailed router then found
 # no way from those wires into the pins (DRT-0255 on scan_out, run 05). The
-# margin in front of each pin edge is closed to the layers that run along it,
-# so every wire reaches its pin straight, on the pin's own layer. Each closed
+# margin in front of the south and west edges is closed to the layers that
+# run along it, so every wire reaches its pin straight, on the pin's own layer. Each closed
 # strip stops 0.2 um short of the core, clear of the followpin rails.
 source $::env(SCU_ROOT)/flow/setup.tcl
 
@@ -45,15 +45,8 @@ scu::close_margin {M2 M4 M6} 0 0 $::scu::box [expr {$::scu::core_bottom - $clear
 # West edge, pins on M4 and M6
 scu::close_margin {M3 M5 M7} 0 0 [expr {$::scu::core_left - $clear}] $::scu::box
 
-# Notch edge, pins on M5 and M7. Pins above the upper record buffer leave
-# along the margin, since the buffer blocks the layers below M5, so the strip
-# ends 1 um short of the buffers' west edge.
-set record_west $::scu::box
-foreach record [scu::instances_of $scu::record_sram] {
-  set record_west [expr {min($record_west, [scu::um [[$record getBBox] xMin]])}]
-}
-scu::close_margin {M2 M4 M6} [expr {$::scu::notch_x + $clear}] [expr {$::scu::notch_y + $clear}] \
-  [expr {$record_west - 1.0}] $::scu::half
+# The notch edge stays open: with its strip closed, the detailed router found
+# no guide over 30 of its pins (DRT-0222 on rast_data[130] to [159], run 05).
 
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -81,3 +81,11 @@ so their wires must first run west along the margin that the first version
 of the fix had closed. The notch strip now ends 1 um short of the record
 buffers' west edge, and the global route was run once more from the same
 database.
+
+The same 30 pins failed the guide check again with the strip ending short of
+the record buffers, although their guides reach the pin's grid cell on M7
+(``rast_data[130]``: M4 over the buffer at y = 131.1 um, M5 up, M6 along
+y = 133.4 um, M7 into the pin). The cause was not found. The first detailed
+route, with every margin open, passed the guide check, so the notch margin
+is left open and only the south and west margins stay closed; the global
+route was run once more.
