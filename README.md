@@ -17,14 +17,16 @@ red, pins in green, the notch in grey.*
 
 ## Status
 
-**Not signed off.** The trial netlist is placed at full size on the designed
-notched floorplan, its clock trees are built (run 04), and its global route
-has no overflow (run 05). The first detailed route stopped on unreachable
-pins at the south edge; the fix (closed pin margins) is in `flow/route.tcl`
-and the route is being repeated. GDS and the full `signoff run` have not been
-run. Figures come from commit `f758e96` (RTL of runs 04 and 05) unless a row
-says otherwise; the run records in `runs/` give each run's commands and
-reports.
+**Not signed off, and not yet routed.** The trial netlist is placed at full
+size on the designed notched floorplan, its clock trees are built (run 04),
+and its global route has no overflow (run 05). Detailed routing has not
+completed: the first attempt stopped on unreachable pins at the south edge
+(DRT-0255), and every later attempt stopped at the router's guide check on
+30 pins of the notch edge (DRT-0222); run 05's record gives the attempts.
+No GDS exists, and `signoff run` has not been run on a layout in either mode,
+so `signoff/pending` has no rows yet. RTL freeze is not declared. Figures
+come from commit `f758e96` (RTL of runs 04 and 05) unless a row says
+otherwise; the run records in `runs/` give each run's commands and reports.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -44,20 +46,31 @@ reports.
 | Scan shift | every chain returns its pattern | 16 of 16 chains | run 04 placed and tree databases, `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | `scripts/reset4.sh` at 56b4a3e |
 | Early sign-off | lock, sdc, constrained, exceptions, taps | SIGNOFF PARTIAL, all judged items pass | `.ci/run` dry run at 16dedaf |
-| Routing, IR, DRC, LVS, full timing | sign-off clean | not run | |
+| Global route | no overflow | 0 overflowed tracks, 40.3% of capacity used | run 05 |
+| Setup and hold at SS and FF after global route | met | setup -0.49 ps, hold met with a 15 ps margin (flow's estimate) | run 05, flow report `5_global_route.rpt` |
+| Detailed routing, GDS, IR, DRC, LVS, sign-off timing | sign-off clean | not reached | run 05's record |
 
 Open items:
 
 - Placed setup timing before repair is -66.8 ps against the trial target of
   about -45 ps; the worst paths run from the divide's FMA output through the
   snap. After the clock tree and its repair the worst core path is -21 ps.
+- Detailed routing: DRT-0222 on `rast_data[130]` to `rast_data[159]` (pins
+  on the notch edge above the upper record buffer) after the global route was
+  run again on the repaired database; the cause is not found (run 05's
+  record). Two experiments that separate the tie-cell change from the closed
+  pin margins were started at the end of the session.
 - Global routing reaches no overflow with lighter adjustments on the upper
-  layers (run 05); its repair step takes 80 minutes on one thread.
+  layers (run 05); its repair step takes 80 minutes on one thread, mostly
+  hold repair behind the edge stage's clock gate, whose branch arrives about
+  80 ps after the register tree.
 - Thirty constant nets drive up to 110 loads through an inverter or buffer
   fed by a tie cell (hierarchical synthesis maps modules before their
-  constant inputs are known), with slews up to 1,169 ps. `flow/eco_ties.tcl`
-  replaces them by tie cells; it runs on run 05's global-route database as a
-  one-off step, and is not yet part of the make flow.
+  constant inputs are known), with slews up to 1,169 ps. `flow/ties.tcl`
+  replaces them by tie cells at the floorplan from now on; tried on run 04's
+  synthesis (182 gates at the floorplan), not yet through a whole run.
+- The plane's lane 0 multiplies by the constant 1.0 through a full FMA,
+  which hierarchical synthesis cannot fold; an adder would serve.
 - `scan_out[6]` is driven over a long wire from a flop in the northwest arm
   (963 ps slew at placement).
 - Size: 140,466 cells against the planned 52,000, set by the floating-point
@@ -109,12 +122,17 @@ The test command, which CI runs:
 It runs the model self-test; `signoff run signoff/gyula_scu.toml --only
 lock,design,bench,mutants`; the flow through detailed placement; `signoff run
 --early` on the placed database; the floorplan and scan check; the fanout and
-Vt-mix checks and the four-state reset simulation, each also once on a bad
-input that must fail. It prints `N passed, N failed` last. A dry run in a
+Vt-mix checks, the scan shift simulation's self-test and the four-state reset
+simulation, each also once on a bad input that must fail. It prints `N passed, N failed` last. A dry run in a
 fresh clone with an empty HOME took 46 minutes on 8 threads, most of it in
 placement, against an aim of 20.
 
 Other targets: `make bench`, `make mutants`, `make synth`, `make place`,
 `make early`, `make reset4`, and `make signoff`, which rebuilds from a clean
-checkout to GDS and runs the whole sign-off and the own checks. The flow runs
-with `NUM_CORES=8` unless set.
+checkout to GDS, runs the whole sign-off and then every own check (fanout,
+Vt mix, floorplan and utilization, scan shift through all 16 chains, the
+four-state reset simulation), and fails at the end if any of them failed.
+`scripts/scan_shift.sh` also runs alone on any database (`ODB=...`). The flow
+runs with `NUM_CORES=8` unless set; run 05 used 7 threads up to global
+routing and 12 for detailed routing. `make signoff` has not been run through
+yet.
