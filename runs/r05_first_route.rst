@@ -89,3 +89,30 @@ y = 133.4 um, M7 into the pin). The cause was not found. The first detailed
 route, with every margin open, passed the guide check, so the notch margin
 is left open and only the south and west margins stay closed; the global
 route was run once more.
+
+With only the south and west margins closed, the guide check failed on the
+same 30 pins once more, although the guide of ``rast_data[130]`` is the same
+wire for wire as in the first global route, whose detailed route passed that
+check. What changed between the two databases is the tie-cell step (30 gates
+replaced, 3,932 tie cells after splitting, detailed placement) and the closed
+margins. Two experiments were started from the first global route's database
+to tell them apart: D with the closed margins only, E with the tie-cell step
+only, each global-routed again and taken to the detailed router's guide check.
+
+Figures
+=======
+
+The table below gives the figures of the global-route database (the flow's
+own report, ``5_global_route.rpt``, global-route parasitics).
+
+================================= ====================
+Figure                            Run 05
+================================= ====================
+standard cells (no taps)          162,982
+overflowed tracks                 0
+routing capacity used             40.3%
+setup WNS, TNS                    -0.49 ps, -0.49 ps
+hold violations                   1 endpoint
+max slew violations               1,349 (constant nets)
+max capacitance violations        1
+================================= ====================
