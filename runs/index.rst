@@ -12,5 +12,5 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 02   2026-12-23   placement        -89        -10.8    +13     23.6% est n/a       138,574     
 03   2026-12-23   placement        -82        -12.3    +13     23.7% est n/a       140,360     
 04   2026-12-23   clock tree       -21        -0.72    +16     1,758 trk n/a       157,941     
-05   2026-12-24   global route     -0.5       -0.0005  +15     0         n/a       162,982     
+05   2026-12-24   global route     -0.5       -0.0005  1 ep    0         n/a       162,982     
 ==== ============ ================ ========== ======== ======= ========= ========= ============
