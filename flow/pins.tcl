@@ -3,6 +3,24 @@
 # Ports by interface on their edges
 # ==============================================================================
 
+# A pin's centre line lies on a routing track of its layer. Pins between
+# tracks left the detailed router without access on M7 (DRT-0255, run 05).
+proc ::scu::on_track {layer_name along} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set grid  [$block findTrackGrid $layer]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set lines [$grid getGridX]
+  } else {
+    set lines [$grid getGridY]
+  }
+  set origin [lindex $lines 0]
+  set pitch  [expr {[lindex $lines 1] - $origin}]
+  set dbu    [ord::microns_to_dbu $along]
+  set snapped [expr {$origin + round(double($dbu - $origin) / $pitch) * $pitch}]
+  return [ord::dbu_to_microns $snapped]
+}
+
 # Spreads ports evenly over a stretch of one edge, alternating layers. A pin
 # lies wholly inside the die, with its inner end pointing into the core.
 proc ::scu::place_ports {ports edge from to layers} {
@@ -11,8 +29,8 @@ proc ::scu::place_ports {ports edge from to layers} {
   set step   [expr {($to - $from) / $count}]
   set index  0
   foreach port [lsort -dictionary $ports] {
-    set along [expr {$from + ($index + 0.5) * $step}]
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set along [scu::on_track $layer [expr {$from + ($index + 0.5) * $step}]]
     set width [expr {[[[[ord::get_db] getTech] findLayer $layer] getWidth] / 1000.0}]
     switch $edge {
       west  { set location [list [expr {$length / 2}] $along]

@@ -116,3 +116,34 @@ hold violations                   1 endpoint
 max slew violations               1,349 (constant nets)
 max capacitance violations        1
 ================================= ====================
+
+Experiments D and E
+===================
+
+Both started from the first global route's database and were taken to the
+start of detailed routing with 7 threads each.
+
+=============================== ====================== ========================
+Experiment                      Guide check            First iteration
+=============================== ====================== ========================
+D: margins closed, no tie step  passed                 DRT-0255 on
+                                                       ``ring_in_data[3]``, [7]
+E: tie step, margins open       DRT-0222 on 31 pins    not reached
+=============================== ====================== ========================
+
+So the tie-cell step run on the routed-ready database is what breaks the
+guide check (how was not found), and closing the margins does not cure the
+south-edge failures, which only move to other pins. Every failing pin is an
+M7 pin whose centre lies between M7 tracks (tracks at 16 + 64k nm; for
+example ``scan_out[8]`` at 203,119 nm, half a pitch off, and
+``ring_in_data[3]`` at 25,417 nm). ``flow/pins.tcl`` now puts every pin's
+centre line on a track of its layer; a floorplan of run 04's synthesis put
+those pins at 203,088 and 25,424 nm. That needs a run from the floorplan, so
+it is the start of the next run; the closed margins stay in ``flow/route.tcl``
+until that run shows whether they are still needed.
+
+Not run
+=======
+
+Detailed routing past its first iteration, antenna repair, filler cells, GDS,
+``signoff run`` on the layout, and the own checks on a routed database.
