@@ -55,11 +55,13 @@ Open items:
 - Placed setup timing before repair is -66.8 ps against the trial target of
   about -45 ps; the worst paths run from the divide's FMA output through the
   snap. After the clock tree and its repair the worst core path is -21 ps.
-- Detailed routing: DRT-0222 on `rast_data[130]` to `rast_data[159]` (pins
-  on the notch edge above the upper record buffer) after the global route was
-  run again on the repaired database; the cause is not found (run 05's
-  record). Two experiments that separate the tie-cell change from the closed
-  pin margins were started at the end of the session.
+- Detailed routing: the pins that the router could not reach (DRT-0255) are
+  all M7 pins whose centre lies between M7 tracks; `flow/pins.tcl` now puts
+  every pin on a track, which needs a run from the floorplan (run 06, started
+  at the end of the session and not recorded). Running the tie-cell step on
+  the global-route database broke the router's guide check (DRT-0222 on 30
+  pins of the notch edge); the step now runs at the floorplan instead. Run
+  05's record gives the four attempts and experiments D and E.
 - Global routing reaches no overflow with lighter adjustments on the upper
   layers (run 05); its repair step takes 80 minutes on one thread, mostly
   hold repair behind the edge stage's clock gate, whose branch arrives about
