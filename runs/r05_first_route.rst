@@ -147,3 +147,6 @@ Not run
 
 Detailed routing past its first iteration, antenna repair, filler cells, GDS,
 ``signoff run`` on the layout, and the own checks on a routed database.
+
+.. image:: images/run05_global_route.png
+   :width: 400

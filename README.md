@@ -10,10 +10,11 @@ beats. It is hardened as one flat ASAP7 macro, `gyula_scu`, for 1.1 GHz at
 SS, 0.63 V, 100 C, on a notched outline with six SRAMs, full scan and two
 clocks.
 
-![Placed layout, run 03](runs/images/run03_placed.png)
+![Layout after global routing, run 05](runs/images/run05_global_route.png)
 
-*Run 03, detailed placement: standard cells in blue (flops darker), SRAMs in
-red, pins in green, the notch in grey.*
+*Run 05, after the clock tree and global routing (commit f758e96's RTL):
+standard cells in blue (flops darker), SRAMs in red, pins in green, the
+notch in grey. Wires are not drawn.*
 
 ## Status
 
