@@ -48,6 +48,12 @@ foreach tie [$block getInsts] {
   }
   foreach load [$tie_net getITerms] {
     set gate_master [[[$load getInst] getMaster] getName]
+    set gate_out    [[::scu_output_of [$load getInst]] getNet]
+    # A gate that drives a block port stays: the port keeps a driver with a
+    # timing arc, and its one load has no slew problem.
+    if {$gate_out eq "NULL" || [llength [$gate_out getBTerms]] > 0} {
+      continue
+    }
     if {[regexp {^(INV|BUF|HB)} $gate_master]} {
       set out_value [expr {[string match INV* $gate_master] ? 1 - $value : $value}]
       lappend gates [list [$load getInst] $out_value]
@@ -80,13 +86,13 @@ foreach entry $gates {
 }
 puts "ties: $replaced gates fed by tie cells replaced by tie cells"
 
-# Tie cells left without a load
+# Tie cells left without a load (a block port counts as a load)
 foreach tie [$block getInsts] {
   if {[::scu_tie_value [[$tie getMaster] getName]] eq ""} {
     continue
   }
   set net [[::scu_output_of $tie] getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
     delete_instance [get_cells [$tie getName]]
   }
 }
