@@ -101,9 +101,14 @@ set_output_delay {*}$ring_outside -min 0    $ring_outputs
 # Scan inputs are held low in functional mode, where only scan_en selects them.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
-# Scan outputs carry no functional data and are read only in shift mode, so
-# they are only bounded by one core period.
-set_max_delay $core_period -to [get_ports {scan_out[*]}]
+# Scan outputs carry no functional data: the tester reads them only in shift
+# mode, at the 10 ns shift period with a 3 ns output budget (Gyula-SCU Interface,
+# section Port timing). In functional mode they are bounded by that same window,
+# 7 ns from the clock. One core period was used before run 06's routing; the
+# last flop of a chain can sit 200 um from its south pin, and that wire alone
+# took about 240 ps, so repair fought a bound that no reader needs.
+set scan_window [expr {10000 - 3000}]
+set_max_delay $scan_window -to [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets

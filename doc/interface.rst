@@ -204,7 +204,9 @@ Ports                               Clock         Input delay Output delay
 
 The reset pins are asynchronous and have no budget. ``scan_en`` is constant
 within each timing mode, so it has no budget either. The resets are held high
-during shift.
+during shift. In functional mode ``scan_out`` carries no data and is read by
+nobody; it settles within 7 ns of the clock, the window that shift mode
+leaves it.
 
 3.3 Transfers
 -------------

@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
        WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route final check clean
+.PHONY: synth floorplan place cts grt route final eco eco_final check clean
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -43,6 +43,21 @@ route: grt
 
 final: route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" finish
+
+# Timing ECO on the routed database: a stage of its own in the eco variant,
+# from the base variant's 5_route.odb, then the stock finish and GDS there.
+ECO_RESULTS = $(WORK)/results/asap7/gyula_scu/eco
+
+eco: route
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_in.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_in.sdc
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco run
+
+eco_final: eco
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco do-finish
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco do-gds
 
 check: place
 	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
