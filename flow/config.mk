@@ -79,6 +79,7 @@ export MACRO_ROWS_HALO_Y   = 1.08
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/place_opt.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree and repair
