@@ -56,8 +56,29 @@ proc ::scu::eco_report {label} {
 # Repair
 # ------------------------------------------------------------------------------
 # Every cell that exists now is locked, so that legalisation moves only the
-# new and resized cells.
+# new and resized cells. Each net's pins and their cells' masters are noted,
+# and a net whose list changes loses its wires.
 remove_fillers
+
+proc ::scu::net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set signatures [$net getName] [::scu::net_signature $net]
+}
 set old_cells {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -65,12 +86,18 @@ foreach inst [$block getInsts] {
     lappend old_cells $inst
   }
 }
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
 
 global_route -start_incremental
+
+# Constant nets: gates fed by tie cells become tie cells (flow/ties.tcl), and
+# each load then gets a tie cell of its own, as at the floorplan.
+source $::env(SCU_ROOT)/flow/ties.tcl
+foreach kind {TIELO TIEHI} {
+  set cell_and_port $::env(${kind}_CELL_AND_PORT)
+  set cell_name [lindex $cell_and_port 0]
+  set lib_name  [get_name [get_property [lindex [get_lib_cell $cell_name] 0] library]]
+  repair_tie_fanout -separation $::env(TIE_SEPARATION) $lib_name/$cell_name/[lindex $cell_and_port 1]
+}
 
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
@@ -86,24 +113,19 @@ foreach inst $old_cells {
 }
 check_placement
 
-# Nets whose pins were added, resized or moved lose their wires
 set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq $master} {
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr touched
-    }
+  set name [$net getName]
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [::scu::net_signature $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr touched
   }
 }
 puts "eco: wires removed from $touched nets"
