@@ -13,4 +13,6 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 03   2026-12-23   placement        -82        -12.3    +13     23.7% est n/a       140,360     
 04   2026-12-23   clock tree       -21        -0.72    +16     1,758 trk n/a       157,941     
 05   2026-12-24   global route     -0.5       -0.0005  1 ep    0         n/a       162,982     
+06   2026-12-24   global route     -47.8      -0.59    -22     0         n/a       169,125     
+06P  2026-12-24   placement        -3.0       -0.007   +12.5   n/a       n/a       141,898     
 ==== ============ ================ ========== ======== ======= ========= ========= ============

@@ -10,74 +10,73 @@ beats. It is hardened as one flat ASAP7 macro, `gyula_scu`, for 1.1 GHz at
 SS, 0.63 V, 100 C, on a notched outline with six SRAMs, full scan and two
 clocks.
 
-![Layout after global routing, run 05](runs/images/run05_global_route.png)
+![Layout after global routing, run 06](runs/images/run06_global_route.png)
 
-*Run 05, after the clock tree and global routing (commit f758e96's RTL):
-standard cells in blue (flops darker), SRAMs in red, pins in green, the
-notch in grey. Wires are not drawn.*
+*Run 06 after the clock tree and global routing (RTL of commit f758e96, flow
+of commit 335f7e9): standard cells in blue (flops darker), SRAMs in red,
+pins in green, the notch in grey. Wires are not drawn.*
 
 ## Status
 
-**Not signed off, and not yet routed.** The trial netlist is placed at full
-size on the designed notched floorplan, its clock trees are built (run 04),
-and its global route has no overflow (run 05). Detailed routing has not
-completed: the first attempt stopped on unreachable pins at the south edge
-(DRT-0255), and every later attempt stopped at the router's guide check on
-30 pins of the notch edge (DRT-0222); run 05's record gives the attempts.
-No GDS exists, and `signoff run` has not been run on a layout in either mode,
-so `signoff/pending` has no rows yet. RTL freeze is not declared. Figures
-come from commit `f758e96` (RTL of runs 04 and 05) unless a row says
-otherwise; the run records in `runs/` give each run's commands and reports.
+**Not signed off, and not yet routed in full.** The trial netlist is placed
+at full size on the designed notched floorplan, its clock trees are built,
+and its global route has no overflow (run 06, RTL of commit `f758e96`, flow
+of commit `335f7e9`). Run 06's detailed route passed the router's guide
+check and its first 70% without the pin-access failures of run 05, then ran
+out of memory (48 GB, no swap) and was started again with 8 threads and a
+swap file; no GDS exists yet, and `signoff run` has not been run on a layout
+in either mode, so `signoff/pending` has no rows. RTL freeze is not
+declared. Each row below names its run and the commit of its RTL or flow;
+`runs/` gives each run's commands and reports.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sustained interval, fill mode | at most 4 cycles per triangle | 4 | bench `workload`, signoff `--only lock,design,bench` at f758e96 |
+| Sustained interval, fill mode | at most 4 cycles per triangle | 4 | signoff `--only lock,design,bench,coverage,mutants,size` on RTL f758e96, 2026-12-24 (all six passed) |
 | Unclipped latency | constant, at most 64 cycles | 62 for every unclipped primitive | same run, all twelve bench runs |
 | Bench | every run passes | 12 of 12 | same run |
-| Coverage | 90% of lines and branches | 99.5% lines, 99.1% branches | signoff `--only coverage` at f758e96 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (default draw) | signoff `--only mutants` at f758e96 |
-| Cells | about 52,000 placed | 140,466 synthesized, 157,941 after the clock tree and hold repair | run 04; cause in run 01's record and the specification's size section |
-| Setup at SS, placed | WNS not worse than about -45 ps | -66.8 ps (TNS -6.6 ns) before timing repair | run 04, `scripts/report_placed_timing.tcl` |
-| Setup at SS, after the clock tree | met | -21.1 ps core_clk (TNS -0.72 ns); `scan_out[6]` -42 ps against its own one-period bound | run 04, same script with propagated clocks |
-| Hold, after the clock tree | met | +15.7 ps | run 04 |
-| Register fanout | at most 24 sinks | 23 | run 04, `scripts/check_fanout.tcl` |
-| SLVT share | at most 32% | 0.3% | run 04 after the tree, `scripts/check_vt_mix.tcl` |
-| Utilization, notched core | 54% at start | 56.0% placed (51,721 um2 core) | run 04, `scripts/check_floorplan.tcl` at ebd6cca |
-| Floorplan and scan targets | pin sides, macro rows and orientation, 16 chains balanced | all 16 checks pass; chains 15 x 1353 and ring 853 | run 04 |
+| Coverage | 90% of lines and branches | 99.5% lines, 99.1% branches | same run as the interval |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (default draw) | same run as the interval |
+| Cells | about 52,000 placed | 140,466 synthesized; 141,898 placed; 158,832 after the tree and its hold repair | run 06; cause in run 01's record and the specification's size section |
+| Setup at SS, placed | WNS not worse than about -45 ps | -2.96 ps (TNS -7.3 ps) with setup repair at placement; -60.3 ps (TNS -7.0 ns) without | run 06P (flow c0925ca) and run 06, `scripts/report_placed_timing.tcl` |
+| Hold at SS, placed | met before the tree | +12.5 ps | run 06P |
+| Setup at SS, global route | met | -47.8 ps, 39 endpoints, TNS -0.59 ns (flow's estimate, after the repair's incremental re-route) | run 06, `5_global_route.rpt` |
+| Hold after global route | met | -22.1 ps, 8 endpoints (shift paths timed with `scan_en` free) | run 06, same report |
+| Slew after global route | Liberty's 320 ps | 561 pins over, up to 969 ps (scan-in hops, one constant net in lane 0) | run 06, same report |
+| Register fanout | at most 24 sinks | 21 | run 06P, `scripts/check_fanout.tcl` |
+| SLVT share | at most 32% | 0.0% placed | run 06P, `scripts/check_vt_mix.tcl` |
+| Utilization, notched core | 54% at start | 56.3% placed (51,721 um2 core) | run 06P, `scripts/check_floorplan.tcl` |
+| Floorplan and scan targets | pin sides, macro rows and orientation, 16 chains balanced | all 16 checks pass; chains 15 x 1353 and ring 853 | run 06 and 06P |
 | Scan shift | every chain returns its pattern | 16 of 16 chains | run 04 placed and tree databases, `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | `scripts/reset4.sh` at 56b4a3e |
-| Early sign-off | lock, sdc, constrained, exceptions, taps | SIGNOFF PARTIAL, all judged items pass | `.ci/run` dry run at 16dedaf |
-| Global route | no overflow | 0 overflowed tracks, 40.3% of capacity used | run 05 |
-| Setup and hold at SS and FF after global route | met | setup -0.49 ps, hold met with a 15 ps margin (flow's estimate) | run 05, flow report `5_global_route.rpt` |
-| Detailed routing, GDS, IR, DRC, LVS, sign-off timing | sign-off clean | not reached | run 05's record |
+| Early sign-off | lock, sdc, constrained, exceptions, taps | SIGNOFF PARTIAL, all judged items pass | run 06's `3_place.odb` |
+| Global route | no overflow | 0 overflowed tracks, 42.8% of capacity used | run 06 |
+| Detailed routing, GDS, IR, DRC, LVS, sign-off timing | sign-off clean | not reached | run 06's record |
+
+Die size of the outline (frozen since run 04): bounding box 268.38 x 268.38
+um (72,027.8 um2), notched die 54,020.9 um2, notched core 51,720.7 um2.
 
 Open items:
 
-- Placed setup timing before repair is -66.8 ps against the trial target of
-  about -45 ps; the worst paths run from the divide's FMA output through the
-  snap. After the clock tree and its repair the worst core path is -21 ps.
-- Detailed routing: the pins that the router could not reach (DRT-0255) are
-  all M7 pins whose centre lies between M7 tracks; `flow/pins.tcl` now puts
-  every pin on a track, which needs a run from the floorplan (run 06, started
-  at the end of the session and not recorded). Running the tie-cell step on
-  the global-route database broke the router's guide check (DRT-0222 on 30
-  pins of the notch edge); the step now runs at the floorplan instead. Run
-  05's record gives the four attempts and experiments D and E.
-- Global routing reaches no overflow with lighter adjustments on the upper
-  layers (run 05); its repair step takes 80 minutes on one thread, mostly
-  hold repair behind the edge stage's clock gate, whose branch arrives about
-  80 ps after the register tree.
-- Thirty constant nets drive up to 110 loads through an inverter or buffer
-  fed by a tie cell (hierarchical synthesis maps modules before their
-  constant inputs are known), with slews up to 1,169 ps. `flow/ties.tcl`
-  replaces them by tie cells at the floorplan from now on; tried on run 04's
-  synthesis (182 gates at the floorplan), not yet through a whole run.
+- Detailed routing, GDS and `signoff run` on the layout in both modes (run
+  06, in progress at the time of this commit).
+- Hold repair at global route took 103 minutes on one thread. Its hard
+  endpoints sit behind single slow leaves of gated subtrees
+  (`clkbuf_leaf_3_edge_stage/input_clk`: 110 ps into 22 fF, where the
+  branch's other leaves take about 37 ps); the mean arrival behind each of
+  the 23 clock gates lies within -26 to +35 ps of the ungated registers'.
+  A designed tree that evens those leaves is open.
+- Slew: scan-in pins fed over long chain hops, and constant nets that the
+  tie step missed in run 06 (it now repeats through inverter and buffer
+  chains: 337 gates on the same synthesis instead of 136). The ECO stage
+  (`make -C flow eco`, `flow/eco_route.tcl`) runs the tie step, slew repair
+  and timing repair on the routed database; not run yet.
+- The functional-mode bound on `scan_out` is now the 7 ns that shift mode
+  leaves it (interface, port timing), not one core period; run 06 was built
+  with the old bound, which left `scan_out[8]` 56.7 ps over it.
+- Size: 140,466 cells against the planned 52,000, set by the floating-point
+  units; within the sign-off size bar of 156,000.
 - The plane's lane 0 multiplies by the constant 1.0 through a full FMA,
   which hierarchical synthesis cannot fold; an adder would serve.
-- `scan_out[6]` is driven over a long wire from a flop in the northwest arm
-  (963 ps slew at placement).
-- Size: 140,466 cells against the planned 52,000, set by the floating-point
-  units; the synthesized count is within the sign-off size bar of 156,000.
 - Two mutants survive the default draw. Bit 0 of the assembler's
   `settle_count` shortens the wait after a configuration is applied or
   discarded by one cycle; every record still matches the model, and the
@@ -91,8 +90,11 @@ Open items:
   hold removed from the launch condition, five of the twelve runs stop on it
   (`runs/excerpts/assert_launch_window.txt`). Signoff's bench build compiles
   the RTL's assertions.
-- Not run: detailed routing, GDS, gate-level simulation and every layout,
-  decks and timing check of `signoff run`.
+- Detailed routing needs more than the machine's 48 GB at this size (run 06:
+  47 GB at 70% of the first iteration); run 06 continued with a swap file
+  added to the machine by hand.
+- Not run: gate-level simulation on a final netlist, and every layout,
+  decks and timing check of `signoff run` on a layout.
 
 ## Layout of the repository
 
@@ -135,7 +137,9 @@ Other targets: `make bench`, `make mutants`, `make synth`, `make place`,
 checkout to GDS, runs the whole sign-off and then every own check (fanout,
 Vt mix, floorplan and utilization, scan shift through all 16 chains, the
 four-state reset simulation), and fails at the end if any of them failed.
-`scripts/scan_shift.sh` also runs alone on any database (`ODB=...`). The flow
-runs with `NUM_CORES=8` unless set; run 05 used 7 threads up to global
-routing and 12 for detailed routing. `make signoff` has not been run through
+`scripts/scan_shift.sh` also runs alone on any database (`ODB=...`).
+`make -C flow eco` and `eco_final` run the timing ECO on the routed
+database in the `eco` variant and then the stock finish and GDS there. The
+flow runs with `NUM_CORES=8` unless set; run 06 used 12 threads up to global
+routing and 8 for detailed routing. `make signoff` has not been run through
 yet.
