@@ -15,4 +15,5 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 05   2026-12-24   global route     -0.5       -0.0005  1 ep    0         n/a       162,982     
 06   2026-12-24   global route     -47.8      -0.59    -22     0         n/a       169,125     
 06P  2026-12-24   placement        -3.0       -0.007   +12.5   n/a       n/a       141,898     
+07   2026-12-24   placement        -3.1       -0.007   +12.7   n/a       n/a       143,352     
 ==== ============ ================ ========== ======== ======= ========= ========= ============

@@ -37,7 +37,7 @@ declared. Each row below names its run and the commit of its RTL or flow;
 | Coverage | 90% of lines and branches | 99.5% lines, 99.1% branches | same run as the interval |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (default draw) | same run as the interval |
 | Cells | about 52,000 placed | 140,466 synthesized; 141,898 placed; 158,832 after the tree and its hold repair | run 06; cause in run 01's record and the specification's size section |
-| Setup at SS, placed | WNS not worse than about -45 ps | -2.96 ps (TNS -7.3 ps) with setup repair at placement; -60.3 ps (TNS -7.0 ns) without | run 06P (flow c0925ca) and run 06, `scripts/report_placed_timing.tcl` |
+| Setup at SS, placed | WNS not worse than about -45 ps | -3.14 ps (TNS -6.7 ps) with setup repair at placement; -60.3 ps (TNS -7.0 ns) without | run 07 (flow dfd7674) and run 06, `scripts/report_placed_timing.tcl`; run 06P gave -2.96 ps |
 | Hold at SS, placed | met before the tree | +12.5 ps | run 06P |
 | Setup at SS, global route | met | -47.8 ps, 39 endpoints, TNS -0.59 ns (flow's estimate, after the repair's incremental re-route) | run 06, `5_global_route.rpt` |
 | Hold after global route | met | -22.1 ps, 8 endpoints (shift paths timed with `scan_en` free) | run 06, same report |
@@ -48,7 +48,7 @@ declared. Each row below names its run and the commit of its RTL or flow;
 | Floorplan and scan targets | pin sides, macro rows and orientation, 16 chains balanced | all 16 checks pass; chains 15 x 1353 and ring 853 | run 06 and 06P |
 | Scan shift | every chain returns its pattern | 16 of 16 chains | run 04 placed and tree databases, `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | `scripts/reset4.sh` at 56b4a3e |
-| Early sign-off | lock, sdc, constrained, exceptions, taps | SIGNOFF PARTIAL, all judged items pass | run 06's `3_place.odb` |
+| Early sign-off | lock, sdc, constrained, exceptions, taps | SIGNOFF PARTIAL, all judged items pass | runs 06 and 07, `3_place.odb` |
 | Global route | no overflow | 0 overflowed tracks, 42.8% of capacity used | run 06 |
 | Detailed routing, GDS, IR, DRC, LVS, sign-off timing | sign-off clean | not reached | run 06's record |
 
