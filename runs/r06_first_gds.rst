@@ -195,12 +195,12 @@ machine by hand (not part of the flow; a machine setting).
 With 8 threads and swap, the first iteration took 33 minutes (74,227
 violations, mostly end-of-line keep-out, spacing and shorts on M2 and M3) and
 the second 46 minutes, with up to 18 GB in swap. The counts after each
-iteration, as the router printed them (Number of violations):
+iteration, as the router printed them (``Number of violations``):
 
 ::
 
    74227 13775 12164 643 107 76 72 72 18 17 16 16 8 8 5 5 5 5 5 3 3 3 3 3 3 3
 
-At 12:14 UTC, after 48 iterations, three violations were left and the router
+At 12:14 UTC, after 26 iterations, three violations were left and the router
 went on towards its last iteration. The session ended before the route,
 fill, GDS and sign-off finished; none of those has a result.

@@ -57,8 +57,10 @@ um (72,027.8 um2), notched die 54,020.9 um2, notched core 51,720.7 um2.
 
 Open items:
 
-- Detailed routing, GDS and `signoff run` on the layout in both modes (run
-  06, in progress at the time of this commit).
+- Detailed routing, GDS and `signoff run` on the layout in both modes. Run
+  06's detailed route fell from 74,227 violations after its first iteration
+  to 3 after its 20th and was still running at the end of the session; it
+  has no finished database, so no GDS and no sign-off result exist.
 - Hold repair at global route took 103 minutes on one thread. Its hard
   endpoints sit behind single slow leaves of gated subtrees
   (`clkbuf_leaf_3_edge_stage/input_clk`: 110 ps into 22 fF, where the
