@@ -101,3 +101,10 @@ export TNS_END_PERCENT        = 100
 # only sourced at the floorplan.
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route.tcl
 export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/eco.tcl
+
+# Run 06's detailed route was down to 3 violations after its 20th iteration
+# and then spent hours on the same stubborn tiles, so the router stops there
+# and the ECO stage mends what is left. One round of antenna repair after it;
+# further rounds each cost another pass of the router over the whole block.
+export DETAILED_ROUTE_END_ITERATION = 20
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
