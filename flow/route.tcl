@@ -38,12 +38,16 @@ proc ::scu::close_margin {layers x0 y0 x1 y1} {
   }
 }
 
-# South edge, pins on M5 and M7
-set clear 0.2
-scu::close_margin {M2 M4 M6} 0 0 $::scu::box [expr {$::scu::core_bottom - $clear}]
+# The strips are stored in the database, so a later stage that reads this
+# file again for the layer settings (the ECO stage) sets ::scu::margins_closed.
+if {![info exists ::scu::margins_closed]} {
+  # South edge, pins on M5 and M7
+  set clear 0.2
+  scu::close_margin {M2 M4 M6} 0 0 $::scu::box [expr {$::scu::core_bottom - $clear}]
 
-# West edge, pins on M4 and M6
-scu::close_margin {M3 M5 M7} 0 0 [expr {$::scu::core_left - $clear}] $::scu::box
+  # West edge, pins on M4 and M6
+  scu::close_margin {M3 M5 M7} 0 0 [expr {$::scu::core_left - $clear}] $::scu::box
+}
 
 # The notch edge stays open: with its strip closed, the detailed router found
 # no guide over 30 of its pins (DRT-0222 on rast_data[130] to [159], run 05).
