@@ -4,6 +4,8 @@
 # ============================================================================
 
 NUM_CORES ?= 8
+# Detailed routing's thread count (flow/Makefile); run 08 routed with 12.
+ROUTE_CORES ?= 12
 CONFIG    := signoff/gyula_scu.toml
 
 .PHONY: ci model-test bench mutants synth place route final early checks signoff reset4 clean
@@ -22,7 +24,7 @@ mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff-mutants
 
 synth place route final:
-	$(MAKE) -C flow $@ NUM_CORES=$(NUM_CORES) WORK=$(CURDIR)/build/flow
+	$(MAKE) -C flow $@ NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES) WORK=$(CURDIR)/build/flow
 
 early: place
 	signoff run $(CONFIG) --early build/flow/results/asap7/gyula_scu/base/3_place.odb --out build/signoff-early

@@ -7,6 +7,10 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME    ?= /opt/orfs/flow
 WORK         ?= $(PROJECT_ROOT)/build/flow
 NUM_CORES    ?= 4
+# Detailed routing holds 45 to 65 GB at this size whatever its thread count
+# (run 06), so it may take more threads than the other stages; each count is
+# pinned, since the router's result depends on it.
+ROUTE_CORES  ?= $(NUM_CORES)
 
 RESULTS = $(WORK)/results/asap7/gyula_scu/base
 
@@ -39,7 +43,7 @@ grt: cts
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" grt
 
 route: grt
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) route
 
 final: route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" finish
