@@ -47,6 +47,25 @@ proc ::scu::clock_port {iterm} {
   return ""
 }
 
+# The clock gate that a clock pin hangs behind, through buffers, or ""
+proc ::scu::clock_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return ""
+    }
+    set driver [scu::driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[scu::input_of $driver] getNet]
+  }
+  return ""
+}
+
 # What drives a pin through buffers and inverters: a port name or an instance
 proc ::scu::data_source {iterm} {
   set net [$iterm getNet]
@@ -208,10 +227,51 @@ proc ::scu::drive_port {name net} {
   }
 }
 
+# Flops behind one clock gate stay together. The tree balances a gated
+# branch against the free registers only coarsely, and at the fast corner a
+# chain hop from a free register into a gated one met up to 70 ps of skew
+# (run 08), which hold repair then padded hop by hop for over an hour. So
+# each gate's flops form one run of the order, serpentine inside, the gated
+# runs ordered by their centroids, and the free registers follow: a chain
+# crosses between clock groups only where one run ends.
+proc ::scu::grouped_order {flops seconds second_of strip} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [scu::clock_gate [$flop findITerm CLK]] $flop
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    if {$gate eq ""} {
+      continue
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach flop $members {
+      lassign [$flop getLocation] x y
+      set sx [expr {$sx + [scu::um $x]}]
+      set sy [expr {$sy + [scu::um $y]}]
+    }
+    set n [llength $members]
+    set row [expr {int($sy / $n / $strip)}]
+    set along [expr {$row % 2 ? -$sx / $n : $sx / $n}]
+    lappend keyed [list $row $along $gate]
+  }
+  set order {}
+  foreach entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {
+    set gate [lindex $entry 2]
+    lappend order {*}[scu::serpentine [dict get $groups $gate] $seconds $second_of $strip]
+    puts "scan_stitch: [llength [dict get $groups $gate]] flops behind $gate"
+  }
+  if {[dict exists $groups ""]} {
+    lappend order {*}[scu::serpentine [dict get $groups ""] $seconds $second_of $strip]
+  }
+  return $order
+}
+
 # ------------------------------------------------------------------------------
 # Stitch
 # ------------------------------------------------------------------------------
-set core_order [scu::serpentine [dict get $domain core_clk] $seconds $second_of $strip_height]
+set core_order [scu::grouped_order [dict get $domain core_clk] $seconds $second_of $strip_height]
 set ring_order [scu::serpentine [dict get $domain ring_clk] $seconds $second_of $strip_height]
 
 set chains [scu::cut $core_order $core_chains $first_stages]

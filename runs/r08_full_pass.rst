@@ -1,0 +1,90 @@
+=====================================================
+Run 08: the whole flow from a clean checkout
+=====================================================
+
+Run 08 rebuilt everything from committed files on a new machine (the work
+folders of runs 06 and 07 were lost with the old one): RTL of commit
+f758e96, flow of commit ba33848 (the detailed route stops after 20
+iterations, one antenna round after it). Global routing read
+``flow/route.tcl`` as of commit 8e42129, whose only change is a guard that
+lets the ECO stage read it again; the strips and settings are the same. It ran ``make -C flow grt
+NUM_CORES=8``, then the route with 12 threads (below).
+
+Stage times (8 threads)
+=======================
+
+=========================== ========== ==========================================
+Step                        Minutes    Notes
+=========================== ========== ==========================================
+Synthesis                   5.3        140,460 cells, as in run 04
+Floorplan, macros, taps, PDN 3.4       337 tie-fed gates replaced (5 rounds)
+Global placement            9.5
+Resize and setup repair     29.1       stock slew repair 21.3 min (1,674 nets,
+                                       3,167 buffers), then ``flow/place_opt.tcl``
+                                       4.8 min (71 cells resized)
+Detailed placement          4.3
+Clock tree and its repair   10.4       setup met after 142 resizes; 11,151 hold
+                                       buffers for 6,957 endpoints
+Global route                10.3       no overflow, 41.6% of capacity
+Repair at global route      see below  slew 18.6 min (1,177 nets, 2,014 buffers),
+                                       setup met after 1,070 resizes, hold
+=========================== ========== ==========================================
+
+Placement
+=========
+
+``3_detailed_place.rpt``: worst setup slack -3.14 ps, TNS -6.71 ps, the same
+figures as run 07 on the copied synthesis, so the synthesis repeats.
+
+Clock tree
+==========
+
+``scripts/report_clock_arrivals.tcl`` on ``4_cts.odb`` (SS, placement
+parasitics; ``runs/excerpts/run08_cts_arrivals.txt``): the 16,096 ungated
+``core_clk`` registers arrive between 468.9 and 573.0 ps (mean 494.9); the
+groups behind the 23 clock gates lie between -24.1 and +11.7 ps of that mean;
+the 853 ``ring_clk`` registers at 145.5 to 154.2 ps. The latest leaves
+(``clkbuf_leaf_526`` to ``_537``, +33 to +48 ps) sit at the tip of the west
+arm, fed by hops of up to 75 um from the last H-tree buffer: the stock H-tree
+is laid over the notched outline's bounding square and ends coarsely in the
+arms. The log shows the 23 clock gates on a separate macro tree, clustered
+four at a time over up to 168 um.
+
+Experiment 08C, judged at the clock tree: the same placement with
+``-sink_clustering_max_diameter 25 -distance_between_buffers 50
+-macro_clustering_max_diameter 50`` (4 threads). Hold buffers fell from
+11,151 to 9,851 and the mean arrival from 494.9 to 457.6 ps, but the ungated
+spread grew to 394.9 to 526.7 ps (single registers on H-tree buffers) and the
+gated groups to -43.1 to +59.7 ps (``runs/excerpts/run08C_cts_arrivals.txt``).
+Not taken: a designed tree is still the open item.
+
+Hold at global route
+====================
+
+The hard hold endpoints are scan-in pins where a chain passes from an
+ungated register to one behind a clock gate. At the fast corner on
+``4_cts.odb``, ``xfer_side[137]`` launches at 276.8 ps and
+``plane/g_slot[3].entry[169]`` captures at 347.1 ps: 70 ps of skew between
+chain neighbours, where the same two groups differ by a few ps at SS. The
+hold repair at global route worked through such endpoints for more than an
+hour (worst -50.3 ps, TNS -3.4 ns after 1,970 of its iterations).
+
+Experiment 08S: chains kept inside clock groups
+-----------------------------------------------
+
+``flow/scan_stitch.tcl`` now orders each clock gate's flops as one run
+(serpentine inside, gated runs by centroid, the free registers last), so a
+chain crosses between clock groups only where a run ends. Run 08S took run
+08's floorplan through placement and the clock tree with it (4 threads):
+
+::
+
+   scan_stitch: 23 gated runs of 32 to 424 flops, then the free registers
+   check_floorplan: 16 chains of 1353 (x15) and 853, no chain ends on a
+                    first stage, all checks passed; utilization 56.0%
+   placed: worst setup -1.84 ps, TNS -7.67 ps (run 08: -3.14, -6.71)
+   clock tree: hold endpoints before repair 6,075 (run 08: 6,957),
+               hold buffers 8,387 (run 08: 11,151)
+
+A quarter fewer hold buffers at the tree, so the flow takes the grouped
+order from this commit on. Run 08 itself was routed with the old order.
