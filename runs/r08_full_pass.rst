@@ -67,7 +67,37 @@ ungated register to one behind a clock gate. At the fast corner on
 ``plane/g_slot[3].entry[169]`` captures at 347.1 ps: 70 ps of skew between
 chain neighbours, where the same two groups differ by a few ps at SS. The
 hold repair at global route worked through such endpoints for more than an
-hour (worst -50.3 ps, TNS -3.4 ns after 1,970 of its iterations).
+hour (worst -50.3 ps, TNS -3.4 ns after 1,970 of its iterations). It
+ended with 904 hold buffers and every endpoint at +15 ps on its own
+estimate; the whole global-route stage took 122.5 minutes (7,352 s).
+
+Global route
+============
+
+No overflow (41.6% of capacity; M3 60.8%, M5 56.8%). The stage's report
+(``5_global_route.rpt``, after the repair's incremental re-route):
+
+::
+
+   worst slack max -33.99          setup violation count 28, TNS -0.29 ns
+                                   (worst: plane/lane2 FMA exponent, from plane/dx1_lane[27])
+   hold violation count 7          worst -15.0 ps at the slow corner,
+                                   edge_stage/s1_dx2[6] -> edge_stage/out_plane[105]
+   max slew violation count 167    scan-in pins on long hops (divide/position[0][11]/SI
+                                   966 ps against 320) and 21 pins of one NAND2x1 net in
+                                   plane/lane0's FMA (438 ps)
+   max cap 0, max fanout 1
+
+172,744 instances with the 5,922 taps. These are the figures the detailed
+route starts from; the ECO stage is to take the rest.
+
+Detailed route
+==============
+
+``make -C flow route NUM_CORES=8 ROUTE_CORES=12`` with the 40 GB swap file
+made by hand on the new machine. The first iteration took 25 minutes with
+12 threads (33 with 8 in run 06) and left 68,893 violations; the router
+held 45 to 47 GB with up to 13 GB in swap.
 
 Experiment 08S: chains kept inside clock groups
 -----------------------------------------------
