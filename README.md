@@ -18,39 +18,38 @@ pins in green, the notch in grey. Wires are not drawn.*
 
 ## Status
 
-**Not signed off, and not yet routed in full.** The trial netlist is placed
-at full size on the designed notched floorplan, its clock trees are built,
-and its global route has no overflow (run 06, RTL of commit `f758e96`, flow
-of commit `335f7e9`). Run 06's detailed route passed the router's guide
-check and its first 70% without the pin-access failures of run 05, then ran
-out of memory (48 GB, no swap) and was started again with 8 threads and a
-swap file; no GDS exists yet, and `signoff run` has not been run on a layout
-in either mode, so `signoff/pending` has no rows. RTL freeze is not
-declared. Each row below names its run and the commit of its RTL or flow;
-`runs/` gives each run's commands and reports.
+**Not signed off, and not yet routed in full.** Run 08 rebuilt the design
+from a clean checkout on a new machine (RTL of commit `f758e96`, flow of
+commit `ba33848`): synthesis, floorplan, placement, clock trees and global
+route without overflow. Its detailed route was running when this README was
+written (see run 08's record for how far it got); no GDS of it is committed
+or described here, `signoff run` has not been run on a layout in either
+mode, and `signoff/pending` has no rows. RTL freeze is not declared. Each
+row below names its run and the commit of its RTL or flow; `runs/` gives
+each run's commands and reports.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sustained interval, fill mode | at most 4 cycles per triangle | 4 | signoff `--only lock,design,bench,coverage,mutants,size` on RTL f758e96, 2026-12-24 (all six passed) |
+| Sustained interval, fill mode | at most 4 cycles per triangle | 4 | signoff `--only lock,design,bench,coverage,mutants,size` on RTL f758e96, 2026-12-24, this machine (all six passed) |
 | Unclipped latency | constant, at most 64 cycles | 62 for every unclipped primitive | same run, all twelve bench runs |
 | Bench | every run passes | 12 of 12 | same run |
-| Coverage | 90% of lines and branches | 99.5% lines, 99.1% branches | same run as the interval |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (default draw) | same run as the interval |
-| Cells | about 52,000 placed | 140,466 synthesized; 141,898 placed; 158,832 after the tree and its hold repair | run 06; cause in run 01's record and the specification's size section |
-| Setup at SS, placed | WNS not worse than about -45 ps | -3.14 ps (TNS -6.7 ps) with setup repair at placement; -60.3 ps (TNS -7.0 ns) without | run 07 (flow dfd7674) and run 06, `scripts/report_placed_timing.tcl`; run 06P gave -2.96 ps |
-| Hold at SS, placed | met before the tree | +12.5 ps | run 06P |
-| Setup at SS, global route | met | -47.8 ps, 39 endpoints, TNS -0.59 ns (flow's estimate, after the repair's incremental re-route) | run 06, `5_global_route.rpt` |
-| Hold after global route | met | -22.1 ps, 8 endpoints (shift paths timed with `scan_en` free) | run 06, same report |
-| Slew after global route | Liberty's 320 ps | 561 pins over, up to 969 ps (scan-in hops, one constant net in lane 0) | run 06, same report |
+| Coverage | 90% of lines and branches | 99.5% lines, 99.1% branches | same run |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (default draw) | same run |
+| Cells | about 52,000 placed | 140,460 synthesized; 149,280 placed and 172,744 after global route, taps included | run 08; cause in run 01's record and the specification's size section |
+| Setup at SS, placed | WNS not worse than about -45 ps | -3.14 ps (TNS -6.71 ps) | run 08, `3_detailed_place.rpt` (run 07 gave the same) |
+| Setup at SS, global route | met | -34.0 ps, 28 endpoints, TNS -0.29 ns (flow's estimate) | run 08, `5_global_route.rpt` |
+| Hold after global route | met | -15.0 ps, 7 endpoints | run 08, same report |
+| Slew after global route | Liberty's 320 ps | 167 pins over, up to 966 ps (scan-in hops, one NAND2x1 net of 21 loads in lane 0) | run 08, same report |
+| Clock arrival spread, core_clk | port registers near the mean (sign-off's port-skew bound) | ungated registers 469 to 573 ps at SS; gated groups -24 to +12 ps from their mean | run 08, `scripts/report_clock_arrivals.tcl` on `4_cts.odb` (placement parasitics) |
 | Register fanout | at most 24 sinks | 21 | run 06P, `scripts/check_fanout.tcl` |
 | SLVT share | at most 32% | 0.0% placed | run 06P, `scripts/check_vt_mix.tcl` |
-| Utilization, notched core | 54% at start | 56.3% placed (51,721 um2 core) | run 06P, `scripts/check_floorplan.tcl` |
-| Floorplan and scan targets | pin sides, macro rows and orientation, 16 chains balanced | all 16 checks pass; chains 15 x 1353 and ring 853 | run 06 and 06P |
+| Utilization, notched core | 54% at start | 56.3% placed (51,721 um2 core) | run 07, `scripts/check_floorplan.tcl` |
+| Floorplan and scan targets | pin sides, macro rows and orientation, 16 chains balanced | all 16 checks pass; chains 15 x 1353 and ring 853 | runs 07 and 08S |
 | Scan shift | every chain returns its pattern | 16 of 16 chains | run 04 placed and tree databases, `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | `scripts/reset4.sh` at 56b4a3e |
-| Early sign-off | lock, sdc, constrained, exceptions, taps | SIGNOFF PARTIAL, all judged items pass | runs 06 and 07, `3_place.odb` |
-| Global route | no overflow | 0 overflowed tracks, 42.8% of capacity used | run 06 |
-| Detailed routing, GDS, IR, DRC, LVS, sign-off timing | sign-off clean | not reached | run 06's record |
+| Early sign-off | lock, sdc, constrained, exceptions, taps | SIGNOFF PARTIAL, all judged items pass | run 07, `3_place.odb` |
+| Global route | no overflow | 0 overflowed tracks, 41.6% of capacity used | run 08 |
+| Detailed routing, GDS, IR, DRC, LVS, sign-off timing | sign-off clean | not reached | run 08's record |
 
 Die size of the outline (frozen since run 04): bounding box 268.38 x 268.38
 um (72,027.8 um2), notched die 54,020.9 um2, notched core 51,720.7 um2.
@@ -58,24 +57,29 @@ um (72,027.8 um2), notched die 54,020.9 um2, notched core 51,720.7 um2.
 Open items:
 
 - Detailed routing, GDS and `signoff run` on the layout in both modes. Run
-  06's detailed route fell from 74,227 violations after its first iteration
-  to 3 after its 20th and was still running at the end of the session; it
-  has no finished database, so no GDS and no sign-off result exist.
-- Hold repair at global route took 103 minutes on one thread. Its hard
-  endpoints sit behind single slow leaves of gated subtrees
-  (`clkbuf_leaf_3_edge_stage/input_clk`: 110 ps into 22 fF, where the
-  branch's other leaves take about 37 ps); the mean arrival behind each of
-  the 23 clock gates lies within -26 to +35 ps of the ungated registers'.
-  A designed tree that evens those leaves is open.
-- Slew: scan-in pins fed over long chain hops, and constant nets that the
-  tie step missed in run 06 (it now repeats through inverter and buffer
-  chains: 337 gates on the same synthesis instead of 136). The ECO stage
-  (`make -C flow eco`, `flow/eco_route.tcl`) runs the tie step, slew repair
-  and timing repair on the routed database; not run yet.
-- The functional-mode bound on `scan_out` is now the 7 ns that shift mode
-  leaves it (interface, port timing), not one core period; run 06 was built
-  with the old bound, which left `scan_out[8]` 56.7 ps over it.
-- Size: 140,466 cells against the planned 52,000, set by the floating-point
+  08's detailed route (12 threads, 45 to 47 GB with a swap file added to the
+  machine by hand) left 68,893 violations after its first iteration of 25
+  minutes; it stops after 20 iterations (`DETAILED_ROUTE_END_ITERATION`).
+- The ECO stage (`make -C flow eco`, `eco_final`; `flow/eco_route.tcl`)
+  ran end to end on the platform's small example design (hold -11.6 to
+  +11.6 ps, route with 0 violations), not yet on this design. It repairs
+  on global-route parasitics: with extracted parasitics loaded the resizer
+  stopped (RSZ-0074), and an extraction before the detailed route broke the
+  existing wires (DRT-0206 even with nothing changed).
+- Clock tree: stock H-tree over the outline's bounding square; the west
+  arm's tip is fed by hops of up to 75 um and arrives up to 48 ps late, and
+  the 23 clock gates hang on a macro tree clustered four at a time. At the
+  fast corner a free register and a gated one differ by up to 70 ps, which
+  made the hold repair at global route take over an hour. A designed tree
+  (trunks into both arms, evened gated leaves) is open. One experiment with
+  smaller clusters and buffer spacing (run 08C) cut hold buffers by 12% but
+  widened the spread, and was not taken.
+- Scan order: chains now keep each clock gate's flops together (run 08S:
+  8,387 hold buffers at the tree instead of 11,151); run 08 was routed
+  with the old order.
+- Slew after global route: scan-in pins on long hops and one NAND2x1 net in
+  lane 0 with 21 loads, left by the repair at global route; for the ECO.
+- Size: 140,460 cells against the planned 52,000, set by the floating-point
   units; within the sign-off size bar of 156,000.
 - The plane's lane 0 multiplies by the constant 1.0 through a full FMA,
   which hierarchical synthesis cannot fold; an adder would serve.
@@ -92,11 +96,13 @@ Open items:
   hold removed from the launch condition, five of the twelve runs stop on it
   (`runs/excerpts/assert_launch_window.txt`). Signoff's bench build compiles
   the RTL's assertions.
-- Detailed routing needs more than the machine's 48 GB at this size (run 06:
-  47 GB at 70% of the first iteration); run 06 continued with a swap file
-  added to the machine by hand.
-- Not run: gate-level simulation on a final netlist, and every layout,
-  decks and timing check of `signoff run` on a layout.
+- Detailed routing needs more than the machine's 48 GB at this size; the
+  machine needs a swap file (40 GB served).
+- CI takes about 50 minutes against an aim of 20; most of it is placement
+  at full size (resize with its slew repair alone 29 minutes in run 08).
+- Not run: gate-level simulation on a final netlist, the scan shift
+  simulation on a routed database, and every layout, decks and timing check
+  of `signoff run` on a layout.
 
 ## Layout of the repository
 
@@ -142,6 +148,8 @@ four-state reset simulation), and fails at the end if any of them failed.
 `scripts/scan_shift.sh` also runs alone on any database (`ODB=...`).
 `make -C flow eco` and `eco_final` run the timing ECO on the routed
 database in the `eco` variant and then the stock finish and GDS there. The
-flow runs with `NUM_CORES=8` unless set; run 06 used 12 threads up to global
-routing and 8 for detailed routing. `make signoff` has not been run through
+flow runs with `NUM_CORES=8` unless set, and detailed routing with
+`ROUTE_CORES=12`, as in run 08; each count is pinned since the results
+depend on it. Detailed routing needs about 47 GB and more: on a 48 GB
+machine, add a swap file first. `make signoff` has not been run through
 yet.
