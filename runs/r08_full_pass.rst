@@ -118,3 +118,17 @@ chain crosses between clock groups only where a run ends. Run 08S took run
 
 A quarter fewer hold buffers at the tree, so the flow takes the grouped
 order from this commit on. Run 08 itself was routed with the old order.
+
+The counts after each iteration, as the router printed them, with each
+iteration's time:
+
+::
+
+   iteration   0      1      2      3     4     5    6    7    8    9   10
+   violations  68893  12550  10824  683   144   104  98   94   94   13   11
+   minutes     25.1   37.1   27.8   15.9  3.5   1.7  1.8  4.9  5.5  3.3  1.0
+
+(pin access and the guide check before them: about 6 minutes.) The route
+had reached its eleventh iteration, 2 hours 20 minutes in, when this record
+was committed.
+

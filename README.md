@@ -59,7 +59,8 @@ Open items:
 - Detailed routing, GDS and `signoff run` on the layout in both modes. Run
   08's detailed route (12 threads, 45 to 47 GB with a swap file added to the
   machine by hand) left 68,893 violations after its first iteration of 25
-  minutes; it stops after 20 iterations (`DETAILED_ROUTE_END_ITERATION`).
+  minutes and 11 after its eleventh (2 hours 20 minutes in); it stops after
+  20 iterations (`DETAILED_ROUTE_END_ITERATION`).
 - The ECO stage (`make -C flow eco`, `eco_final`; `flow/eco_route.tcl`)
   ran end to end on the platform's small example design (hold -11.6 to
   +11.6 ps, route with 0 violations), not yet on this design. It repairs
