@@ -128,7 +128,19 @@ iteration's time:
    violations  68893  12550  10824  683   144   104  98   94   94   13   11
    minutes     25.1   37.1   27.8   15.9  3.5   1.7  1.8  4.9  5.5  3.3  1.0
 
-(pin access and the guide check before them: about 6 minutes.) The route
-had reached its eleventh iteration, 2 hours 20 minutes in, when this record
-was committed.
+(pin access and the guide check before them: about 6 minutes.) Iterations
+11 to 19 went 11, 3, 3, 3, 3, 3, 2, 2, 2 in a few minutes each, and the
+router stopped after its 20th with 2 violations, 2 hours 22 minutes in
+(2 hours 30 minutes for the step, peak 47.7 GB). Both are one spot on M5
+at the south edge, where ``ring_in_data[8]``'s wire meets the VSS ring
+(``runs/excerpts/run08_route_drc.txt``):
+
+::
+
+   violation type: Metal Spacing       srcs: net:ring_in_data[8] net:VSS
+     bbox = (34.8960, 2.0990) - (34.9200, 2.1370) on Layer M5
+   violation type: Lef58EolKeepOut     srcs: net:ring_in_data[8] net:VSS
+
+The antenna check after the route found no net and no pin violation, so
+no repair round ran.
 

@@ -49,7 +49,8 @@ each run's commands and reports.
 | Four-state reset | no unknown control output | pass | `scripts/reset4.sh` at 56b4a3e |
 | Early sign-off | lock, sdc, constrained, exceptions, taps | SIGNOFF PARTIAL, all judged items pass | run 07, `3_place.odb` |
 | Global route | no overflow | 0 overflowed tracks, 41.6% of capacity used | run 08 |
-| Detailed routing, GDS, IR, DRC, LVS, sign-off timing | sign-off clean | not reached | run 08's record |
+| Detailed routing | no violation | 2 (Metal Spacing and EOL keep-out, one spot on M5), 0 antenna | run 08, `5_route_drc.rpt` |
+| GDS, IR, DRC, LVS, sign-off timing | sign-off clean | not reached when this table was written | run 08's record |
 
 Die size of the outline (frozen since run 04): bounding box 268.38 x 268.38
 um (72,027.8 um2), notched die 54,020.9 um2, notched core 51,720.7 um2.
@@ -59,8 +60,10 @@ Open items:
 - Detailed routing, GDS and `signoff run` on the layout in both modes. Run
   08's detailed route (12 threads, 45 to 47 GB with a swap file added to the
   machine by hand) left 68,893 violations after its first iteration of 25
-  minutes and 11 after its eleventh (2 hours 20 minutes in); it stops after
-  20 iterations (`DETAILED_ROUTE_END_ITERATION`).
+  minutes and ended after its 20th with 2 (2 hours 22 minutes: one spot
+  on M5 where `ring_in_data[8]` meets the VSS ring at the south edge) and
+  no antenna violation. Fill, finish, GDS and the sign-off groups were
+  started after it; see run 08's record for what finished.
 - The ECO stage (`make -C flow eco`, `eco_final`; `flow/eco_route.tcl`)
   ran end to end on the platform's small example design (hold -11.6 to
   +11.6 ps, route with 0 violations), not yet on this design. It repairs
