@@ -21,10 +21,10 @@ pins in green, the notch in grey. Wires are not drawn.*
 **Not signed off, and not yet routed in full.** Run 08 rebuilt the design
 from a clean checkout on a new machine (RTL of commit `f758e96`, flow of
 commit `ba33848`): synthesis, floorplan, placement, clock trees and global
-route without overflow. Its detailed route was running when this README was
-written (see run 08's record for how far it got); no GDS of it is committed
-or described here, `signoff run` has not been run on a layout in either
-mode, and `signoff/pending` has no rows. RTL freeze is not declared. Each
+route without overflow, and a detailed route that ended with 2 violations
+at one spot. The finish, GDS and sign-off groups were started after it;
+until run 08's record gives their results, `signoff run` has no result on a
+layout in either mode, and `signoff/pending` has no rows. RTL freeze is not declared. Each
 row below names its run and the commit of its RTL or flow; `runs/` gives
 each run's commands and reports.
 
