@@ -144,3 +144,26 @@ at the south edge, where ``ring_in_data[8]``'s wire meets the VSS ring
 The antenna check after the route found no net and no pin violation, so
 no repair round ran.
 
+
+Scan shift on the routed netlist
+================================
+
+``ODB=.../5_2_route.odb scripts/scan_shift.sh`` (229 s): every one of the 16
+chains (15 of 1,353 flops and the ring chain of 853) returned its 64-bit
+pattern, inverted as the chain's length says (``runs/excerpts/run08_scan_shift.txt``).
+The simulation is zero-delay, so it shows the stitching, not shift timing.
+
+Finish
+======
+
+The stock final report stopped at its deletion of routing obstructions
+before writing the DEF:
+
+::
+
+   [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+
+The database keeps 30 system-reserved obstructions over the notch of the
+die polygon, one a layer. ``flow/eco.tcl`` (the final report's hook) now
+clears their mark, so the stock step deletes them from the DEF's copy and
+``6_final.odb``, written before that, keeps them.
