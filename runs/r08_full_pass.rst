@@ -167,3 +167,23 @@ The database keeps 30 system-reserved obstructions over the notch of the
 die polygon, one a layer. ``flow/eco.tcl`` (the final report's hook) now
 clears their mark, so the stock step deletes them from the DEF's copy and
 ``6_final.odb``, written before that, keeps them.
+
+The finish then ran through (extraction with the platform's rules, the
+stock report, GDS merge; 20.7 minutes in all) and wrote ``6_final.odb``,
+``6_final.gds`` (256 MB) and the routing picture
+``runs/images/run08_final_routing.png`` (the final report's own
+``final_routing.webp.png``). Its report, ``6_finish.rpt``, on one set of
+extracted parasitics:
+
+::
+
+   worst slack max -68.05          setup violation count 620, TNS -11.33 ns
+   hold violation count 3
+   max slew violation count 5419   worst: scan-in pins on long hops,
+                                   divide/position[0][11]/SI 1002 ps against 320
+   max cap 0, max fanout 1
+
+Setup and slew read much worse on extracted parasitics than the flow's
+global-route estimate (-34.0 ps, 167 slew pins): the estimate understates the
+routed wires, so the repair at global route stopped short. That is what the
+ECO stage is for; it was not run on this design in this session.

@@ -10,11 +10,13 @@ beats. It is hardened as one flat ASAP7 macro, `gyula_scu`, for 1.1 GHz at
 SS, 0.63 V, 100 C, on a notched outline with six SRAMs, full scan and two
 clocks.
 
-![Layout after global routing, run 06](runs/images/run06_global_route.png)
+![Routed layout, run 08](runs/images/run08_final_routing.png)
 
-*Run 06 after the clock tree and global routing (RTL of commit f758e96, flow
-of commit 335f7e9): standard cells in blue (flops darker), SRAMs in red,
-pins in green, the notch in grey. Wires are not drawn.*
+*Run 08, routed and filled (RTL of commit f758e96, flow of commit ba33848):
+the routing view that the flow's own final report writes
+(`final_routing.webp.png`, made by OpenROAD's `save_images` in that step,
+copied unchanged). The notch is the black northeast quarter; the SRAM banks
+are the striped blocks along the north edge and the east edge.*
 
 ## Status
 
