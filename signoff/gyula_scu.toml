@@ -64,3 +64,72 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = [
+  "rast_data[130]", "rast_data[131]", "rast_data[132]", "rast_data[133]",
+  "rast_data[134]", "rast_data[135]", "rast_data[136]", "rast_data[137]",
+  "rast_data[138]", "rast_data[139]", "rast_data[140]", "rast_data[141]",
+  "rast_data[142]", "rast_data[143]", "rast_data[144]", "rast_data[145]",
+  "rast_data[146]", "rast_data[147]", "rast_data[148]", "rast_data[149]",
+  "rast_data[150]", "rast_data[151]", "rast_data[152]", "rast_data[153]",
+  "rast_data[154]", "rast_data[155]", "rast_data[156]", "rast_data[157]",
+  "rast_data[158]", "rast_data[159]",
+]
+reason = "bits 159:130 of every rasterizer beat are always 0 (Gyula-SCU Interface, section 6.1 Beats)"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "idx_data[13]", "idx_data[14]", "idx_data[15]", "idx_data[16]",
+  "idx_data[17]", "idx_data[18]", "idx_data[19]", "idx_data[20]",
+  "idx_data[21]", "idx_data[22]", "idx_data[23]", "idx_data[24]",
+  "idx_data[25]", "idx_data[26]", "idx_data[27]", "idx_data[28]",
+  "idx_data[29]", "idx_data[30]", "idx_data[31]", "idx_data[32]",
+  "idx_data[33]", "idx_data[34]", "idx_data[35]", "idx_data[36]",
+  "idx_data[37]", "idx_data[38]", "idx_data[39]", "idx_data[40]",
+  "idx_data[41]", "idx_data[42]", "idx_data[43]", "idx_data[44]",
+  "idx_data[45]", "idx_data[46]", "idx_data[47]", "idx_data[48]",
+  "idx_data[49]", "idx_data[50]", "idx_data[51]", "idx_data[52]",
+  "idx_data[53]", "idx_data[54]", "idx_data[55]", "idx_data[56]",
+  "idx_data[57]", "idx_data[58]", "idx_data[59]", "idx_data[60]",
+  "idx_data[61]",
+]
+reason = "bits 61:13 of an index or header beat are ignored (Gyula-SCU Interface, section 5.1 Beats)"
+
+# ------------------------------------------------------------------------------
+# Registers that synthesis removed
+# ------------------------------------------------------------------------------
+# The registers that the rtl check found only in the RTL on run 08's netlist.
+# Each has no reset and a constant next state, so synthesis replaced it by
+# that constant: bit 0 of the assembler's slot_records (act_records is 1 or
+# 3), and partial-product bits of the clip FMA and of plane lane 0's FMA,
+# whose operand there is a constant (lane 0 multiplies by 1.0). They differ
+# from the netlist only before their first load.
+[[retimed]]
+registers = [
+  "assembler.slot_records[0]", "clip.u_fma.rows_2[0][37]", "clip.u_fma.rows_2[2][43]",
+  "clip.u_fma.rows_2[4][49]", "clip.u_fma.rows_2[4][50]", "clip.u_fma.rows_2[4][51]",
+  "clip.u_fma.rows_2[4][52]", "clip.u_fma.rows_2[4][53]", "clip.u_fma.rows_2[4][54]",
+  "clip.u_fma.rows_2[4][55]", "clip.u_fma.rows_2[4][56]", "clip.u_fma.rows_2[4][57]",
+  "clip.u_fma.rows_2[4][58]", "clip.u_fma.rows_2[4][59]", "clip.u_fma.rows_2[4][60]",
+  "clip.u_fma.rows_2[4][61]", "clip.u_fma.rows_2[4][62]", "clip.u_fma.rows_2[4][63]",
+  "clip.u_fma.rows_2[4][64]", "clip.u_fma.rows_2[4][65]", "clip.u_fma.rows_2[4][66]",
+  "clip.u_fma.rows_2[4][67]", "clip.u_fma.rows_2[4][68]", "clip.u_fma.rows_2[4][69]",
+  "clip.u_fma.rows_2[4][70]", "clip.u_fma.rows_2[4][71]", "clip.u_fma.rows_2[4][72]",
+  "clip.u_fma.rows_2[4][73]", "clip.u_fma.rows_2[4][75]", "plane.lane0.g_fused.fma.rows_2[0][37]",
+  "plane.lane0.g_fused.fma.rows_2[2][43]", "plane.lane0.g_fused.fma.rows_2[4][49]", "plane.lane0.g_fused.fma.rows_2[4][50]",
+  "plane.lane0.g_fused.fma.rows_2[4][51]", "plane.lane0.g_fused.fma.rows_2[4][52]", "plane.lane0.g_fused.fma.rows_2[4][53]",
+  "plane.lane0.g_fused.fma.rows_2[4][54]", "plane.lane0.g_fused.fma.rows_2[4][55]", "plane.lane0.g_fused.fma.rows_2[4][56]",
+  "plane.lane0.g_fused.fma.rows_2[4][57]", "plane.lane0.g_fused.fma.rows_2[4][58]", "plane.lane0.g_fused.fma.rows_2[4][59]",
+  "plane.lane0.g_fused.fma.rows_2[4][60]", "plane.lane0.g_fused.fma.rows_2[4][61]", "plane.lane0.g_fused.fma.rows_2[4][62]",
+  "plane.lane0.g_fused.fma.rows_2[4][63]", "plane.lane0.g_fused.fma.rows_2[4][64]", "plane.lane0.g_fused.fma.rows_2[4][65]",
+  "plane.lane0.g_fused.fma.rows_2[4][66]", "plane.lane0.g_fused.fma.rows_2[4][67]", "plane.lane0.g_fused.fma.rows_2[4][68]",
+  "plane.lane0.g_fused.fma.rows_2[4][69]", "plane.lane0.g_fused.fma.rows_2[4][70]", "plane.lane0.g_fused.fma.rows_2[4][71]",
+  "plane.lane0.g_fused.fma.rows_2[4][72]", "plane.lane0.g_fused.fma.rows_2[4][73]", "plane.lane0.g_fused.fma.rows_2[4][75]",
+]
+reason = "constant registers without reset, replaced by their constant in synthesis (no reset, constant next state)"
