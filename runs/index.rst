@@ -17,6 +17,7 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 06P  2026-12-24   placement        -3.0       -0.007   +12.5   n/a       n/a       141,898     
 07   2026-12-24   placement        -3.1       -0.007   +12.7   n/a       n/a       143,352     
 08   2026-12-24   global route     -34.0      -0.29    -15     0         n/a       172,744 (a) 
+08F  2026-12-24   sign-off         -68.0      -11.33   -60.2   0         2 (b)     172,744 (a) 
 08C  2026-12-24   clock tree       n/a        n/a      n/a     n/a       n/a       n/a         
 08S  2026-12-24   clock tree       +0.08      0        +15     n/a       n/a       n/a         
 ==== ============ ================ ========== ======== ======= ========= ========= ============
@@ -24,3 +25,5 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 (a) with the 5,922 tap cells; the earlier rows count cells without them.
 Run 08C is a clock-tree experiment judged by the spread of clock arrivals,
 run 08S one of the scan order judged by the hold buffers (see run 08's record).
+(b) the detailed router's count; signoff's drc deck passed the GDS. Row 08F is
+run 08's sign-off on the finished layout (worst hold from shift mode).

@@ -187,3 +187,51 @@ Setup and slew read much worse on extracted parasitics than the flow's
 global-route estimate (-34.0 ps, 167 slew pins): the estimate understates the
 routed wires, so the repair at global route stopped short. That is what the
 ECO stage is for; it was not run on this design in this session.
+
+Sign-off on the layout
+======================
+
+``signoff run signoff/gyula_scu.toml --only GROUP --out build/signoff-r08-GROUP``
+for the groups timing, layout, decks, logic, gatesim and project, side by
+side on ``6_final.odb`` and ``6_final.gds`` (signoff 1.6d). The function
+group's other checks (lock, design, bench, coverage, mutants) and size ran
+earlier in the session on the same RTL and passed.
+
+::
+
+   timing   FAIL  slack        31 of 36 items
+                    setup/func/SS  -68.0 ps, 620 of 43,246 endpoints, TNS -11.33 ns
+                                   (divide/cfg_q[235] -> divide/u_fma_x/rows_2[3][25])
+                    hold/func/FF   -0.8 ps, 3 endpoints (edge_stage/s4_area[35] -> plane/g_slot[3].entry[78]/SI)
+                    hold/shift/SS  -60.2 ps, 8 endpoints (scan_in[3] -> xfer_plane[94]/SI); TT -48.2, FF -38.3
+            FAIL  electrical   6 of 19 items: slew over 320 ps on 5,419 pins at SS, 35 at TT,
+                                   4 at FF (worst divide/position[0][11]/SI, 1.002 ns);
+                                   fanout 25 (limit 24) on clkbuf_7_39__f_core_clk_regs
+            PASS  parasitics, corners, exceptions, clocks (16 of 16), sdc, constrained
+   layout   PASS  placement, grid, macros, power, ir; antenna N/A (the kit has no antenna rules)
+   decks    PASS  drc (3 of 3, 892 s), lvs (7 of 7; asap7 has no LVS deck, so the GDS's
+                  metal and vias were traced to the cells' pins)
+   logic    FAIL  structure (30 constant outputs, 49 unread inputs), rtl (134 registers)
+            -> PASS with the configuration of the next commit, all five judged checks
+   gatesim  FAIL  23 of 24: the ring test on the final netlist, from every start
+   project  lock PASS; goals and record fail alone (no bench figures in a project-only
+                  run, and runs/signoff.csv does not exist yet)
+
+The logic failures were the configuration's: the interface fixes rasterizer
+bits 159:130 at zero and ignores index-beat bits 61:13, and synthesis
+replaced 57 registers that have no reset and a constant next state (bit 0 of
+the assembler's ``slot_records``, which only ever loads 1 or 3, and constant
+partial-product bits of the clip FMA and of lane 0's FMA) by their constant.
+With those listed under ``[[allow]]`` and ``[[retimed]]`` the second logic run
+(``build/signoff-r08-logic2``) passed size, structure, equiv, crossings and
+rtl (7 of 7 items; what the 57 registers feed rests on the random runs).
+
+The gate-level ring test fails only on the final netlist, from all four
+starts, with 29 errors from core cycle 1351 on: a ring packet leaves as a
+3-flit run where the bench expects it performed. The synthesized netlist
+passes the same test, and the final netlist is proved equal to it (equiv)
+and to the RTL (rtl) in functional mode. The cause was not found in this
+session; listed in ``signoff/pending``.
+
+The routing check of the layout group had not finished when this record was
+committed; the detailed router's own report gives 2 violations at one spot.
