@@ -20,15 +20,18 @@ are the striped blocks along the north edge and the east edge.*
 
 ## Status
 
-**Not signed off, and not yet routed in full.** Run 08 rebuilt the design
-from a clean checkout on a new machine (RTL of commit `f758e96`, flow of
-commit `ba33848`): synthesis, floorplan, placement, clock trees and global
-route without overflow, and a detailed route that ended with 2 violations
-at one spot. The finish, GDS and sign-off groups were started after it;
-until run 08's record gives their results, `signoff run` has no result on a
-layout in either mode, and `signoff/pending` has no rows. RTL freeze is not declared. Each
-row below names its run and the commit of its RTL or flow; `runs/` gives
-each run's commands and reports.
+**Not signed off.** Run 08 rebuilt the design from a clean checkout on a new
+machine (RTL of commit `f758e96`, flow of commit `ba33848`; its finish ran
+with the final-report hook of commit `09383e2`) and took it to GDS:
+global route without overflow, a detailed route that ended with 2
+violations at one spot, fill and GDS. `signoff run` on that layout, group by
+group in both modes: DRC, LVS, grid, power, IR, placement, macros, clocks,
+SDC, constraints, exceptions and the logic checks pass; slack (setup -68 ps
+at SS, shift-mode hold -60 ps), electrical (slew on 5,419 pins) and the
+gate-level ring test on the final netlist fail and stand in
+`signoff/pending` with their figures. RTL freeze is not declared. Each row
+below names its run and the commit of its RTL or flow; `runs/` gives each
+run's commands and reports.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -40,8 +43,10 @@ each run's commands and reports.
 | Cells | about 52,000 placed | 140,460 synthesized; 149,280 placed and 172,744 after global route, taps included | run 08; cause in run 01's record and the specification's size section |
 | Setup at SS, placed | WNS not worse than about -45 ps | -3.14 ps (TNS -6.71 ps) | run 08, `3_detailed_place.rpt` (run 07 gave the same) |
 | Setup at SS, global route | met | -34.0 ps, 28 endpoints, TNS -0.29 ns (flow's estimate) | run 08, `5_global_route.rpt` |
-| Hold after global route | met | -15.0 ps, 7 endpoints | run 08, same report |
-| Slew after global route | Liberty's 320 ps | 167 pins over, up to 966 ps (scan-in hops, one NAND2x1 net of 21 loads in lane 0) | run 08, same report |
+| Setup, signed off | met in every mode and corner | -68.0 ps at SS (func), 620 endpoints, TNS -11.33 ns | run 08, `signoff --only timing` |
+| Hold, signed off | met in every mode and corner | func: -0.8 ps at FF, 3 endpoints; shift: -60.2 ps at SS, 8 endpoints from chain-head ports | same run |
+| Slew, signed off | Liberty's 320 ps | 5,419 pins over at SS, worst 1.002 ns (scan-in pins on long hops) | same run |
+| Clocks, SDC, constraints, exceptions | sign-off clean | pass (clocks 16 of 16 items) | same run |
 | Clock arrival spread, core_clk | port registers near the mean (sign-off's port-skew bound) | ungated registers 469 to 573 ps at SS; gated groups -24 to +12 ps from their mean | run 08, `scripts/report_clock_arrivals.tcl` on `4_cts.odb` (placement parasitics) |
 | Register fanout | at most 24 sinks | 21 | run 06P, `scripts/check_fanout.tcl` |
 | SLVT share | at most 32% | 0.0% placed | run 06P, `scripts/check_vt_mix.tcl` |
@@ -52,26 +57,35 @@ each run's commands and reports.
 | Early sign-off | lock, sdc, constrained, exceptions, taps | SIGNOFF PARTIAL, all judged items pass | run 07, `3_place.odb` |
 | Global route | no overflow | 0 overflowed tracks, 41.6% of capacity used | run 08 |
 | Detailed routing | no violation | 2 (Metal Spacing and EOL keep-out, one spot on M5), 0 antenna | run 08, `5_route_drc.rpt` |
-| GDS, IR, DRC, LVS, sign-off timing | sign-off clean | not reached when this table was written | run 08's record |
+| DRC, LVS | sign-off clean | pass (LVS by tracing metal to cell pins: the kit has no LVS deck) | run 08, `signoff --only decks` |
+| Grid, power, IR, placement, macros | sign-off clean | pass | run 08, `signoff --only layout` (its routing check had not finished at the commit) |
+| Equivalence, RTL match, structure, crossings | sign-off clean | pass, with the interface's constant and ignored bits listed and 57 constant registers under `[[retimed]]` | run 08, `signoff --only logic` (second run) |
+| Gate-level bench | every run passes on both netlists | 23 of 24: the ring test fails on the final netlist | run 08, `signoff --only gatesim` |
 
 Die size of the outline (frozen since run 04): bounding box 268.38 x 268.38
 um (72,027.8 um2), notched die 54,020.9 um2, notched core 51,720.7 um2.
 
 Open items:
 
-- Detailed routing, GDS and `signoff run` on the layout in both modes. Run
-  08's detailed route (12 threads, 45 to 47 GB with a swap file added to the
-  machine by hand) left 68,893 violations after its first iteration of 25
-  minutes and ended after its 20th with 2 (2 hours 22 minutes: one spot
-  on M5 where `ring_in_data[8]` meets the VSS ring at the south edge) and
-  no antenna violation. Fill, finish, GDS and the sign-off groups were
-  started after it; see run 08's record for what finished.
+- Sign-off misses of run 08, each a row of `signoff/pending`: setup -68 ps
+  at SS on 620 endpoints (the flow's global-route estimate read -34 ps on
+  28: it understates the routed wires, so repair stopped short), shift-mode
+  hold up to -60 ps from chain-head ports, 5,419 slew pins (scan-in pins on
+  long hops), one clock buffer with 25 sinks, and the gate-level ring test on
+  the final netlist (cause not found; the same netlist is proved equal to
+  the synthesized one and to the RTL). The detailed route's 2 violations at
+  one spot (`ring_in_data[8]` against the VSS ring on M5) are the router's
+  count; signoff's DRC deck passed the GDS, and its routing check had not
+  finished when this README was committed.
 - The ECO stage (`make -C flow eco`, `eco_final`; `flow/eco_route.tcl`)
-  ran end to end on the platform's small example design (hold -11.6 to
+  has not run on this design. It ran end to end on the platform's small
+  example design (hold -11.6 to
   +11.6 ps, route with 0 violations), not yet on this design. It repairs
   on global-route parasitics: with extracted parasitics loaded the resizer
   stopped (RSZ-0074), and an extraction before the detailed route broke the
-  existing wires (DRT-0206 even with nothing changed).
+  existing wires (DRT-0206 even with nothing changed). Since it repairs on
+  the same global-route estimate that understated run 08's misses, it
+  needs margins or a calibrated estimate before it can close them.
 - Clock tree: stock H-tree over the outline's bounding square; the west
   arm's tip is fed by hops of up to 75 um and arrives up to 48 ps late, and
   the 23 clock gates hang on a macro tree clustered four at a time. At the
