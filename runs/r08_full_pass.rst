@@ -231,7 +231,11 @@ starts, with 29 errors from core cycle 1351 on: a ring packet leaves as a
 3-flit run where the bench expects it performed. The synthesized netlist
 passes the same test, and the final netlist is proved equal to it (equiv)
 and to the RTL (rtl) in functional mode. The cause was not found in this
-session; listed in ``signoff/pending``.
+session; listed in ``signoff/pending``. Read from the check's folder: the
+simulation is Verilator with ``--timing`` on the flattened final netlist,
+zero-delay cell models and a latch model of the clock gate, so the clock
+tree and the hold buffers add no delay; an ordering race on the buffered
+clocks is one possible cause, not checked.
 
 The routing check of the layout group had not finished when this record was
 committed; the detailed router's own report gives 2 violations at one spot.
