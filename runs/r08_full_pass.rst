@@ -208,7 +208,8 @@ earlier in the session on the same RTL and passed.
                                    4 at FF (worst divide/position[0][11]/SI, 1.002 ns);
                                    fanout 25 (limit 24) on clkbuf_7_39__f_core_clk_regs
             PASS  parasitics, corners, exceptions, clocks (16 of 16), sdc, constrained
-   layout   PASS  placement, grid, macros, power, ir; antenna N/A (the kit has no antenna rules)
+   layout   FAIL  routing      5 of 7 items: the router's 2 violations on M5 (below)
+            PASS  placement, grid, macros, power, ir; antenna N/A (the kit has no antenna rules)
    decks    PASS  drc (3 of 3, 892 s), lvs (7 of 7; asap7 has no LVS deck, so the GDS's
                   metal and vias were traced to the cells' pins)
    logic    FAIL  structure (30 constant outputs, 49 unread inputs), rtl (134 registers)
@@ -237,5 +238,6 @@ zero-delay cell models and a latch model of the clock gate, so the clock
 tree and the hold buffers add no delay; an ordering race on the buffered
 clocks is one possible cause, not checked.
 
-The routing check of the layout group had not finished when this record was
-committed; the detailed router's own report gives 2 violations at one spot.
+The layout group's routing check (1,845 s) failed 2 of 7 items, the
+router's 2 violations: Lef58EolKeepOut and Metal_Spacing on M5, VSS and
+``ring_in_data[8]`` at (34.92, 2.12) um. The other items passed.

@@ -28,7 +28,8 @@ violations at one spot, fill and GDS. `signoff run` on that layout, group by
 group in both modes: DRC, LVS, grid, power, IR, placement, macros, clocks,
 SDC, constraints, exceptions and the logic checks pass; slack (setup -68 ps
 at SS, shift-mode hold -60 ps), electrical (slew on 5,419 pins) and the
-gate-level ring test on the final netlist fail and stand in
+gate-level ring test on the final netlist, and routing (the router's 2
+violations) fail and stand in
 `signoff/pending` with their figures. RTL freeze is not declared. Each row
 below names its run and the commit of its RTL or flow; `runs/` gives each
 run's commands and reports.
@@ -58,7 +59,8 @@ run's commands and reports.
 | Global route | no overflow | 0 overflowed tracks, 41.6% of capacity used | run 08 |
 | Detailed routing | no violation | 2 (Metal Spacing and EOL keep-out, one spot on M5), 0 antenna | run 08, `5_route_drc.rpt` |
 | DRC, LVS | sign-off clean | pass (LVS by tracing metal to cell pins: the kit has no LVS deck) | run 08, `signoff --only decks` |
-| Grid, power, IR, placement, macros | sign-off clean | pass | run 08, `signoff --only layout` (its routing check had not finished at the commit) |
+| Grid, power, IR, placement, macros | sign-off clean | pass | run 08, `signoff --only layout` |
+| Routing rules | sign-off clean | 5 of 7 items; the router's 2 violations on M5 fail | same run |
 | Equivalence, RTL match, structure, crossings | sign-off clean | pass, with the interface's constant and ignored bits listed and 57 constant registers under `[[retimed]]` | run 08, `signoff --only logic` (second run) |
 | Gate-level bench | every run passes on both netlists | 23 of 24: the ring test fails on the final netlist | run 08, `signoff --only gatesim` |
 
@@ -75,8 +77,8 @@ Open items:
   the final netlist (cause not found; the same netlist is proved equal to
   the synthesized one and to the RTL). The detailed route's 2 violations at
   one spot (`ring_in_data[8]` against the VSS ring on M5) are the router's
-  count; signoff's DRC deck passed the GDS, and its routing check had not
-  finished when this README was committed.
+  count; signoff's DRC deck passed the GDS and its routing check failed on
+  exactly those two.
 - The ECO stage (`make -C flow eco`, `eco_final`; `flow/eco_route.tcl`)
   has not run on this design. It ran end to end on the platform's small
   example design (hold -11.6 to
