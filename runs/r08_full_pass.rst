@@ -241,3 +241,13 @@ clocks is one possible cause, not checked.
 The layout group's routing check (1,845 s) failed 2 of 7 items, the
 router's 2 violations: Lef58EolKeepOut and Metal_Spacing on M5, VSS and
 ``ring_in_data[8]`` at (34.92, 2.12) um. The other items passed.
+
+The worst setup path (``runs/excerpts/run08_signoff_worst_paths.txt``) is a
+configuration register's fan-out into the divide's FMA: ``divide/cfg_q[235]``,
+still an SDFHx1, drives 32 fF at 415 ps of slew (218 ps clock to output),
+then two INVx1 drive 12 and 19 loads (147 and 128 ps) before the FMA's own
+logic starts 0.49 ns into the cycle. Those are weak drivers that a repair
+would size up if it saw the routed loads; the next worst path (lane 0's
+FMA output ``y[16]`` into lane 1's multiplier rows) is of the same kind. The
+worst shift-mode hold path runs from the port ``scan_in[3]`` straight into
+the chain's first flop, ``xfer_plane[94]/SI``, with no delay cell between.
