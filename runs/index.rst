@@ -27,3 +27,8 @@ Run 08C is a clock-tree experiment judged by the spread of clock arrivals,
 run 08S one of the scan order judged by the hold buffers (see run 08's record).
 (b) the detailed router's count; signoff's drc deck passed the GDS. Row 08F is
 run 08's sign-off on the finished layout (worst hold from shift mode).
+
+``runs/signoff.csv`` is written by ``signoff run signoff/gyula_scu.toml
+--only timing,size --record`` (run 08's layout, 2026-12-25); signoff's record
+check compares later runs with it. That run's verdict was SIGNOFF PARTIAL,
+with slack and electrical open on their pending rows.
