@@ -8,7 +8,7 @@ NUM_CORES ?= 8
 ROUTE_CORES ?= 12
 CONFIG    := signoff/gyula_scu.toml
 
-.PHONY: ci model-test bench mutants synth place route final early checks signoff reset4 clean
+.PHONY: ci model-test bench mutants synth place route final eco eco_final early checks signoff reset4 clean
 
 # Landing checks, as CI runs them
 ci:
@@ -23,7 +23,7 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff-mutants
 
-synth place route final:
+synth place route final eco eco_final:
 	$(MAKE) -C flow $@ NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES) WORK=$(CURDIR)/build/flow
 
 early: place
@@ -32,11 +32,12 @@ early: place
 reset4:
 	scripts/reset4.sh
 
-# Whole sign-off from a clean checkout to GDS
-FINAL_ODB := build/flow/results/asap7/gyula_scu/base/6_final.odb
+# Whole sign-off from a clean checkout to GDS: the base flow, then the timing
+# ECO on its routed database, whose finish and GDS are the signed-off layout.
+FINAL_ODB := build/flow/results/asap7/gyula_scu/eco/6_final.odb
 
 # Every step runs, and the target fails at the end if any of them failed.
-signoff: final
+signoff: eco_final
 	@failed=""; \
 	signoff run $(CONFIG) --out build/signoff-full || failed="$$failed signoff"; \
 	ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_fanout.tcl || failed="$$failed fanout"; \

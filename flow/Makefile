@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
        WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route final eco eco_final check clean
+.PHONY: synth floorplan place cts grt route final eco eco_final eco2 eco2_final check clean
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -49,19 +49,61 @@ final: route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" finish
 
 # Timing ECO on the routed database: a stage of its own in the eco variant,
-# from the base variant's 5_route.odb, then the stock finish and GDS there.
-ECO_RESULTS = $(WORK)/results/asap7/gyula_scu/eco
+# from the base variant's routed database, then the stock finish and GDS
+# there. It repairs on the base variant's extraction of its routed wires
+# (6_final.spef) and routes again the nets that the main route left with
+# violations. A second round (eco2) does the same from the eco variant.
+VARIANTS = $(WORK)/results/asap7/gyula_scu
+VARIANT_REPORTS = $(WORK)/reports/asap7/gyula_scu
 
-eco: route
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_in.odb
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_in.sdc
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco \
-	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco run
+# $(1): input variant, $(2): its route violation report, $(3): output variant.
+# The stage runs a copy of its script, so that the file can be edited while
+# it runs: in run 09's second try, after a one-line edit near the top of the
+# file, a command further down that had run unchanged in the first try stopped
+# on a parse error ('missing close-bracket'), which points to OpenROAD reading
+# its run script as it goes.
+define eco_round
+	mkdir -p $(VARIANTS)/$(3)
+	cp $(VARIANTS)/$(1)/5_route.odb $(VARIANTS)/$(3)/5_route_in.odb
+	cp $(VARIANTS)/$(1)/5_route.sdc $(VARIANTS)/$(3)/5_route_in.sdc
+	cp $(VARIANTS)/$(1)/6_final.spef $(VARIANTS)/$(3)/5_route_in.spef
+	cp $(PROJECT_ROOT)/flow/eco_route.tcl $(VARIANTS)/$(3)/eco_route.tcl
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(3) NUM_CORES=$(ROUTE_CORES) \
+	  ECO_DRC_REPORT=$(VARIANT_REPORTS)/$(1)/$(2) \
+	  RUN_SCRIPT=$(VARIANTS)/$(3)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $(VARIANTS)/$(3)/5_route.odb
+endef
 
-eco_final: eco
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco do-finish
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco do-gds
+define eco_finish
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(1) do-finish
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(1) do-gds
+endef
+
+# The rounds are files, so that a later round does not repeat an earlier one;
+# the base flow's stages are ORFS's own targets and run first.
+$(VARIANTS)/eco/5_route.odb: $(VARIANTS)/base/6_final.odb
+	$(call eco_round,base,5_route_drc.rpt,eco)
+
+$(VARIANTS)/eco/6_final.gds: $(VARIANTS)/eco/5_route.odb
+	$(call eco_finish,eco)
+
+$(VARIANTS)/eco2/5_route.odb: $(VARIANTS)/eco/6_final.gds
+	$(call eco_round,eco,eco_route_drc.rpt,eco2)
+
+$(VARIANTS)/eco2/6_final.gds: $(VARIANTS)/eco2/5_route.odb
+	$(call eco_finish,eco2)
+
+eco: final
+	$(MAKE) $(VARIANTS)/eco/5_route.odb
+
+eco_final: final
+	$(MAKE) $(VARIANTS)/eco/6_final.gds
+
+eco2: final
+	$(MAKE) $(VARIANTS)/eco2/5_route.odb
+
+eco2_final: final
+	$(MAKE) $(VARIANTS)/eco2/6_final.gds
 
 check: place
 	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=$(PROJECT_ROOT)/flow/config.mk \

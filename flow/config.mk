@@ -79,6 +79,9 @@ export MACRO_ROWS_HALO_Y   = 1.08
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# Scan order of the core_clk chains: 'placement' (one serpentine, runs 04 to
+# 08) or 'grouped' (each clock gate's flops together); see scan_stitch.tcl.
+export SCAN_ORDER ?= placement
 export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/place_opt.tcl
 
 # ------------------------------------------------------------------------------

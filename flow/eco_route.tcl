@@ -9,13 +9,17 @@
 # 5_route.odb and 5_route.sdc of the eco variant, from which the stock
 # finish stage makes 6_final and the GDS.
 #
-# The repair runs on global-route parasitics, as the flow's own repair at
-# global route does. On trials of this stage on a small block: with extracted
-# or sign-off parasitics loaded, the resizer stopped on the guides of the
-# routed database (RSZ-0074, a guide that reaches only some of a net's pins)
-# or crashed; and an extraction before the detailed route broke the existing
-# wires (pins not visited, DRT-0206, even with nothing changed). So this
-# stage extracts only at its end, after the database is written.
+# The repair runs on the routed wires' parasitics: the base variant's own
+# extraction (6_final.spef, copied as 5_route_in.spef), read for both corners
+# (ECO_PARASITICS = spef, the default). On run 08 the global-route estimate
+# read -34 ps and 167 slew pins where that extraction read -68 ps and 5,419,
+# so a repair on the estimate stops short. Nets that the repair creates or
+# changes have no extracted parasitics; the setup and hold margins allow for
+# them. ECO_PARASITICS = grt repairs on the global-route estimate instead, as
+# this stage was first tried on a small block. An extraction inside this
+# session before the detailed route broke the existing wires there (pins not
+# visited, DRT-0206, even with nothing changed), so this stage extracts again
+# only at its end, after the database is written.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_in.odb 5_route_in.sdc
@@ -29,16 +33,28 @@ set ::clock_tree_built 1
 read_sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "$::env(SCU_ROOT)/flow/gyula_scu.sdc"}]
 set_propagated_clock [all_clocks]
 
-# ------------------------------------------------------------------------------
-# Parasitics of the routed wires
-# ------------------------------------------------------------------------------
-proc ::scu::eco_extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/eco_extracted.spef
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+# Chain heads: the functional SDC holds scan_in at 0, so the flow never timed
+# the paths from each scan_in port to its chain's first flop, and run 08
+# missed shift-mode hold on 8 of them at sign-off (-60.2 ps at SS, -38.3 at
+# FF, scan_in[3] to xfer_plane[94]/SI). Here they get a minimum input delay
+# against the mean clock arrival, as the shift SDC gives them. Two things
+# differ from sign-off: the flow measures its mean with every clock gate's
+# registers clocked (442.5 ps at the slow corner on run 08's layout), where
+# sign-off's shift-mode reference register arrived at 414.1 ps; and OpenSTA
+# here passes no clock through a clock gate whose test enable is held at 1, so
+# reading the shift SDC itself would drop the gated registers from the mean.
+# So the delay is the shift SDC's 0 less 35 ps: the 28.4 ps between the two
+# references at the slow corner, rounded up for the fast one, whose sign-off
+# reference this stage cannot see. The functional SDC written for the finish
+# stage is the flow's own, unchanged (5_route.sdc, below).
+if {![info exists ::env(ECO_SDC)]} {
+  set scan_in_offset -35
+  set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+                               scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]
+                               scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+  unset_case_analysis [get_ports {scan_in[*]}]
+  set_input_delay {*}[at_mean_arrival core_clk] -min $scan_in_offset $core_scan_in
+  set_input_delay {*}[at_mean_arrival ring_clk] -min $scan_in_offset [get_ports {scan_in[15]}]
 }
 
 proc ::scu::eco_report {label} {
@@ -89,25 +105,174 @@ foreach inst [$block getInsts] {
 
 set ::scu::margins_closed 1
 source $::env(SCU_ROOT)/flow/route.tcl
-global_route -start_incremental
-estimate_parasitics -global_routing
-::scu::eco_report "before (global-route parasitics)"
+# The flow's layer adjustments hold back capacity for the detailed router's
+# needs around the global router's estimate. Here every other net is already
+# routed, and its real wires fill the grid, so the adjustments would count
+# that room twice. In the first try of this stage on run 08's database they
+# stood, and the incremental global route spent more than an hour in its
+# maze-routing loop without finishing; so here they are set to zero.
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  set_global_routing_layer_adjustment $layer 0
+}
+set parasitics [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : "spef"}]
+if {$parasitics eq "spef"} {
+  set spef $::env(RESULTS_DIR)/5_route_in.spef
+  if {![file exists $spef]} {
+    error "eco: $spef is missing"
+  }
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  global_route -start_incremental
+} else {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+}
+::scu::eco_report "before ($parasitics parasitics)"
+
+# ------------------------------------------------------------------------------
+# Clock nets over the fanout limit
+# ------------------------------------------------------------------------------
+# The sign-off SDC bounds fanout at 24, clock nets included, and the tree
+# builder left one leaf buffer with 25 loads in run 08. Such a buffer gets a
+# twin of its own size on the same input net, placed at the centre of the
+# loads that it takes: the half of the loads that lies furthest along the
+# loads' longer spread. Both halves then drive fewer loads, so their arrivals
+# come slightly earlier; the repair below times the result.
+set fanout_limit 24
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $fanout_limit || $driver eq ""} {
+    continue
+  }
+  set dinst [$driver getInst]
+  set master [$dinst getMaster]
+  set in_net ""
+  foreach iterm [$dinst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set in_net [$iterm getNet]
+      set in_pin [[$iterm getMTerm] getName]
+    }
+  }
+  if {$in_net eq "" || [$master getName] ni {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+                                             BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+                                             BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}} {
+    error "eco: clock net [$net getName] has [llength $loads] loads behind [$dinst getName] ([$master getName]), which this stage does not split"
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    set pa [lindex [[$a getInst] getLocation] $axis]
+    set pb [lindex [[$b getInst] getLocation] $axis]
+    expr {$pa < $pb ? -1 : ($pa > $pb ? 1 : 0)}
+  }} $axis] $loads]
+  set moving [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set name "eco_clksplit_$split"
+  set twin [odb::dbInst_create $block $master $name]
+  set twin_net [odb::dbNet_create $block "${name}_net"]
+  $twin_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $twin_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$twin findITerm $in_pin] connect $in_net
+  [$twin findITerm Y] connect $twin_net
+  set sx 0
+  set sy 0
+  foreach iterm $moving {
+    set mterm [$iterm getMTerm]
+    set inst [$iterm getInst]
+    $iterm disconnect
+    [$inst findITerm [$mterm getName]] connect $twin_net
+    lassign [$inst getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  $twin setLocation [expr {$sx / [llength $moving]}] [expr {$sy / [llength $moving]}]
+  $twin setPlacementStatus PLACED
+  puts "eco: clock net [$net getName] had [llength $loads] loads; $name takes [llength $moving]"
+  incr split
+}
+puts "eco: $split clock nets split"
+
+# ------------------------------------------------------------------------------
+# Nets that the main route left with violations
+# ------------------------------------------------------------------------------
+# ECO_DRC_REPORT is the main route's violation report; every signal net named
+# in it loses its wires, so that the router routes it again.
+set drc_nets [dict create]
+if {[info exists ::env(ECO_DRC_REPORT)]} {
+  set report [open $::env(ECO_DRC_REPORT)]
+  foreach line [split [read $report] "\n"] {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set drc_nets $name 1
+      }
+    }
+  }
+  close $report
+  puts "eco: nets with route violations: [dict keys $drc_nets]"
+}
 
 # Constant nets: gates fed by tie cells become tie cells (flow/ties.tcl), and
 # each load then gets a tie cell of its own, as at the floorplan.
+# repair_tie_fanout runs only where a tie net has more than one load: on run
+# 08's routed database, where every tie already had one load, it still replaced
+# all 3,962 tie cells, whose nets then had to be routed again.
 source $::env(SCU_ROOT)/flow/ties.tcl
-foreach kind {TIELO TIEHI} {
-  set cell_and_port $::env(${kind}_CELL_AND_PORT)
-  set cell_name [lindex $cell_and_port 0]
-  set lib_name  [get_name [get_property [lindex [get_lib_cell $cell_name] 0] library]]
-  repair_tie_fanout -separation $::env(TIE_SEPARATION) $lib_name/$cell_name/[lindex $cell_and_port 1]
+proc ::scu::shared_tie_nets {} {
+  set shared 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[::scu_tie_value [[$inst getMaster] getName]] eq ""} {
+      continue
+    }
+    set out [::scu_output_of $inst]
+    if {$out ne "NULL" && [$out getNet] ne "NULL" && [llength [[$out getNet] getITerms]] > 2} {
+      incr shared
+    }
+  }
+  return $shared
+}
+set shared_ties [::scu::shared_tie_nets]
+puts "eco: $shared_ties tie nets with more than one load"
+if {$shared_ties > 0} {
+  foreach kind {TIELO TIEHI} {
+    set cell_and_port $::env(${kind}_CELL_AND_PORT)
+    set cell_name [lindex $cell_and_port 0]
+    set lib_name  [get_name [get_property [lindex [get_lib_cell $cell_name] 0] library]]
+    repair_tie_fanout -separation $::env(TIE_SEPARATION) $lib_name/$cell_name/[lindex $cell_and_port 1]
+  }
 }
 
-set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
-repair_design
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+set slew_margin  [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+::scu::eco_report "after repair_design"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+::scu::eco_report "after setup repair"
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+::scu::eco_report "after hold repair"
+
 
 # A resized cell may have grown into its neighbours, so it moves too. Cells
 # are found again by name, since the repair may have removed some.
@@ -165,7 +330,7 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   if {[dict exists $signatures $name] && [dict get $signatures $name] eq [::scu::net_signature $net]
-      && ![::scu::net_has_moved_cell $net $moved]} {
+      && ![::scu::net_has_moved_cell $net $moved] && ![dict exists $drc_nets $name]} {
     continue
   }
   set wire [$net getWire]
@@ -176,9 +341,28 @@ foreach net [$block getNets] {
 }
 puts "eco: wires removed from $touched nets"
 
-# The incremental global route guides the nets that changed; the detailed
-# router keeps the wires of every other net.
-global_route -end_incremental
+# The repaired database, before any routing, for a later try of the routing
+# steps alone
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+
+# Guides. The incremental global route (ECO_GLOBAL_ROUTE = incremental) guides
+# only the nets that changed; on this design it did not finish: in 09A it ran
+# 75 minutes and in 09C 25 minutes in FastRoute's maze routing, both times
+# stopped by hand. So by default (full) the global router routes every net
+# again, with the flow's own layer settings, which took 10 minutes and left no
+# overflow in run 08; the detailed router keeps the wires that every
+# unchanged net still has, and routes the others along the new guides.
+set grt_mode [expr {[info exists ::env(ECO_GLOBAL_ROUTE)] ? $::env(ECO_GLOBAL_ROUTE) : "full"}]
+if {$grt_mode eq "incremental"} {
+  global_route -end_incremental -congestion_iterations 20 -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+} elseif {$grt_mode eq "full"} {
+  source $::env(SCU_ROOT)/flow/route.tcl
+  global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+} else {
+  error "eco: ECO_GLOBAL_ROUTE is '$grt_mode', not 'full' or 'incremental'"
+}
 
 # The router stops after as many iterations as the main route's.
 # The layers come from set_routing_layers in the flow's route settings.
@@ -201,9 +385,9 @@ check_placement
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
-# The database is written before extraction, which drops the router's patches.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 
-::scu::eco_extract
-::scu::eco_report "after (extracted, one set of parasitics for both corners)"
+# The finish stage reports timing on the routed wires with the flow's own
+# constraints: the input variant's SDC, as it came, without the chain-head
+# delays set above.
+file copy -force $::env(RESULTS_DIR)/5_route_in.sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -271,7 +271,17 @@ proc ::scu::grouped_order {flops seconds second_of strip} {
 # ------------------------------------------------------------------------------
 # Stitch
 # ------------------------------------------------------------------------------
-set core_order [scu::grouped_order [dict get $domain core_clk] $seconds $second_of $strip_height]
+# SCAN_ORDER (flow/config.mk) chooses: 'placement', one serpentine over all
+# core_clk flops, as run 08 was routed and signed off; or 'grouped', each
+# clock gate's flops together (run 08S: 8,387 hold buffers at the tree instead
+# of 11,151), which no routed run has used yet.
+if {$::env(SCAN_ORDER) eq "grouped"} {
+  set core_order [scu::grouped_order [dict get $domain core_clk] $seconds $second_of $strip_height]
+} elseif {$::env(SCAN_ORDER) eq "placement"} {
+  set core_order [scu::serpentine [dict get $domain core_clk] $seconds $second_of $strip_height]
+} else {
+  error "scan_stitch: SCAN_ORDER is '$::env(SCAN_ORDER)', not 'placement' or 'grouped'"
+}
 set ring_order [scu::serpentine [dict get $domain ring_clk] $seconds $second_of $strip_height]
 
 set chains [scu::cut $core_order $core_chains $first_stages]

@@ -116,8 +116,12 @@ chain crosses between clock groups only where a run ends. Run 08S took run
    clock tree: hold endpoints before repair 6,075 (run 08: 6,957),
                hold buffers 8,387 (run 08: 11,151)
 
-A quarter fewer hold buffers at the tree, so the flow takes the grouped
-order from this commit on. Run 08 itself was routed with the old order.
+A quarter fewer hold buffers at the tree, so the flow took the grouped
+order from that commit on. Run 08 itself was routed with the old order.
+(Since run 09 the grouped order is chosen by ``SCAN_ORDER = grouped`` and the
+default is the placement order again, so that the base flow rebuilds run
+08's layout, on which run 09's ECO and the sign-off stand; the grouped order
+waits for a routed run of its own.)
 
 The counts after each iteration, as the router printed them, with each
 iteration's time:
