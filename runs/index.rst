@@ -20,6 +20,11 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 08F  2026-12-24   sign-off         -68.0      -11.33   -60.2   0         2 (b)     172,744 (a) 
 08C  2026-12-24   clock tree       n/a        n/a      n/a     n/a       n/a       n/a         
 08S  2026-12-24   clock tree       +0.08      0        +15     n/a       n/a       n/a         
+08R  2026-12-25   study            -34.0/-68.0 n/a     n/a     n/a       n/a       n/a         
+09A  2026-12-25   ECO repair       +10.06 (c) 0        +8.0    stopped   n/a       n/a         
+09B  2026-12-25   ECO repair       n/a        n/a      n/a     n/a       n/a       n/a         
+09C  2026-12-25   ECO repair       +10.06 (c) 0        +8.0    stopped   n/a       n/a         
+09   2026-12-25   ECO route        +10.06 (c) 0        +8.01   0         RUN09_DRC n/a         
 ==== ============ ================ ========== ======== ======= ========= ========= ============
 
 (a) with the 5,922 tap cells; the earlier rows count cells without them.
@@ -27,6 +32,11 @@ Run 08C is a clock-tree experiment judged by the spread of clock arrivals,
 run 08S one of the scan order judged by the hold buffers (see run 08's record).
 (b) the detailed router's count; signoff's drc deck passed the GDS. Row 08F is
 run 08's sign-off on the finished layout (worst hold from shift mode).
+(c) after the ECO's repair, on run 08's extraction with 10 ps setup and 8 ps
+hold margins; nets that the repair made carry no wire until routed.
+Row 08R is the comparison of the global-route estimate (-34.0 ps) with the
+extraction (-68.0 ps) on run 08's routed database; 09A to 09C are tries of
+the ECO stage that stopped (see run 09's record).
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/gyula_scu.toml
 --only timing,size --record`` (run 08's layout, 2026-12-25); signoff's record

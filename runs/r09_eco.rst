@@ -75,3 +75,73 @@ Reading the shift SDC itself in the flow does not serve: OpenSTA passes no
 clock through a clock gate whose test enable is held at 1 (the platform note
 in 'signoff help closing' says the same), so its mean counted only the
 16,090 free registers (445.3 ps).
+
+Run 09
+======
+
+Inputs as above, with the stage of commit 530777d, its script run from a copy
+in the variant's folder (it ran first as variant ``ecob`` beside 09C, since
+renamed ``eco``). From ``5_4_eco.log``:
+
+=============================== =========== =========== ==========================
+Step                            Setup (ps)  Hold (ps)   Notes
+=============================== =========== =========== ==========================
+Read, extraction for both       -68.05      -86.07      hold now includes the
+corners                                                 chain heads (-35 ps offset)
+Clock net split                                         ``clknet_7_39__leaf_core_clk_regs``:
+                                                        25 loads, 13 to a twin
+repair_design (10% margins)     -63.28      -86.05      2,449 slew and 1 cap
+                                                        violation; 1,439 resized,
+                                                        2,503 buffers
+repair_timing -setup (10 ps)    +10.06      -86.05      507 resized (388 Vt swaps,
+                                                        119 up), 2 cloned
+repair_timing -hold (8 ps)      +10.06      +8.01       148 hold buffers
+Legalisation                                            4,528 cells, at most 12.2 um;
+                                                        828 old cells moved
+Wires removed                                           7,646 nets
+Global route (full)                                     no overflow, 14 min 9 s;
+                                                        routed 10,311 nets
+=============================== =========== =========== ==========================
+
+Slack here is on run 08's extraction for the nets that kept their wires;
+nets that the repair made have no wire in this timing (EST-0027, "no
+estimated parasitics"), which the margins stand for until extraction.
+
+The global route routed only the 10,311 nets that had no wires, and left no
+overflow. The detailed router's first iteration then worked over the whole
+die as the main route's had (72,511 violations at 90% of it, against 39,892
+in run 08's), at 47 GB and 17 GB of swap: it does not keep to the changed
+nets. RUN09_DRT
+
+Gate-level ring test
+====================
+
+The ring test failed on run 08's final netlist in signoff's gate-level
+simulation (29 errors from core cycle 1351) and passed on the synthesized
+one. Found by re-running signoff's own build and run commands on copies of
+both netlists with probes (the check's folder ``signoff-r08-gatesim``):
+
+- First divergence: the ring node's registered ``in_valid`` at the ring_clk
+  edge at 1119.884 ns, the first cycle after the ring reset is released.
+  On the synthesized netlist it took the pin's new value at that edge, on
+  the final netlist the previous one; ``in_data`` took the new value on both,
+  so the header flit was decoded against the next flit.
+- Cause: the test tasks drove ``ring_in_valid``, ``ring_in_data`` and the
+  reset pins with ``<=`` right after ``@(posedge ring_clk)`` inside an
+  ``initial`` block. Verilator runs those as blocking writes (its INITIALDLY
+  warning, 20 of them in the check's build log, which ``-Wno-fatal`` lets
+  pass), so whether a register saw the new value at that edge depended on
+  the order of Verilator's generated code. Scan insertion put a mux before
+  ``in_valid``'s register whose input Verilator kept as a stored variable,
+  sampled before it was recomputed.
+- Not a netlist fault: the ring registers all hang on ``ring_clk`` itself in
+  the simulated netlist (no clock buffers or gates on it), and the failing
+  checks are packet checks, not latency checks.
+
+Fix (commit 5955ab2, bench only): the tasks wait for the falling edge and
+write with ``=``, at all 20 places. With it: ``signoff --only
+lock,design,bench`` passes (interval 4, latency 62); ``--only
+coverage,mutants`` passes (99.48% lines, 99.09% branches; mutants 96.7%
+and 95%, the same two survivors); ``--only gatesim`` on run 08's netlists
+passes all 24 runs (its only failed item is that nothing failed under the
+old pending row, which was then removed).

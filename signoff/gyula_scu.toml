@@ -9,10 +9,15 @@ design  = "design.json"
 # About 160,000 cells flat: every tool's time-out is stretched four times.
 patience = 4
 
+# The signed-off layout is the ECO stage's (flow variant 'eco', from the base
+# variant's routed database); -D layout=base judges the base flow's own.
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/flow/results/asap7/gyula_scu/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/gyula_scu/base/6_final.odb"
-gds   = "build/flow/results/asap7/gyula_scu/base/6_final.gds"
+odb   = "build/flow/results/asap7/gyula_scu/$layout/6_final.odb"
+gds   = "build/flow/results/asap7/gyula_scu/$layout/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -20,87 +20,85 @@ are the striped blocks along the north edge and the east edge.*
 
 ## Status
 
-**Not signed off.** Run 08 rebuilt the design from a clean checkout on a new
-machine (RTL of commit `f758e96`, flow of commit `ba33848`; its finish ran
-with the final-report hook of commit `09383e2`) and took it to GDS:
-global route without overflow, a detailed route that ended with 2
-violations at one spot, fill and GDS. `signoff run` on that layout, group by
-group in both modes: DRC, LVS, grid, power, IR, placement, macros, clocks,
-SDC, constraints, exceptions and the logic checks pass; slack (setup -68 ps
-at SS, shift-mode hold -60 ps), electrical (slew on 5,419 pins) and the
-gate-level ring test on the final netlist, and routing (the router's 2
-violations) fail and stand in
-`signoff/pending` with their figures. RTL freeze is not declared. Each row
-below names its run and the commit of its RTL or flow; `runs/` gives each
-run's commands and reports.
+**Not signed off.** The layout to be signed off is run 09: the timing ECO
+stage on run 08's routed database (RTL of commit `f758e96`; base flow of
+commit `ba33848`, whose settings the base flow at this commit keeps by
+default, though it has not been rebuilt since; ECO stage of commit `530777d`). Its repair is done and met its
+margins on run 08's extraction; its detailed route RUN09_STATE. Sign-off
+figures below are run 08's, group by group in both modes (signoff 1.6d):
+DRC, LVS, grid, power, IR, placement, macros, clocks, SDC, constraints,
+exceptions and the logic checks pass; slack, electrical and routing fail and
+stand in `signoff/pending` with their figures. The gate-level bench now
+passes on both netlists (bench fix below).
+Each row below names its run and the commit of its RTL, bench or flow;
+`runs/` gives each run's commands and reports.
+
+**RTL freeze** is declared at commit `f758e96`, the RTL of runs 08 and 09:
+every bench run passes on it, coverage and the mutant bars are reached
+(below), and the gate-level bench passes on both of run 08's netlists. The
+bench changed after it (commit `5955ab2`, a simulation race in the bench's
+own drivers; no RTL change). A later RTL change needs a reason from a
+report, a review or a failing test, and names it. The frozen outline:
+bounding box 268.38 x 268.38 um (72,027.8 um2), notched die 54,020.9 um2,
+notched core 51,720.7 um2 (unchanged since run 04).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sustained interval, fill mode | at most 4 cycles per triangle | 4 | signoff `--only lock,design,bench,coverage,mutants,size` on RTL f758e96, 2026-12-24, this machine (all six passed) |
+| Sustained interval, fill mode | at most 4 cycles per triangle | 4 | signoff `--only lock,design,bench` on RTL f758e96 with the bench of 5955ab2, 2026-12-25 (all three passed) |
 | Unclipped latency | constant, at most 64 cycles | 62 for every unclipped primitive | same run, all twelve bench runs |
 | Bench | every run passes | 12 of 12 | same run |
-| Coverage | 90% of lines and branches | 99.5% lines, 99.1% branches | same run |
+| Coverage | 90% of lines and branches | 99.48% lines, 99.09% branches | signoff `--only coverage,mutants`, same RTL and bench, 2026-12-25 |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (default draw) | same run |
+| Gate-level bench | every run passes on both netlists | 24 of 24 on run 08's synthesized and final netlists | signoff `--only gatesim`, bench of 5955ab2 (the ring test failed on the final netlist with the earlier bench: a race in the bench, see run 09's record) |
 | Cells | about 52,000 placed | 140,460 synthesized; 149,280 placed and 172,744 after global route, taps included | run 08; cause in run 01's record and the specification's size section |
-| Setup at SS, placed | WNS not worse than about -45 ps | -3.14 ps (TNS -6.71 ps) | run 08, `3_detailed_place.rpt` (run 07 gave the same) |
-| Setup at SS, global route | met | -34.0 ps, 28 endpoints, TNS -0.29 ns (flow's estimate) | run 08, `5_global_route.rpt` |
-| Setup, signed off | met in every mode and corner | -68.0 ps at SS (func), 620 endpoints, TNS -11.33 ns | run 08, `signoff --only timing` |
-| Hold, signed off | met in every mode and corner | func: -0.8 ps at FF, 3 endpoints; shift: -60.2 ps at SS, 8 endpoints from chain-head ports | same run |
-| Slew, signed off | Liberty's 320 ps | 5,419 pins over at SS, worst 1.002 ns (scan-in pins on long hops) | same run |
-| Clocks, SDC, constraints, exceptions | sign-off clean | pass (clocks 16 of 16 items) | same run |
-| Clock arrival spread, core_clk | port registers near the mean (sign-off's port-skew bound) | ungated registers 469 to 573 ps at SS; gated groups -24 to +12 ps from their mean | run 08, `scripts/report_clock_arrivals.tcl` on `4_cts.odb` (placement parasitics) |
+| Setup at SS, placed | WNS not worse than about -45 ps | -3.14 ps (TNS -6.71 ps) | run 08, `3_detailed_place.rpt` |
+| Setup at SS, global route | met | -34.0 ps, 28 endpoints (flow's estimate) | run 08, `5_global_route.rpt` |
+| Setup, run 08 signed off | met in every mode and corner | -68.0 ps at SS (func), 620 endpoints, TNS -11.33 ns | run 08, `signoff --only timing` |
+| Hold, run 08 signed off | met in every mode and corner | func -0.8 ps at FF; shift -60.2 ps at SS on 8 chain-head endpoints | same run |
+| Slew, run 08 signed off | Liberty's 320 ps | 5,419 pins over at SS, worst 1.002 ns | same run |
+| ECO repair (run 09) | met with margin on the extraction | setup -68.05 to +10.06 ps (10 ps margin, 507 resizes); 2,449 slew nets repaired (2,503 buffers); hold -86.1 to +8.01 ps (8 ps margin, 148 buffers, chain heads included) | run 09, `5_4_eco.log` (timing on run 08's extraction; new nets without wire) |
+| Clock arrival spread, core_clk | port registers near the mean (sign-off's port-skew bound) | ungated registers 469 to 573 ps at SS; gated groups -24 to +12 ps from their mean | run 08, `scripts/report_clock_arrivals.tcl` on `4_cts.odb` |
 | Register fanout | at most 24 sinks | 21 | run 06P, `scripts/check_fanout.tcl` |
 | SLVT share | at most 32% | 0.0% placed | run 06P, `scripts/check_vt_mix.tcl` |
 | Utilization, notched core | 54% at start | 56.3% placed (51,721 um2 core) | run 07, `scripts/check_floorplan.tcl` |
 | Floorplan and scan targets | pin sides, macro rows and orientation, 16 chains balanced | all 16 checks pass; chains 15 x 1353 and ring 853 | runs 07 and 08S |
 | Scan shift | every chain returns its pattern | 16 of 16 chains (zero-delay) | run 08 routed database `5_2_route.odb`, `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | pass | `scripts/reset4.sh` at 56b4a3e |
-| Early sign-off | lock, sdc, constrained, exceptions, taps | SIGNOFF PARTIAL, all judged items pass | run 07, `3_place.odb` |
 | Global route | no overflow | 0 overflowed tracks, 41.6% of capacity used | run 08 |
-| Detailed routing | no violation | 2 (Metal Spacing and EOL keep-out, one spot on M5), 0 antenna | run 08, `5_route_drc.rpt` |
-| DRC, LVS | sign-off clean | pass (LVS by tracing metal to cell pins: the kit has no LVS deck) | run 08, `signoff --only decks` |
-| Grid, power, IR, placement, macros | sign-off clean | pass | run 08, `signoff --only layout` |
-| Routing rules | sign-off clean | 5 of 7 items; the router's 2 violations on M5 fail | same run |
-| Equivalence, RTL match, structure, crossings | sign-off clean | pass, with the interface's constant and ignored bits listed and 57 constant registers under `[[retimed]]` | run 08, `signoff --only logic` (second run) |
-| Gate-level bench | every run passes on both netlists | 23 of 24: the ring test fails on the final netlist | run 08, `signoff --only gatesim` |
-
-Die size of the outline (frozen since run 04): bounding box 268.38 x 268.38
-um (72,027.8 um2), notched die 54,020.9 um2, notched core 51,720.7 um2.
+| Detailed routing, run 08 | no violation | 2 (one spot on M5), 0 antenna | run 08, `5_route_drc.rpt` |
+| DRC, LVS, run 08 | sign-off clean | pass (LVS by tracing metal to cell pins: the kit has no LVS deck) | run 08, `signoff --only decks` |
+| Grid, power, IR, placement, macros, run 08 | sign-off clean | pass | run 08, `signoff --only layout` |
+| Equivalence, RTL match, structure, crossings, run 08 | sign-off clean | pass, with the interface's constant and ignored bits listed and 57 constant registers under `[[retimed]]` | run 08, `signoff --only logic` |
 
 Open items:
 
-- Sign-off misses of run 08, each a row of `signoff/pending`: setup -68 ps
-  at SS on 620 endpoints (the flow's global-route estimate read -34 ps on
-  28: it understates the routed wires, so repair stopped short), shift-mode
-  hold up to -60 ps from chain-head ports, 5,419 slew pins (scan-in pins on
-  long hops), one clock buffer with 25 sinks, and the gate-level ring test on
-  the final netlist (cause not found; the same netlist is proved equal to
-  the synthesized one and to the RTL). The detailed route's 2 violations at
-  one spot (`ring_in_data[8]` against the VSS ring on M5) are the router's
-  count; signoff's DRC deck passed the GDS and its routing check failed on
-  exactly those two.
-- The ECO stage (`make -C flow eco`, `eco_final`; `flow/eco_route.tcl`)
-  has not run on this design. It ran end to end on the platform's small
-  example design (hold -11.6 to
-  +11.6 ps, route with 0 violations), not yet on this design. It repairs
-  on global-route parasitics: with extracted parasitics loaded the resizer
-  stopped (RSZ-0074), and an extraction before the detailed route broke the
-  existing wires (DRT-0206 even with nothing changed). Since it repairs on
-  the same global-route estimate that understated run 08's misses, it
-  needs margins or a calibrated estimate before it can close them.
+- Run 09 (the ECO) is not through: its detailed route reroutes the whole
+  die, not only the changed nets (first iteration: 72,511 violations at 90%,
+  47 GB and 17 GB of swap), so it takes about as long as the main route;
+  then its finish, GDS and a whole `signoff run` on it. Until then the
+  sign-off misses of run 08 stand in `signoff/pending`: setup -68 ps at SS
+  on 620 endpoints, shift-mode hold up to -60 ps from chain-head ports,
+  5,419 slew pins and one clock buffer with 25 sinks, and the router's 2
+  violations at one spot on M5.
+- The flow never timed the chain heads: the functional SDC holds `scan_in`
+  at 0, and the base flow's repair works on it. The ECO stage times them
+  with an offset for the gap between the flow's mean clock arrival and
+  sign-off's shift reference (442.5 against 414.1 ps at SS, run 09's
+  record); the base flow still does not.
+- The global-route estimate understates long nets: nets of 10 to 20 fF
+  carry 1.25 times the estimated wire capacitance in extraction (run 08R),
+  so the base flow's repair at global route stops short (-34 against -68
+  ps). No setting of the base flow was changed from it yet.
+- `signoff run` has not been run in one piece; each group ran with
+  `--only`. `make signoff` has not been run through.
 - Clock tree: stock H-tree over the outline's bounding square; the west
   arm's tip is fed by hops of up to 75 um and arrives up to 48 ps late, and
-  the 23 clock gates hang on a macro tree clustered four at a time. At the
-  fast corner a free register and a gated one differ by up to 70 ps, which
-  made the hold repair at global route take over an hour. A designed tree
-  (trunks into both arms, evened gated leaves) is open. One experiment with
-  smaller clusters and buffer spacing (run 08C) cut hold buffers by 12% but
-  widened the spread, and was not taken.
-- Scan order: chains now keep each clock gate's flops together (run 08S:
-  8,387 hold buffers at the tree instead of 11,151); run 08 was routed
-  with the old order.
-- Slew after global route: scan-in pins on long hops and one NAND2x1 net in
-  lane 0 with 21 loads, left by the repair at global route; for the ECO.
+  the 23 clock gates hang on a macro tree clustered four at a time. A
+  designed tree (trunks into both arms, evened gated leaves) is open. One
+  experiment (run 08C) was not taken.
+- Scan order: keeping each clock gate's flops together (`SCAN_ORDER =
+  grouped`, run 08S: 8,387 hold buffers at the tree instead of 11,151) has
+  not been in a routed run; the default is the placement order of run 08.
 - Size: 140,460 cells against the planned 52,000, set by the floating-point
   units; within the sign-off size bar of 156,000.
 - The plane's lane 0 multiplies by the constant 1.0 through a full FMA,
@@ -111,19 +109,20 @@ Open items:
   specification does not fix that cycle, so no test written from it can
   catch the mutant. The inverted test enable of one plane clock gate makes
   its registers load every cycle; they then hold the same values as the gated
-  ones in every cycle, so no output differs (signoff's own proof ran out of
-  time). Both were examined by tracing every output of all twelve runs with
-  and without the mutant.
+  ones in every cycle, so no output differs. Both were examined by tracing
+  every output of all twelve runs with and without the mutant.
 - The assembler's launch-window assertion was seen to fail: with the split
   hold removed from the launch condition, five of the twelve runs stop on it
-  (`runs/excerpts/assert_launch_window.txt`). Signoff's bench build compiles
-  the RTL's assertions.
+  (`runs/excerpts/assert_launch_window.txt`).
 - Detailed routing needs more than the machine's 48 GB at this size; the
   machine needs a swap file (40 GB served).
 - CI takes about 50 minutes against an aim of 20; most of it is placement
-  at full size (resize with its slew repair alone 29 minutes in run 08).
+  at full size.
 - Scan shift simulation is zero-delay; shift timing is left to sign-off's
   shift mode.
+- The ECO's incremental global route (`ECO_GLOBAL_ROUTE = incremental`) did
+  not finish on this design (75 and 25 minutes in FastRoute's maze routing);
+  the stage uses a full global route instead.
 
 ## Layout of the repository
 
@@ -162,15 +161,20 @@ fresh clone with an empty HOME took 46 minutes on 8 threads, most of it in
 placement, against an aim of 20.
 
 Other targets: `make bench`, `make mutants`, `make synth`, `make place`,
-`make early`, `make reset4`, and `make signoff`, which rebuilds from a clean
-checkout to GDS, runs the whole sign-off and then every own check (fanout,
-Vt mix, floorplan and utilization, scan shift through all 16 chains, the
+`make route`, `make final`, `make eco`, `make eco_final`, `make early`,
+`make reset4`, and `make signoff`, which rebuilds from a clean checkout to
+GDS (the base flow, then the timing ECO on its routed database and the
+ECO's finish and GDS, which are the layout that `signoff/gyula_scu.toml`
+judges), runs the whole sign-off and then every own check (fanout, Vt mix,
+floorplan and utilization, scan shift through all 16 chains, the
 four-state reset simulation), and fails at the end if any of them failed.
-`scripts/scan_shift.sh` also runs alone on any database (`ODB=...`).
-`make -C flow eco` and `eco_final` run the timing ECO on the routed
-database in the `eco` variant and then the stock finish and GDS there. The
-flow runs with `NUM_CORES=8` unless set, and detailed routing with
-`ROUTE_CORES=12`, as in run 08; each count is pinned since the results
-depend on it. Detailed routing needs about 47 GB and more: on a 48 GB
-machine, add a swap file first. `make signoff` has not been run through
-yet.
+`make -C flow eco2` and `eco2_final` run a second ECO round from the first.
+`signoff run signoff/gyula_scu.toml -D layout=base` judges the base flow's
+own layout instead. `scripts/scan_shift.sh` also runs alone on any database
+(`ODB=...`), and `scripts/rc_calibration.tcl` compares the global-route
+estimate with the extraction on a routed database (run 08R). The flow runs
+with `NUM_CORES=8` unless set, and detailed routing and the ECO stage with
+`ROUTE_CORES=12`, as in runs 08 and 09; each count is pinned since the
+results depend on it. Detailed routing needs about 47 GB and more, in the
+ECO stage too: on a 48 GB machine, add a swap file first. `make signoff` has
+not been run through in one piece yet.
