@@ -20,11 +20,11 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 08F  2026-12-24   sign-off         -68.0      -11.33   -60.2   0         2 (b)     172,744 (a) 
 08C  2026-12-24   clock tree       n/a        n/a      n/a     n/a       n/a       n/a         
 08S  2026-12-24   clock tree       +0.08      0        +15     n/a       n/a       n/a         
-08R  2026-12-25   study            -34.0/-68.0 n/a     n/a     n/a       n/a       n/a         
+08R  2026-12-25   study            -34/-68    n/a      n/a     n/a       n/a       n/a         
 09A  2026-12-25   ECO repair       +10.06 (c) 0        +8.0    stopped   n/a       n/a         
 09B  2026-12-25   ECO repair       n/a        n/a      n/a     n/a       n/a       n/a         
 09C  2026-12-25   ECO repair       +10.06 (c) 0        +8.0    stopped   n/a       n/a         
-09   2026-12-25   ECO route        +10.06 (c) 0        +8.01   0         RUN09_DRC n/a         
+09   2026-12-25   ECO route        +10.06 (c) 0        +8.01   0         running   n/a         
 ==== ============ ================ ========== ======== ======= ========= ========= ============
 
 (a) with the 5,922 tap cells; the earlier rows count cells without them.

@@ -111,7 +111,8 @@ The global route routed only the 10,311 nets that had no wires, and left no
 overflow. The detailed router's first iteration then worked over the whole
 die as the main route's had (72,511 violations at 90% of it, against 39,892
 in run 08's), at 47 GB and 17 GB of swap: it does not keep to the changed
-nets. RUN09_DRT
+nets. Its first iteration ended with 101,083 violations (run 08's main
+route: 68,893) after about 40 minutes.
 
 Gate-level ring test
 ====================

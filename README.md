@@ -24,7 +24,7 @@ are the striped blocks along the north edge and the east edge.*
 stage on run 08's routed database (RTL of commit `f758e96`; base flow of
 commit `ba33848`, whose settings the base flow at this commit keeps by
 default, though it has not been rebuilt since; ECO stage of commit `530777d`). Its repair is done and met its
-margins on run 08's extraction; its detailed route RUN09_STATE. Sign-off
+margins on run 08's extraction; its detailed route was still running when this was written (first iteration: 101,083 violations, against 68,893 in run 08's main route). Sign-off
 figures below are run 08's, group by group in both modes (signoff 1.6d):
 DRC, LVS, grid, power, IR, placement, macros, clocks, SDC, constraints,
 exceptions and the logic checks pass; slack, electrical and routing fail and
