@@ -1,6 +1,6 @@
-===================================================
+===========================================================
 Run 05: global route without overflow, first detailed route
-===================================================
+===========================================================
 
 Run 05 starts from run 04's ``4_cts.odb`` (RTL of commit f758e96) and sets
 the global-route layer adjustments in ``flow/route.tcl``, read before each

@@ -17,7 +17,7 @@ Stage times (8 threads)
 Step                        Minutes    Notes
 =========================== ========== ==========================================
 Synthesis                   5.3        140,460 cells, as in run 04
-Floorplan, macros, taps, PDN 3.4       337 tie-fed gates replaced (5 rounds)
+Floorplan to power grid     3.4        337 tie-fed gates replaced (5 rounds)
 Global placement            9.5
 Resize and setup repair     29.1       stock slew repair 21.3 min (1,674 nets,
                                        3,167 buffers), then ``flow/place_opt.tcl``
