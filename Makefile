@@ -32,12 +32,13 @@ early: place
 reset4:
 	scripts/reset4.sh
 
-# Whole sign-off from a clean checkout to GDS: the base flow, then the timing
-# ECO on its routed database, whose finish and GDS are the signed-off layout.
-FINAL_ODB := build/flow/results/asap7/gyula_scu/eco/6_final.odb
+# Whole sign-off from a clean checkout to GDS on the base flow's layout, the
+# one that signoff/gyula_scu.toml judges. (The ECO stage, make eco_final, is
+# not in it yet: run 09's ECO read worse than its input.)
+FINAL_ODB := build/flow/results/asap7/gyula_scu/base/6_final.odb
 
 # Every step runs, and the target fails at the end if any of them failed.
-signoff: eco_final
+signoff: final
 	@failed=""; \
 	signoff run $(CONFIG) --out build/signoff-full || failed="$$failed signoff"; \
 	ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_fanout.tcl || failed="$$failed fanout"; \

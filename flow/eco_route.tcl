@@ -25,6 +25,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_in.odb 5_route_in.sdc
 source $::env(SCU_ROOT)/flow/setup.tcl
 
+# The flow's stage scripts each set the cells that repair may not use; the
+# load does not. Run 09 went without it, and its slew repair drove long scan
+# hops with HB1xp67 delay cells (load_slew46943 and wire46942 in series, 812
+# ps of slew after routing, on the worst setup path of its finish report).
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 
 # The constraints as the flow uses them, with the built tree
@@ -120,6 +126,12 @@ if {$parasitics eq "spef"} {
   if {![file exists $spef]} {
     error "eco: $spef is missing"
   }
+  # Placement estimates first, then the extraction over them: the nets that
+  # keep their wires take the extracted values, and every net that the repair
+  # makes or changes is estimated from its placement. In run 09, without the
+  # estimate, new nets had no wire at all (EST-0027), so the repair took weak
+  # cells for nets that routed long, and its finish read -260.9 ps.
+  estimate_parasitics -placement
   read_spef -corner slow $spef
   read_spef -corner fast $spef
   global_route -start_incremental
@@ -128,6 +140,7 @@ if {$parasitics eq "spef"} {
   estimate_parasitics -global_routing
 }
 ::scu::eco_report "before ($parasitics parasitics)"
+set ::scu::eco_start_wns [sta::worst_slack_cmd max]
 
 # ------------------------------------------------------------------------------
 # Clock nets over the fanout limit
@@ -268,6 +281,13 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 set slew_margin  [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 ::scu::eco_report "after repair_design"
+# The extraction must still stand under the repair: on run 08's layout the
+# placement estimate alone read -0.57 ps where the extraction read -68.05.
+# A slack this much better after slew repair means the estimate has replaced
+# the extraction, and the stage stops rather than repair on it.
+if {$parasitics eq "spef" && [sta::worst_slack_cmd max] > 0.5 * $::scu::eco_start_wns} {
+  error "eco: worst setup slack [sta::worst_slack_cmd max] after repair_design against [set ::scu::eco_start_wns] before: the extraction no longer stands"
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 ::scu::eco_report "after setup repair"
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin

@@ -9,10 +9,12 @@ design  = "design.json"
 # About 160,000 cells flat: every tool's time-out is stretched four times.
 patience = 4
 
-# The signed-off layout is the ECO stage's (flow variant 'eco', from the base
-# variant's routed database); -D layout=base judges the base flow's own.
+# The judged layout is the base flow's (variant 'base'); -D layout=eco judges
+# the ECO stage's finish instead. Run 09's ECO read worse than its input
+# (setup -260.9 ps in its finish report against -68.05), so the base layout
+# stays the one judged until an ECO round improves on it.
 [vars]
-layout = "eco"
+layout = "base"
 
 [files]
 synth = "build/flow/results/asap7/gyula_scu/base/1_2_yosys.v"
