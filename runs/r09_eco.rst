@@ -111,8 +111,26 @@ The global route routed only the 10,311 nets that had no wires, and left no
 overflow. The detailed router's first iteration then worked over the whole
 die as the main route's had (72,511 violations at 90% of it, against 39,892
 in run 08's), at 47 GB and 17 GB of swap: it does not keep to the changed
-nets. Its first iteration ended with 101,083 violations (run 08's main
-route: 68,893) after about 40 minutes.
+nets. It then converged faster than the main route (12 threads, peak 47.7
+GB with up to 20 GB of swap; 1 h 39 min in all, against 2 h 22 min):
+
+==================== ======== ======== ======= ====== ==== ==== ==== =====
+Iteration             0        1        2       3      4    5    6    7-19
+==================== ======== ======== ======= ====== ==== ==== ==== =====
+Violations            101,083  5,544    3,395   241    23   4    4    2
+Minutes               33.6     29.9     18.8    9.8    2.6  0.6  0.5  2.4, then under 0.2 each
+==================== ======== ======== ======= ====== ==== ==== ==== =====
+
+The 2 left are the same 2 as in run 08's main route (``eco_route_drc.rpt``):
+Metal Spacing and Lef58EolKeepOut between ``ring_in_data[8]`` and VSS at
+(34.92, 2.12) um on M5, though the net was routed again. The box lies just
+below the core's bottom edge (y 2.10 to 2.14 um against 2.16), where the
+pin's M5 wire from the south edge meets VSS on M5; by flow/pdn.tcl an M5
+stripe pair stands at x = 2.16 + 0.3 + 6 x 5.4 = 34.86 um, so the pin most
+likely sits in a stripe's column and meets the stripe's end (the layout was
+not opened at that spot). Routing again did not clear it; moving the pin
+off the stripe columns is a floorplan change (flow/pins.tcl), left for the
+next full run or a metal-only ECO that moves the pin. Antenna check after the route: 0 nets, 0 pins. 192,567 fillers.
 
 Gate-level ring test
 ====================
@@ -146,3 +164,52 @@ coverage,mutants`` passes (99.48% lines, 99.09% branches; mutants 96.7%
 and 95%, the same two survivors); ``--only gatesim`` on run 08's netlists
 passes all 24 runs (its only failed item is that nothing failed under the
 old pending row, which was then removed).
+
+Finish of run 09: worse than its input
+======================================
+
+``make -C flow eco_final`` (stock finish and GDS of the eco variant) ran
+through; its ``6_finish.rpt`` (excerpt ``runs/excerpts/run09_finish_report.txt``)
+reads, against run 08's finish report on the same corners:
+
+========================== ============ ============
+Figure                     Run 08       Run 09
+========================== ============ ============
+Worst setup slack          -68.05 ps    -260.93 ps
+Setup TNS                  -11.33 ns    -48.70 ns
+Setup violations           620          1,098
+Worst hold slack           -0.87 ps     -22.61 ps
+Hold violations            3            58
+Slew violations            5,419        4,654
+Capacitance violations     0            925
+Fanout violations          1            0
+Route violations           2            2 (same spot)
+========================== ============ ============
+
+Read from the report and the netlist: the worst path is a scan hop from
+``plane/lane0/g_fused.fma/rows_2[5][32]`` to ``divide/u_mul_z/rows_2[64]/SI``
+through two cells that the ECO's slew repair inserted, ``load_slew46943``
+and ``wire46942``, both HB1xp67, with 812 and 714 ps of slew into 34 and 31
+fF. The ECO's netlist holds 2,581 HB cells (HB1xp67 2,422, HB4xp67 159),
+which the flow's list of cells not to use bars. Two faults of the stage:
+
+1. It never set that list: ORFS's stage scripts each call ``set_dont_use``,
+   its design load does not, and the stage only loads. Fixed (the stage sets
+   it after the load).
+2. Nets that the repair made had no wire at all in its timing (EST-0027), so
+   a weak cell looked strong enough for a net that then routed long. Fixed:
+   the placement estimate is taken first and the extraction read over it, so
+   kept nets take extracted values and changed ones their placement estimate
+   (a trial on run 08's database read -68.05 ps after both, the extraction's
+   figure). The stage now stops if slew repair moves the worst slack past
+   half of its start, which would mean the estimate had replaced the
+   extraction.
+
+The detailed router also rerouted the whole die, not only the changed nets,
+and one gated clock branch came out with a 46.8 ps wire
+(``clknet_2_1_0_plane/g_slot[4].slot_clk``), on the worst hold path. Whether
+the ECO's full global route, which replaced every net's guide, caused that is
+not known. The judged layout stays run 08's (``signoff/gyula_scu.toml``
+``layout = base``; ``make signoff`` runs on the base flow), and run 09D, the
+stage with both fixes, was started on run 08's database at the end of this
+record.

@@ -20,18 +20,20 @@ are the striped blocks along the north edge and the east edge.*
 
 ## Status
 
-**Not signed off.** The layout to be signed off is run 09: the timing ECO
-stage on run 08's routed database (RTL of commit `f758e96`; base flow of
-commit `ba33848`, whose settings the base flow at this commit keeps by
-default, though it has not been rebuilt since; ECO stage of commit `530777d`). Its repair is done and met its
-margins on run 08's extraction; its detailed route was still running when this was written (first iteration: 101,083 violations, against 68,893 in run 08's main route). Sign-off
-figures below are run 08's, group by group in both modes (signoff 1.6d):
-DRC, LVS, grid, power, IR, placement, macros, clocks, SDC, constraints,
-exceptions and the logic checks pass; slack, electrical and routing fail and
-stand in `signoff/pending` with their figures. The gate-level bench now
-passes on both netlists (bench fix below).
-Each row below names its run and the commit of its RTL, bench or flow;
-`runs/` gives each run's commands and reports.
+**Not signed off.** The judged layout is run 08's (RTL of commit `f758e96`,
+flow of commit `ba33848`, whose settings the base flow at this commit keeps
+by default, though it has not been rebuilt since). Its sign-off, group by
+group in both modes (signoff 1.6d): DRC, LVS, grid, power, IR, placement,
+macros, clocks, SDC, constraints, exceptions and the logic checks pass;
+slack, electrical and routing fail and stand in `signoff/pending` with their
+figures; the gate-level bench now passes on both netlists (bench fix below).
+Run 09, the timing ECO on run 08's routed database, met its margins in
+repair but read worse after routing (setup -260.9 ps in its finish report
+against -68.05): the stage used delay cells that the flow bars and timed its
+new nets without wire. Both are fixed in the stage (commit `e091c37`)
+and run 09D, with the fixes, was started at the end of this session. Each
+row below names its run and the commit of its RTL, bench or flow; `runs/`
+gives each run's commands and reports.
 
 **RTL freeze** is declared at commit `f758e96`, the RTL of runs 08 and 09:
 every bench run passes on it, coverage and the mutant bars are reached
@@ -57,6 +59,7 @@ notched core 51,720.7 um2 (unchanged since run 04).
 | Hold, run 08 signed off | met in every mode and corner | func -0.8 ps at FF; shift -60.2 ps at SS on 8 chain-head endpoints | same run |
 | Slew, run 08 signed off | Liberty's 320 ps | 5,419 pins over at SS, worst 1.002 ns | same run |
 | ECO repair (run 09) | met with margin on the extraction | setup -68.05 to +10.06 ps (10 ps margin, 507 resizes); 2,449 slew nets repaired (2,503 buffers); hold -86.1 to +8.01 ps (8 ps margin, 148 buffers, chain heads included) | run 09, `5_4_eco.log` (timing on run 08's extraction; new nets without wire) |
+| ECO after routing (run 09) | better than its input | worse: setup -260.9 ps, TNS -48.70 ns, 1,098 endpoints; hold -22.6 ps; 4,654 slew and 925 cap violations; route 2 violations (the same spot as run 08) | run 09, `6_finish.rpt` of the eco variant (`runs/excerpts/run09_finish_report.txt`) |
 | Clock arrival spread, core_clk | port registers near the mean (sign-off's port-skew bound) | ungated registers 469 to 573 ps at SS; gated groups -24 to +12 ps from their mean | run 08, `scripts/report_clock_arrivals.tcl` on `4_cts.odb` |
 | Register fanout | at most 24 sinks | 21 | run 06P, `scripts/check_fanout.tcl` |
 | SLVT share | at most 32% | 0.0% placed | run 06P, `scripts/check_vt_mix.tcl` |
@@ -72,14 +75,24 @@ notched core 51,720.7 um2 (unchanged since run 04).
 
 Open items:
 
-- Run 09 (the ECO) is not through: its detailed route reroutes the whole
-  die, not only the changed nets (first iteration: 72,511 violations at 90%,
-  47 GB and 17 GB of swap), so it takes about as long as the main route;
-  then its finish, GDS and a whole `signoff run` on it. Until then the
-  sign-off misses of run 08 stand in `signoff/pending`: setup -68 ps at SS
-  on 620 endpoints, shift-mode hold up to -60 ps from chain-head ports,
-  5,419 slew pins and one clock buffer with 25 sinks, and the router's 2
-  violations at one spot on M5.
+- The ECO stage has not yet improved on its input. Run 09 (repair on the
+  extraction, full global route, detailed route of the whole die in 1 h 39
+  min, 2 violations left) came out worse than run 08 after routing, for two
+  faults of the stage, both fixed since and not yet run through: it did not
+  set the flow's list of barred cells (2,581 HB delay cells went in as
+  buffers), and it timed new nets without wire. Run 09D with both fixes was
+  started on run 08's database at the end of this session. Until an ECO
+  round improves on run 08, run 08's misses stand in `signoff/pending`:
+  setup -68 ps at SS on 620 endpoints, shift-mode hold up to -60 ps from
+  chain-head ports, 5,419 slew pins and one clock buffer with 25 sinks.
+- The router's 2 violations (Metal Spacing and EOL keep-out on M5,
+  `ring_in_data[8]` against VSS at 34.92, 2.12 um) came back in run 09 after
+  that net was routed again: the pin most likely sits in the column of an
+  M5 stripe pair, whose end it meets. Moving the pin off the stripe columns
+  (`flow/pins.tcl`) is a floorplan change for the next full run.
+- The ECO's detailed route reroutes the whole die, not only the changed
+  nets (run 09: 101,083 violations in its first iteration), so each round
+  costs about as long as the main route.
 - The flow never timed the chain heads: the functional SDC holds `scan_in`
   at 0, and the base flow's repair works on it. The ECO stage times them
   with an offset for the gap between the flow's mean clock arrival and
