@@ -126,12 +126,12 @@ if {$parasitics eq "spef"} {
   if {![file exists $spef]} {
     error "eco: $spef is missing"
   }
-  # Placement estimates first, then the extraction over them: the nets that
-  # keep their wires take the extracted values, and every net that the repair
-  # makes or changes is estimated from its placement. In run 09, without the
-  # estimate, new nets had no wire at all (EST-0027), so the repair took weak
-  # cells for nets that routed long, and its finish read -260.9 ps.
-  estimate_parasitics -placement
+  # Nets that the repair makes or changes have no wire in this timing
+  # (EST-0027): in run 09 that let weak cells look strong enough for nets that
+  # then routed long. A placement estimate under the extraction, so that new
+  # nets would be estimated, stopped repair_design at once in run 09D ('EST-0104
+  # inconsistent parasitics state'); so the slew and capacitance margins stand
+  # for the missing wire instead (ECO_SLEW_MARGIN, 20% by default).
   read_spef -corner slow $spef
   read_spef -corner fast $spef
   global_route -start_incremental
@@ -278,7 +278,7 @@ if {$shared_ties > 0} {
 
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
-set slew_margin  [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set slew_margin  [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20}]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 ::scu::eco_report "after repair_design"
 # The extraction must still stand under the repair: on run 08's layout the

@@ -197,13 +197,14 @@ which the flow's list of cells not to use bars. Two faults of the stage:
    its design load does not, and the stage only loads. Fixed (the stage sets
    it after the load).
 2. Nets that the repair made had no wire at all in its timing (EST-0027), so
-   a weak cell looked strong enough for a net that then routed long. Fixed:
-   the placement estimate is taken first and the extraction read over it, so
-   kept nets take extracted values and changed ones their placement estimate
-   (a trial on run 08's database read -68.05 ps after both, the extraction's
-   figure). The stage now stops if slew repair moves the worst slack past
-   half of its start, which would mean the estimate had replaced the
-   extraction.
+   a weak cell looked strong enough for a net that then routed long. A
+   placement estimate taken first, with the extraction read over it, read
+   -68.05 ps in a trial on run 08's database (the extraction's figure), but
+   in run 09D's first try repair_design stopped at once on it ("EST-0104
+   inconsistent parasitics state"). So the stage keeps the extraction alone
+   and raises its slew and capacitance margins from 10 to 20% for the
+   missing wire; it also stops if slew repair moves the worst slack past half
+   of its start.
 
 The detailed router also rerouted the whole die, not only the changed nets,
 and one gated clock branch came out with a 46.8 ps wire
@@ -211,5 +212,5 @@ and one gated clock branch came out with a 46.8 ps wire
 the ECO's full global route, which replaced every net's guide, caused that is
 not known. The judged layout stays run 08's (``signoff/gyula_scu.toml``
 ``layout = base``; ``make signoff`` runs on the base flow), and run 09D, the
-stage with both fixes, was started on run 08's database at the end of this
-record.
+stage with the barred cells set and the 20% margins, was started on run
+08's database at the end of this record.

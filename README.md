@@ -30,8 +30,10 @@ figures; the gate-level bench now passes on both netlists (bench fix below).
 Run 09, the timing ECO on run 08's routed database, met its margins in
 repair but read worse after routing (setup -260.9 ps in its finish report
 against -68.05): the stage used delay cells that the flow bars and timed its
-new nets without wire. Both are fixed in the stage (commit `e091c37`)
-and run 09D, with the fixes, was started at the end of this session. Each
+new nets without wire. The first is fixed in the stage and the second
+met by wider slew margins (commits `e091c37` and the next; a placement
+estimate for new nets stopped the resizer), and run 09D with them was
+started at the end of this session. Each
 row below names its run and the commit of its RTL, bench or flow; `runs/`
 gives each run's commands and reports.
 
@@ -78,10 +80,12 @@ Open items:
 - The ECO stage has not yet improved on its input. Run 09 (repair on the
   extraction, full global route, detailed route of the whole die in 1 h 39
   min, 2 violations left) came out worse than run 08 after routing, for two
-  faults of the stage, both fixed since and not yet run through: it did not
-  set the flow's list of barred cells (2,581 HB delay cells went in as
-  buffers), and it timed new nets without wire. Run 09D with both fixes was
-  started on run 08's database at the end of this session. Until an ECO
+  faults of the stage: it did not set the flow's list of barred cells (2,581
+  HB delay cells went in as buffers; fixed), and it times new nets without
+  wire (a placement estimate for them stopped the resizer with EST-0104, so
+  the slew and capacitance margins are now 20% instead of 10%). Run 09D
+  with both changes was started on run 08's database at the end of this
+  session, not yet through. Until an ECO
   round improves on run 08, run 08's misses stand in `signoff/pending`:
   setup -68 ps at SS on 620 endpoints, shift-mode hold up to -60 ps from
   chain-head ports, 5,419 slew pins and one clock buffer with 25 sinks.
