@@ -25,6 +25,7 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 09B  2026-12-25   ECO repair       n/a        n/a      n/a     n/a       n/a       n/a         
 09C  2026-12-25   ECO repair       +10.06 (c) 0        +8.0    stopped   n/a       n/a         
 09   2026-12-25   ECO finish       -260.9     -48.70   -22.6   0         2         n/a         
+09D  2026-12-25   ECO repair       +10.10 (c) 0        +8.04   running   n/a       n/a         
 ==== ============ ================ ========== ======== ======= ========= ========= ============
 
 (a) with the 5,922 tap cells; the earlier rows count cells without them.

@@ -214,3 +214,15 @@ not known. The judged layout stays run 08's (``signoff/gyula_scu.toml``
 ``layout = base``; ``make signoff`` runs on the base flow), and run 09D, the
 stage with the barred cells set and the 20% margins, was started on run
 08's database at the end of this record.
+
+Run 09D
+=======
+
+The stage of commit c768779 (barred cells set, 20% slew and capacitance
+margins) on run 08's database, variant ``ecod``. Its first try stopped at
+repair_design on the placement estimate under the extraction (EST-0104, see
+above). The second: repair_design 3,340 slew and 2 capacitance violations,
+2,442 resized, 2,650 buffers (setup -62.11 ps after it); setup repair +10.10
+ps (521 resized, 423 of them Vt swaps); hold +8.04 ps with 235 buffers;
+5,721 cells legalised, at most 14.6 um; wires removed from 10,468 nets. Its
+routing was running when this record was written.
