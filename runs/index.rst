@@ -25,7 +25,7 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 09B  2026-12-25   ECO repair       n/a        n/a      n/a     n/a       n/a       n/a         
 09C  2026-12-25   ECO repair       +10.06 (c) 0        +8.0    stopped   n/a       n/a         
 09   2026-12-25   ECO finish       -260.9     -48.70   -22.6   0         2         n/a         
-09D  2026-12-25   ECO repair       +10.10 (c) 0        +8.04   running   n/a       n/a         
+09D  2026-12-25   ECO repair       +10.10 (c) 0        +8.04   0         stopped   n/a         
 ==== ============ ================ ========== ======== ======= ========= ========= ============
 
 (a) with the 5,922 tap cells; the earlier rows count cells without them.
@@ -37,7 +37,10 @@ run 08's sign-off on the finished layout (worst hold from shift mode).
 hold margins; nets that the repair made carry no wire until routed.
 Row 09 gives its finish report (worse than run 08: the stage used barred
 delay cells and timed its new nets without wire, see run 09's record); 09D,
-the stage with both fixed, was started at the end of that session.
+the stage with the barred cells set and wider margins, was stopped in its
+detailed route. Row 08F's figures were read again by a whole ``signoff run``
+on 2026-12-25 (SIGNOFF FAIL: record only failed; slack, electrical and
+routing open).
 Row 08R is the comparison of the global-route estimate (-34.0 ps) with the
 extraction (-68.0 ps) on run 08's routed database; 09A to 09C are tries of
 the ECO stage that stopped (see run 09's record).

@@ -225,4 +225,8 @@ above). The second: repair_design 3,340 slew and 2 capacitance violations,
 2,442 resized, 2,650 buffers (setup -62.11 ps after it); setup repair +10.10
 ps (521 resized, 423 of them Vt swaps); hold +8.04 ps with 235 buffers;
 5,721 cells legalised, at most 14.6 um; wires removed from 10,468 nets. Its
-routing was running when this record was written.
+global route took 17 min 50 s; its detailed route was stopped by hand in the
+first iteration (at 44 GB and 27 GB of swap beside the whole sign-off run of
+run 08's layout), since it could not have finished and been finished inside
+the session. The repaired database (``5_4_eco_repaired.odb``) was written
+before routing.

@@ -22,18 +22,25 @@ are the striped blocks along the north edge and the east edge.*
 
 **Not signed off.** The judged layout is run 08's (RTL of commit `f758e96`,
 flow of commit `ba33848`, whose settings the base flow at this commit keeps
-by default, though it has not been rebuilt since). Its sign-off, group by
-group in both modes (signoff 1.6d): DRC, LVS, grid, power, IR, placement,
-macros, clocks, SDC, constraints, exceptions and the logic checks pass;
-slack, electrical and routing fail and stand in `signoff/pending` with their
-figures; the gate-level bench now passes on both netlists (bench fix below).
+by default, though it has not been rebuilt since). A whole `signoff run
+signoff/gyula_scu.toml -j 8` on it, both modes and every corner (signoff
+1.6d, 2026-12-25, bench of `5955ab2`): **SIGNOFF FAIL**, 25 groups passed,
+open on their pending rows: slack, electrical, routing; failed: record only
+(7 figures missing from `runs/signoff.csv`, which the earlier `--only
+timing,size --record` had not written; a whole run with `--record` was
+started to write them). Passed in that run: lock, design, bench, coverage,
+mutants, gatesim, size, structure, equiv, rtl, crossings, placement,
+macros, grid, power, IR, parasitics, corners, clocks, SDC, constrained,
+exceptions, DRC, LVS, goals; not applicable: frozen, antenna, rebuilt,
+levels, faults.
 Run 09, the timing ECO on run 08's routed database, met its margins in
 repair but read worse after routing (setup -260.9 ps in its finish report
 against -68.05): the stage used delay cells that the flow bars and timed its
 new nets without wire. The first is fixed in the stage and the second
-met by wider slew margins (commits `e091c37` and the next; a placement
-estimate for new nets stopped the resizer), and run 09D with them was
-started at the end of this session. Each
+met by wider slew margins (commits `e091c37` and `c768779`; a placement
+estimate for new nets stopped the resizer). Run 09D with them repaired to
++10.10 ps setup and +8.04 ps hold and was stopped in its detailed route, to
+leave memory to the whole sign-off run; it has not been routed. Each
 row below names its run and the commit of its RTL, bench or flow; `runs/`
 gives each run's commands and reports.
 
@@ -57,8 +64,8 @@ notched core 51,720.7 um2 (unchanged since run 04).
 | Cells | about 52,000 placed | 140,460 synthesized; 149,280 placed and 172,744 after global route, taps included | run 08; cause in run 01's record and the specification's size section |
 | Setup at SS, placed | WNS not worse than about -45 ps | -3.14 ps (TNS -6.71 ps) | run 08, `3_detailed_place.rpt` |
 | Setup at SS, global route | met | -34.0 ps, 28 endpoints (flow's estimate) | run 08, `5_global_route.rpt` |
-| Setup, run 08 signed off | met in every mode and corner | -68.0 ps at SS (func), 620 endpoints, TNS -11.33 ns | run 08, `signoff --only timing` |
-| Hold, run 08 signed off | met in every mode and corner | func -0.8 ps at FF; shift -60.2 ps at SS on 8 chain-head endpoints | same run |
+| Setup, run 08 signed off | met in every mode and corner | -68.0 ps at SS (func), 620 endpoints, TNS -11.33 ns | run 08, whole `signoff run` of 2026-12-25 (and `--only timing` before) |
+| Hold, run 08 signed off | met in every mode and corner | func -0.8 ps at FF (3 endpoints); shift -60.2 ps at SS, -48.2 TT, -38.3 FF on chain-head endpoints | same run |
 | Slew, run 08 signed off | Liberty's 320 ps | 5,419 pins over at SS, worst 1.002 ns | same run |
 | ECO repair (run 09) | met with margin on the extraction | setup -68.05 to +10.06 ps (10 ps margin, 507 resizes); 2,449 slew nets repaired (2,503 buffers); hold -86.1 to +8.01 ps (8 ps margin, 148 buffers, chain heads included) | run 09, `5_4_eco.log` (timing on run 08's extraction; new nets without wire) |
 | ECO after routing (run 09) | better than its input | worse: setup -260.9 ps, TNS -48.70 ns, 1,098 endpoints; hold -22.6 ps; 4,654 slew and 925 cap violations; route 2 violations (the same spot as run 08) | run 09, `6_finish.rpt` of the eco variant (`runs/excerpts/run09_finish_report.txt`) |
@@ -84,8 +91,9 @@ Open items:
   HB delay cells went in as buffers; fixed), and it times new nets without
   wire (a placement estimate for them stopped the resizer with EST-0104, so
   the slew and capacitance margins are now 20% instead of 10%). Run 09D
-  with both changes was started on run 08's database at the end of this
-  session, not yet through. Until an ECO
+  with both changes repaired and was stopped in its detailed route (its
+  repaired database, `5_4_eco_repaired.odb` of variant `ecod`, stays in
+  the uncommitted build folder). Until an ECO
   round improves on run 08, run 08's misses stand in `signoff/pending`:
   setup -68 ps at SS on 620 endpoints, shift-mode hold up to -60 ps from
   chain-head ports, 5,419 slew pins and one clock buffer with 25 sinks.
@@ -106,8 +114,8 @@ Open items:
   carry 1.25 times the estimated wire capacitance in extraction (run 08R),
   so the base flow's repair at global route stops short (-34 against -68
   ps). No setting of the base flow was changed from it yet.
-- `signoff run` has not been run in one piece; each group ran with
-  `--only`. `make signoff` has not been run through.
+- `make signoff` has not been run through from a clean checkout; the whole
+  `signoff run` was run on run 08's existing layout.
 - Clock tree: stock H-tree over the outline's bounding square; the west
   arm's tip is fed by hops of up to 75 um and arrives up to 48 ps late, and
   the 23 clock gates hang on a macro tree clustered four at a time. A
