@@ -45,7 +45,8 @@ Row 08R is the comparison of the global-route estimate (-34.0 ps) with the
 extraction (-68.0 ps) on run 08's routed database; 09A to 09C are tries of
 the ECO stage that stopped (see run 09's record).
 
-``runs/signoff.csv`` is written by ``signoff run signoff/gyula_scu.toml
---only timing,size --record`` (run 08's layout, 2026-12-25); signoff's record
-check compares later runs with it. That run's verdict was SIGNOFF PARTIAL,
-with slack and electrical open on their pending rows.
+``runs/signoff.csv`` is written by a whole ``signoff run
+signoff/gyula_scu.toml -j 12 --record`` (run 08's layout, 2026-12-25, SIGNOFF
+OPEN; before it, by ``--only timing,size --record``); signoff's record
+check compares later runs with it (15 figures; excerpt
+``runs/excerpts/run08_signoff_whole_record.txt``).

@@ -27,8 +27,10 @@ signoff/gyula_scu.toml -j 8` on it, both modes and every corner (signoff
 1.6d, 2026-12-25, bench of `5955ab2`): **SIGNOFF FAIL**, 25 groups passed,
 open on their pending rows: slack, electrical, routing; failed: record only
 (7 figures missing from `runs/signoff.csv`, which the earlier `--only
-timing,size --record` had not written; a whole run with `--record` was
-started to write them). Passed in that run: lock, design, bench, coverage,
+timing,size --record` had not written). The same whole run with `--record`
+(-j 12, 2026-12-25) then wrote them and ended **SIGNOFF OPEN**: 25 groups
+passed, slack, electrical and routing open on their pending rows, record
+not applicable while it records. Passed in that run: lock, design, bench, coverage,
 mutants, gatesim, size, structure, equiv, rtl, crossings, placement,
 macros, grid, power, IR, parasitics, corners, clocks, SDC, constrained,
 exceptions, DRC, LVS, goals; not applicable: frozen, antenna, rebuilt,
