@@ -40,7 +40,7 @@ FINAL_ODB := build/flow/results/asap7/gyula_scu/base/6_final.odb
 # Every step runs, and the target fails at the end if any of them failed.
 signoff: final
 	@failed=""; \
-	signoff run $(CONFIG) --out build/signoff-full || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -D layout=base --out build/signoff-full || failed="$$failed signoff"; \
 	ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_fanout.tcl || failed="$$failed fanout"; \
 	ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_vt_mix.tcl || failed="$$failed vt-mix"; \
 	CHECK_ODB=$(FINAL_ODB) CHECK_CONFIG=flow/config.mk \

@@ -9,17 +9,18 @@ design  = "design.json"
 # About 160,000 cells flat: every tool's time-out is stretched four times.
 patience = 4
 
-# The judged layout is the base flow's (variant 'base'); -D layout=eco judges
-# the ECO stage's finish instead. Run 09's ECO read worse than its input
-# (setup -260.9 ps in its finish report against -68.05), so the base layout
-# stays the one judged until an ECO round improves on it.
+# The judged layout is run 08's, whose results are kept as the flow variant
+# 'r08' (a copy of the base variant at flow commit ba33848), since the base
+# variant is rebuilt by later runs. make signoff judges the base variant that
+# it builds (-D layout=base); -D flow=DIR reads another flow work folder.
 [vars]
-layout = "base"
+flow   = "build/flow"
+layout = "r08"
 
 [files]
-synth = "build/flow/results/asap7/gyula_scu/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/gyula_scu/$layout/6_final.odb"
-gds   = "build/flow/results/asap7/gyula_scu/$layout/6_final.gds"
+synth = "$flow/results/asap7/gyula_scu/$layout/1_2_yosys.v"
+odb   = "$flow/results/asap7/gyula_scu/$layout/6_final.odb"
+gds   = "$flow/results/asap7/gyula_scu/$layout/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
