@@ -11,7 +11,9 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 # Each SRAM clock pin joins the leaf net of the nearest register on the same
-# clock, so it arrives with the registers that talk to it.
+# clock, so it arrives with the registers that talk to it. A leaf that already
+# drives the fanout limit's 24 pins is passed over: run 08's nearest leaf had
+# 24 registers and reached 25 with the SRAM (clkbuf_7_39__f_core_clk_regs).
 proc ::scu::clock_net_root {net} {
   while {1} {
     set driver [scu::driver_of $net]
@@ -26,6 +28,7 @@ proc ::scu::clock_net_root {net} {
   }
 }
 
+set max_leaf_loads 24
 foreach entry $::scu_sram_clocks {
   lassign $entry sram root_name
   set root [$block findNet $root_name]
@@ -38,6 +41,9 @@ foreach entry $::scu_sram_clocks {
   foreach flop [scu::instances_of SDFH*] {
     set clock [[$flop findITerm CLK] getNet]
     if {[scu::clock_net_root $clock] ne $root} {
+      continue
+    }
+    if {[llength [$clock getITerms]] - 1 >= $max_leaf_loads} {
       continue
     }
     lassign [$flop getLocation] x y

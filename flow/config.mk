@@ -66,6 +66,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/ties.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/pins_clear.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export REMOVE_ABC_BUFFERS  = 1
@@ -79,10 +80,18 @@ export MACRO_ROWS_HALO_Y   = 1.08
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-# Scan order of the core_clk chains: 'placement' (one serpentine, runs 04 to
-# 08) or 'grouped' (each clock gate's flops together); see scan_stitch.tcl.
-export SCAN_ORDER ?= placement
+# Scan order of the core_clk chains: 'grouped' (each clock gate's flops
+# together, from run 10) or 'placement' (one serpentine, runs 04 to 08); see
+# scan_stitch.tcl.
+export SCAN_ORDER ?= grouped
 export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/place_opt.tcl
+
+# Every repair_design works to 80% of the slew and capacitance limits. Run 08
+# left 5,419 slew pins at sign-off against 167 under its own estimate at global
+# route, on nets whose extracted wire capacitance runs to 1.25 times that
+# estimate (10 fF and over, run 08R), so a limit met by 20% holds after routing.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 
 # ------------------------------------------------------------------------------
 # Clock tree and repair
