@@ -112,6 +112,11 @@ export TNS_END_PERCENT        = 100
 # Layer adjustments are read before each global route, since FASTROUTE_TCL is
 # only sourced at the floorplan.
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route.tcl
+
+# Layer capacitances fitted to run 08's extraction (run 08F); every stage that
+# loads the design reads them, and the global-route estimate is the one that
+# they change.
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/rc.tcl
 export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/eco.tcl
 
 # Run 06's detailed route was down to 3 violations after its 20th iteration
