@@ -1,0 +1,414 @@
+=====================================
+Gyula-SCU Integration Notes
+=====================================
+
+1. Design
+=========
+
+Gyula-SCU is delivered as one flat ASAP7 macro, ``gyula_scu``, placed once in
+each graphics cluster beside its rasterizer. The macro hand-off is run 08's
+routed and filled layout, kept in the flow's results as variant ``r08`` (RTL
+of commit f758e96, flow of commit ba33848). Every figure in these notes comes
+from that layout and names run 08.
+
+Run 08 is not signed off. Its whole sign-off run ended SIGNOFF OPEN, with
+three checks open on their pending rows: slack (setup at SS misses by
+68.0 ps on 620 of 43,246 endpoints, hold in shift mode by 60.2 ps at SS on 8
+endpoints, and hold at FF by 0.8 ps on 3), electrical (slew over 320 ps on
+5,419 pins at SS, and one clock buffer with a fanout of 25) and routing (2
+violations at one spot on M5 beside ``ring_in_data[8]``). The views below
+describe the layout as it stands, so a later layout brings new views.
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The die is a square of side 268.38 um with its northeast quarter, a square of
+side 134.19 um, removed for the rasterizer's bin memories. The notched die
+covers 54,020.9 um2 and the core keeps a margin of 2.16 um inside it.
+
+LEF describes a macro's outline only as a rectangle, and the kit's technology
+LEF has no OVERLAP layer, so the abstract's ``SIZE`` is the 268.38 um square.
+The notch is expressed by the obstructions instead. They cover the notched
+die on M1 to M8 and leave the notch open on every layer, so that the
+rasterizer's pins and wires can reach the notch edge. A top whose placer
+checks overlap against ``SIZE`` must be told to accept the bin memories in
+the notch.
+
+2.2 Pins
+--------
+
+Every signal pin lies on the die edge of its interface, as a shape 0.024 um
+or 0.032 um wide and 0.24 um deep. The pins of run 08 are given by interface
+in the table below. Positions are measured along the edge from the die's
+lower left corner.
+
+=================== ============================================ ===== ============ ================= ============
+Interface           Ports                                        Pins  Edge         Position (um)     Layers
+=================== ============================================ ===== ============ ================= ============
+Vertex write        ``vtx_valid``, ``vtx_ready``,                140   west         y 136.66 to       M4, M6
+                    ``vtx_index[9:0]``, ``vtx_data[127:0]``                         265.95
+Index stream        ``idx_valid``, ``idx_ready``,                67    west         y 34.27 to        M4, M6
+                    ``idx_release``, ``idx_data[63:0]``                             131.45
+Rasterizer link     ``rast_valid``, ``rast_data[159:0]``,        162   notch,       x 136.56 to       M5, M7
+                    ``rast_credit``                                    y = 134.19   264.03
+Ring input          ``ring_in_valid``, ``ring_in_data[15:0]``    17    south        x 19.73 to 50.04  M5, M7
+Ring output         ``ring_out_valid``, ``ring_out_data[15:0]``  17    south        x 62.64 to 93.00  M5, M7
+Clocks and resets   ``ring_clk``, ``ring_rst_n``,                4     south        x 55.01, 57.66,   M5, M7
+                    ``core_clk``, ``core_rst_n``                                    108.67, 111.36
+Scan                ``scan_en``, ``scan_in[15:0]``,              33    south        x 10.03 to        M5, M7
+                    ``scan_out[15:0]``                                              252.51
+=================== ============================================ ===== ============ ================= ============
+
+The supply pins are described in section 8.
+
+3. Clocks
+=========
+
+The block has two clocks, asynchronous to each other in functional mode. Each
+enters on the south edge and drives its own tree. The insertion delay of each
+tree at run 08 is given in the table below. It runs from the clock pin,
+driven by an ideal edge, to the clock pins of the registers and SRAMs, with
+the extracted parasitics of run 08 (``gyula_scu_ss_clocks.txt`` and
+``gyula_scu_ff_clocks.txt`` of ``make views``). The earliest arrival carries
+the early derate of 0.95 and the latest the late derate of 1.05. The mean is
+taken midway between early and late, as sign-off counts it.
+
+========== ========== ======== ===== ============= ========= ==========
+Clock      Period     Corner   Pins  Earliest (ps) Mean (ps) Latest (ps)
+========== ========== ======== ===== ============= ========= ==========
+core_clk   0.909 ns   SS       20301 356.9         418.3     524.5
+core_clk   0.909 ns   FF       20301 222.8         263.1     358.3
+ring_clk   4.0 ns     SS       853   93.6          107.6     120.6
+ring_clk   4.0 ns     FF       853   57.1          66.1      73.9
+========== ========== ======== ===== ============= ========= ==========
+
+Both clocks run at 10 ns in shift mode. Sign-off drives each clock pin with a
+``BUFx4_ASAP7_75t_R``, which adds its own delay to these figures. The mean
+``core_clk`` arrivals of run 08's sign-off were 442.5 ps at SS, 332.9 ps at TT and
+271.6 ps at FF, and its mean ``ring_clk`` arrivals 129.2, 93.7 and 74.3 ps.
+
+The ``core_clk`` tree has 23 clock gates. With the sign-off driver at SS,
+the 16,096 ungated registers arrive between 431.5 and 534.0 ps (late
+arrivals, mean 474.2 ps), and the mean of each gated group lies within
+-29.8 and +11.2 ps of theirs. The latest leaves, up to 75 ps after their
+group's mean, feed plane slot 3 (``runs/excerpts/run08_final_arrivals.txt``,
+from ``scripts/report_clock_arrivals.tcl`` on run 08's ``6_final.odb``).
+
+The port budgets of section 6 count from the mean arrival at the block's
+registers. The top must therefore clock the neighbor's registers at the
+same mean as the block's, so its own tree reaches ``core_clk`` earlier than
+those registers by the block's mean insertion, and ``ring_clk`` likewise.
+The timing models count the insertion into every arc, so a top that times
+the block with them sees this directly.
+
+4. Resets
+=========
+
+Each clock domain has an active-low reset pin, which enters a two-flop reset
+synchronizer (``scu_reset_sync``) with no asynchronous reset of its own. The
+synchronized reset acts synchronously, so assertion and release both wait for
+the domain's clock, which must run while the pin is low. The pin itself may
+change at any time. The minimum lengths are given in the table below, from
+the specification, section 2.2.
+
+============ ========== =================== =========== ===================================
+Reset        Domain     Minimum length      At 1.1 GHz  Covers
+                                            and 250 MHz
+============ ========== =================== =========== ===================================
+core_rst_n   core_clk   16 cycles           14.5 ns     2 synchronizer cycles, 1 cycle of
+                                                        clear, and the 8 cycles that the
+                                                        rasterizer's link receiver needs
+ring_rst_n   ring_clk   8 cycles            32 ns       2 synchronizer cycles, 1 cycle of
+                                                        clear, and 3 cycles for a ring
+                                                        packet in flight to leave the node
+============ ========== =================== =========== ===================================
+
+The resets may be asserted and released in any order and with any overlap.
+``vtx_ready`` and ``idx_ready`` fall within four ``core_clk`` cycles after
+``core_rst_n`` falls and rise within four cycles after it rises. The effect
+of each reset, alone and together, is given in the interface specification,
+section 2.2.
+
+The constraints bound each reset pin to one period of its clock up to the
+synchronizer's first stage and check no hold there. The timing models carry
+the matching setup arc alone, -356.4 ps at SS and -226.8 ps at FF for
+``core_rst_n``, and -51.6 ps and -36.9 ps for ``ring_rst_n`` (run 08).
+
+5. Scan
+=======
+
+The block is full scan with 16 chains. Chains 0 to 14 hold the ``core_clk``
+registers and chain 15 the ``ring_clk`` registers, so no chain crosses
+clocks. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The ASAP7 scan
+flop has only an inverted output, so a pattern leaves every chain inverted.
+The chains of run 08 are given in the table below, as traced and shifted by
+``scripts/scan_shift.sh`` on run 08's routed database
+(``runs/excerpts/run08_scan_shift.txt``).
+
+========= ========= ================ ==========
+Chains    Clock     Length (flops)   Output
+========= ========= ================ ==========
+0 to 14   core_clk  1,353 each       inverted
+15        ring_clk  853              inverted
+========= ========= ================ ==========
+
+In shift mode ``scan_en`` is 1, both clocks run at 10 ns, the resets are
+held high and the functional inputs low. ``scan_en`` also opens every clock
+gate through its test enable. Scan inputs and outputs have 3 ns of external
+delay on the shift clock of their chain. The shift simulation was zero-delay,
+so it shows the stitching and not the shift timing. Shift-mode hold is open
+at run 08: the worst endpoint, -60.2 ps at SS, runs from ``scan_in[3]``
+straight into the head of chain 3. In functional mode ``scan_in`` and
+``scan_en`` are held at 0, and ``scan_out`` carries no data.
+
+6. Port timing
+==============
+
+6.1 Budgets
+-----------
+
+Every input is captured in a register, and every output is driven straight
+from a register. Two inputs, ``rast_credit`` and ``ring_in_valid``, pass one
+AND2 gate first, the synchronous reset of their port register. No path runs
+from one port to another. The external delays
+of the functional constraints (``constraints/func.sdc``) are given in the
+table below. They count from the mean clock arrival at the block's registers,
+each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output drives 5 fF.
+
+=================================== ========== =========== ============
+Ports                               Clock      Input delay Output delay
+=================================== ========== =========== ============
+``vtx_*``                           core_clk   364 ps      364 ps
+``idx_*``                           core_clk   500 ps      500 ps
+``rast_*``                          core_clk   318 ps      318 ps
+``ring_in_*``                       ring_clk   2.0 ns
+``ring_out_*``                      ring_clk               2.0 ns
+=================================== ========== =========== ============
+
+6.2 Timing models
+-----------------
+
+The timing models give each port its arcs against the rising edge at the
+block's own clock pin, with the insertion delay inside the block included.
+The worst figures of each interface in the models of run 08 are given in the
+table below. Setup and hold are the largest over the interface's bits and
+both data edges. A negative setup lets the data arrive after the clock edge
+at the pin. Clock to output is read at a load of 5 fF, as the range over the
+interface's bits.
+
+=========================== ======= ======= ======= ======= =================== ===================
+Ports                       Setup   Hold    Setup   Hold    Clock to output     Clock to output
+                            SS (ps) SS (ps) FF (ps) FF (ps) SS (ps)             FF (ps)
+=========================== ======= ======= ======= ======= =================== ===================
+vertex write inputs         -223.5  314.5   -175.7  217.7
+``vtx_ready``                                               740.4 to 744.4      427.9 to 429.0
+index stream inputs         -227.0  322.9   -174.1  224.6
+``idx_ready``,                                              654.5 to 751.9      386.3 to 421.9
+``idx_release``
+``rast_credit``             -254.9  300.4   -184.4  209.1
+``rast_valid``,                                             535.4 to 819.5      319.7 to 446.2
+``rast_data``
+ring inputs                 18.2    38.2    -5.0    34.5
+ring outputs                                                227.2 to 335.9      131.1 to 179.9
+=========================== ======= ======= ======= ======= =================== ===================
+
+The hold figures of the ``core_clk`` inputs are large because the block's
+tree is long. They fall to small or negative values at the neighbor once
+its registers are clocked at the block's mean, as section 3 requires.
+
+Some ports carry no arc in the functional models. ``scan_en`` and
+``scan_in`` are held by case analysis, the 49 index bits 61:13 are not read,
+and ``rast_data[159:130]`` are tied to 0 (interface specification, sections
+5.1 and 6.1). ``scan_out`` carries clock-to-output arcs, 224.4 to 855.4 ps
+at SS, which no functional budget uses.
+
+7. Rasterizer link
+==================
+
+Records leave on ``rast_data`` as four beats in consecutive cycles, each with
+``rast_valid`` high. The link has no ready signal, so the receiver takes
+every beat, and the block never sends more records than it holds credits
+for. The requirements on the rasterizer are given in the table below, from
+the interface specification, sections 1, 2.2 and 6.4.
+
+====================================== ===================================================
+Requirement                            Value
+====================================== ===================================================
+receive buffer                         at least ``RAST_CREDITS`` = 24 records
+credit return                          one ``rast_credit`` pulse of one cycle for each
+                                       record freed, in consecutive cycles if need be
+credits returned                       never more than the records received
+return time for the full fill rate     within 20 ``core_clk`` cycles after the record's
+                                       last beat
+receiver reset                         by ``core_rst_n``, which must last at least 8 cycles
+                                       for it and 16 for the block
+====================================== ===================================================
+
+A pulse in cycle c is counted in cycle c+1 and can first be used by a launch
+in cycle c+2. At the full fill rate a credit is in use for 67 cycles from
+launch to two cycles after the record's last beat, and a split holds one more
+credit for each of the two newest launches. A later return lowers the rate
+but does not change the latency. The block holds 24 credits after each core
+reset, and a record cut short by the reset is discarded by the receiver.
+
+8. Power
+========
+
+The block has one supply pair, ``VDD`` and ``VSS``, whose pins are the
+vertical straps of its M9 mesh. The straps are 1.6 um wide, with 21.6 um
+between straps of one net and ``VDD`` 3.2 um east of ``VSS``. There are 12
+``VDD`` and 13 ``VSS`` straps. West of x = 134.19 um they run from y = 2.15
+to 266.23 um, and east of it they end at y = 133.19 um, below the notch. M8
+carries the block's own mesh and is obstructed in the abstract.
+
+The power and static IR drop of run 08, as its sign-off measured them, are
+given in the table below. The IR analysis fed each rail at every one of its
+M9 pins and counted each 256x128 SRAM at 4 mW and each 64x256 SRAM at 3 mW.
+
+=============================== =============================================
+Figure                          Run 08
+=============================== =============================================
+power, TT, workload test        117.9 mW (macros 40.6 mW, leakage 0.97 mW)
+static drop on VDD              1.79 % (12.5 mV), limit 3 %
+static drop on VSS              1.54 % (10.8 mV), limit 3 %
+=============================== =============================================
+
+Drops at successive levels add. The specification's limit is 3% per rail, and
+the block's own grid takes 1.79% of it on ``VDD`` and 1.54% on ``VSS`` from
+ideal supplies at its pins. The top's grid from the bumps to the block's M9
+pins must therefore stay within 1.21% on ``VDD`` and 1.46% on ``VSS``.
+
+9. Views
+========
+
+9.1 Contents
+------------
+
+``make views`` builds the views from the layout that the sign-off
+configuration names (``VIEWS_LAYOUT``, ``r08`` as committed) into
+``build/views``. The checked abstract and timing models are also copied into
+``views/``, where they are committed. The views are listed in the table
+below.
+
+======================== ========================================== ==========================================
+File                     View                                       Made by
+======================== ========================================== ==========================================
+``gyula_scu.gds``        layout, filled, as sign-off judged it      copy of the flow's ``6_final.gds``
+``gyula_scu.lef``        abstract: pins, notched obstructions on    ``write_abstract_lef
+                         M1 to M8, supply pins on M9                -bloat_occupied_layers``, obstructions
+                                                                    rewritten from the die polygon
+``gyula_scu_ss.lib``     timing model, SS, 0.63 V, 100 C            ``write_timing_model``, SS session
+``gyula_scu_ff.lib``     timing model, FF, 0.77 V, 0 C              ``write_timing_model``, FF session
+``gyula_scu.v``          netlist, 166,822 cells, no fill, decap     ``write_verilog -remove_cells`` with every
+                         or tap cells                               master that has only supply pins
+``gyula_scu_physical.v`` netlist, 364,899 cells with 96,016 fill,   ``write_verilog -include_pwr_gnd``
+                         96,139 decap and 5,922 tap cells, supply
+                         connections included
+``gyula_scu_ss.spef``,   extracted parasitics for each corner       copies of the flow's ``6_final.spef``
+``gyula_scu_ff.spef``
+``gyula_scu_func.sdc``,  constraints of each mode as sign-off       copies of ``constraints/func.sdc`` and
+``gyula_scu_shift.sdc``  reads them                                 ``constraints/shift.sdc``
+======================== ========================================== ==========================================
+
+The netlist without physical cells equals the flow's ``6_final.v``. ASAP7
+has one set of extraction rules, so both SPEF names hold the same extraction.
+The constraint files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
+which picks the register nearest the mean arrival as the reference of the
+port delays once the tree is built.
+
+9.2 Timing models
+-----------------
+
+Each model is written in an OpenROAD session of its own, which loads only the
+corner's libraries: the flow's WC or BC list for the LVT, RVT and SLVT cells,
+and the SRAMs' typical views. The session reads the routed database and its
+extracted parasitics, sets ``::clock_tree_built`` so that the clocks
+propagate, and reads the functional constraints without their
+``set_driving_cell`` line. ``write_timing_model`` would otherwise fold the
+driving cell into every arc and the clock pin's driver into the insertion
+delay (about 24 ps at SS), and a top adds its own drivers.
+
+The models come out of ``write_timing_model`` with the following properties,
+which a top must allow for:
+
+* The arcs are nominal at their corner. The tool sets the port delays, port
+  loads and timing derates aside while it measures, so the models carry
+  neither the 5% derates nor the 10% on the SRAMs. The top applies its own
+  derates to the block's instance.
+* Setup and hold are single values, measured from an ideal input edge.
+* Clock to output is a table against load, with the latest arrival at the
+  corner. With one corner a session, the FF model keeps the FF
+  clock-to-output that the top's hold checks need.
+
+``make views`` then adds the corner's operating conditions under the
+standard cells' name (``PVT_0P63V_100C``, ``PVT_0P77V_0C``) with a voltage
+map, writes ``VDD`` and ``VSS`` as supply pins where the tool wrote them as
+inputs, and sets the area to the notched die's 54,020.9 um2 in place of the
+cells' 31,144.9 um2.
+
+9.3 Checks
+----------
+
+``make views`` fails unless every check below passes, and each check was
+seen to fail on a bad input.
+
+* ``scripts/check_views.py`` on the abstract: every netlist port is a pin,
+  on its interface's edge and layers, ``VDD`` and ``VSS`` are supply pins on
+  M9 alone, the obstructions of M1 to M8 cover the notched die and stay out
+  of the notch, and no other layer is obstructed. The tool's own output, with
+  the bounding box on every layer, fails it.
+* ``scripts/check_views.py`` on each model: the corner's nominal and
+  operating conditions, the supply pins and their voltage map, the area, and
+  for every port the arcs that its interface calls for against its own clock
+  (setup and hold for an input, setup alone for a reset, clock to output for
+  an output, insertion for a clock, none for the ports of section 6.2 that
+  carry none). The tool's own models fail it.
+* Its self-test runs eleven cases in ``tests/cases``: a good abstract and
+  model, and one fault each (the notch closed, a pin missing, a supply pin
+  on M8, the wrong corner, a missing hold arc, an arc on the wrong clock,
+  the cells' area, the supplies as inputs, a missing file). Each ends as
+  expected.
+* A fresh OpenROAD session reads the abstract and both models back and
+  compares their pin counts. It is first run on a good case, which passes,
+  and on an abstract without a pin, which fails.
+
+The last ``make views`` took 223 s: 22 s for the layout session, then the SS
+and FF sessions side by side (189 s and 197 s, one thread and 2.9 GB each).
+It wrote the abstract and both models byte for byte as the run before it.
+
+10. Estimates
+=============
+
+Both SRAM macros have typical views only, so every figure that rests on them
+is an estimate. Sign-off derates their arcs by 10%.
+
+No arc of the timing models passes through an SRAM. At every signal port the
+first or last cell past the port buffers is a scan flop (356 ports), an AND2
+gate of a synchronous reset ahead of a scan flop (2), a tie cell (30) or
+none (49 unread inputs). The SRAMs enter the
+models only through the load of their 6 clock pins on the ``core_clk`` tree,
+taken from the typical view at both corners, so the insertion delays of
+section 3 carry that estimate.
+
+Among the run 08 figures in these notes, the IR drop and the power rest on
+the SRAM powers of the specification, and the block's internal slack at the
+SRAM pins on their typical arcs, so all three are estimates.
+
+11. Not run
+===========
+
+The following were not made or not run for these notes:
+
+* No shift-mode or TT timing model, and no CCS model.
+* The views were not used in a top, and the models were not compared with
+  flat timing of the block.
+* The abstract has no antenna figures. ``write_abstract_lef`` writes none,
+  and the kit has no antenna rules.
+* The GDS, the netlists and the SPEF are copies or direct writes of run 08's
+  database. They were not checked again beyond run 08's sign-off (LVS and
+  equivalence passed there), and the netlist with physical cells was read by
+  no other tool.
+* The open sign-off items of section 1 stand in these views.
