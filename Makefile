@@ -35,20 +35,37 @@ reset4:
 # Whole sign-off from a clean checkout to GDS on the base flow's layout, the
 # one that signoff/gyula_scu.toml judges. (The ECO stage, make eco_final, is
 # not in it yet: run 09's ECO read worse than its input.)
-FINAL_ODB := build/flow/results/asap7/gyula_scu/base/6_final.odb
+FINAL_ODB  := build/flow/results/asap7/gyula_scu/base/6_final.odb
+STAGE_LOGS := build/flow/logs/asap7/gyula_scu/base
 
 # Every step runs, and the target fails at the end if any of them failed.
 signoff: final
 	@failed=""; \
-	signoff run $(CONFIG) -D layout=base --out build/signoff-full || failed="$$failed signoff"; \
+	VIEWS_LAYOUT=base VIEWS_FLOW=build/flow scripts/views.sh || failed="$$failed views"; \
+	signoff run $(CONFIG) -D layout=base -j $(NUM_CORES) --out build/signoff-full || failed="$$failed signoff"; \
 	ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_fanout.tcl || failed="$$failed fanout"; \
 	ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_vt_mix.tcl || failed="$$failed vt-mix"; \
 	CHECK_ODB=$(FINAL_ODB) CHECK_CONFIG=flow/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl || failed="$$failed floorplan"; \
 	ODB=$(FINAL_ODB) scripts/scan_shift.sh || failed="$$failed scan-shift"; \
 	scripts/reset4.sh || failed="$$failed reset4"; \
+	echo "flow threads: NUM_CORES=$(NUM_CORES), ROUTE_CORES=$(ROUTE_CORES) (detailed routing)"; \
+	scripts/stage_minutes.py $(STAGE_LOGS) || failed="$$failed stage-minutes"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 clean:
 	rm -rf build/flow build/ci build/signoff-*
+
+# Hand-off views in build/views, from the layout that the sign-off
+# configuration names in its [vars]. views-commit also copies the checked
+# abstract and timing models to views/, where they are committed.
+VIEWS_LAYOUT ?= $(or $(shell sed -n 's/^layout *= *"\([^"]*\)".*/\1/p' $(CONFIG)),r08)
+VIEWS_FLOW   ?= $(or $(shell sed -n 's/^flow *= *"\([^"]*\)".*/\1/p' $(CONFIG)),build/flow)
+
+.PHONY: views views-commit
+views:
+	VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_FLOW=$(VIEWS_FLOW) scripts/views.sh
+
+views-commit:
+	VIEWS_COMMIT=1 VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_FLOW=$(VIEWS_FLOW) scripts/views.sh

@@ -25,13 +25,17 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
        WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route final eco eco_final eco2 eco2_final check clean
+.PHONY: synth floorplan global_place place cts grt route final eco eco_final eco2 eco2_final check clean
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
 floorplan: synth
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" floorplan
+
+# Through global placement and scan stitching, as CI runs it
+global_place: floorplan
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" 3_3_place_gp
 
 place: floorplan
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" place
@@ -74,6 +78,19 @@ define eco_round
 	test -f $(VARIANTS)/$(3)/5_route.odb
 endef
 
+# $(1): input variant, $(2): output variant. Threshold swaps only, so the
+# input's wires and fill stand and nothing is routed.
+define eco_vt_round
+	mkdir -p $(VARIANTS)/$(2)
+	cp $(VARIANTS)/$(1)/5_route.odb $(VARIANTS)/$(2)/5_route_in.odb
+	cp $(VARIANTS)/$(1)/5_route.sdc $(VARIANTS)/$(2)/5_route_in.sdc
+	cp $(VARIANTS)/$(1)/6_final.spef $(VARIANTS)/$(2)/5_route_in.spef
+	cp $(PROJECT_ROOT)/flow/eco_vt.tcl $(VARIANTS)/$(2)/eco_vt.tcl
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(2) \
+	  RUN_SCRIPT=$(VARIANTS)/$(2)/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt run
+	test -f $(VARIANTS)/$(2)/5_route.odb
+endef
+
 define eco_finish
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(1) do-finish
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(1) do-gds
@@ -92,6 +109,15 @@ $(VARIANTS)/eco2/5_route.odb: $(VARIANTS)/eco/6_final.gds
 
 $(VARIANTS)/eco2/6_final.gds: $(VARIANTS)/eco2/5_route.odb
 	$(call eco_finish,eco2)
+
+$(VARIANTS)/ecovt/5_route.odb: $(VARIANTS)/base/6_final.odb
+	$(call eco_vt_round,base,ecovt)
+
+$(VARIANTS)/ecovt/6_final.gds: $(VARIANTS)/ecovt/5_route.odb
+	$(call eco_finish,ecovt)
+
+eco_vt: final
+	$(MAKE) $(VARIANTS)/ecovt/6_final.gds
 
 eco: final
 	$(MAKE) $(VARIANTS)/eco/5_route.odb

@@ -5,28 +5,28 @@ Gyula-SCU run records
 Each run of the flow that decided something is listed in the table below. Its
 record has the run's number in its title. Figures are at the SS corner unless a record says otherwise.
 
-==== ============ ================ ========== ======== ======= ========= ========= ============
-Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC       Cells       
-==== ============ ================ ========== ======== ======= ========= ========= ============
-01   2026-12-23   placement        -144       -53.6    +14     23.6% est n/a       167,145     
-02   2026-12-23   placement        -89        -10.8    +13     23.6% est n/a       138,574     
-03   2026-12-23   placement        -82        -12.3    +13     23.7% est n/a       140,360     
-04   2026-12-23   clock tree       -21        -0.72    +16     1,758 trk n/a       157,941     
-05   2026-12-24   global route     -0.5       -0.0005  1 ep    0         n/a       162,982     
-06   2026-12-24   global route     -47.8      -0.59    -22     0         n/a       169,125     
-06P  2026-12-24   placement        -3.0       -0.007   +12.5   n/a       n/a       141,898     
-07   2026-12-24   placement        -3.1       -0.007   +12.7   n/a       n/a       143,352     
-08   2026-12-24   global route     -34.0      -0.29    -15     0         n/a       172,744 (a) 
-08F  2026-12-24   sign-off         -68.0      -11.33   -60.2   0         2 (b)     172,744 (a) 
-08C  2026-12-24   clock tree       n/a        n/a      n/a     n/a       n/a       n/a         
-08S  2026-12-24   clock tree       +0.08      0        +15     n/a       n/a       n/a         
-08R  2026-12-25   study            -34/-68    n/a      n/a     n/a       n/a       n/a         
-09A  2026-12-25   ECO repair       +10.06 (c) 0        +8.0    stopped   n/a       n/a         
-09B  2026-12-25   ECO repair       n/a        n/a      n/a     n/a       n/a       n/a         
-09C  2026-12-25   ECO repair       +10.06 (c) 0        +8.0    stopped   n/a       n/a         
-09   2026-12-25   ECO finish       -260.9     -48.70   -22.6   0         2         n/a         
-09D  2026-12-25   ECO repair       +10.10 (c) 0        +8.04   0         stopped   n/a         
-==== ============ ================ ========== ======== ======= ========= ========= ============
+==== ============ ================ ========== ======== ======= ========= ========= ============ ============ ===============
+Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC       Cells        Die (um2)    Cell area (um2)
+==== ============ ================ ========== ======== ======= ========= ========= ============ ============ ===============
+01   2026-12-23   placement        -144       -53.6    +14     23.6% est n/a       167,145      not recorded 29,298 (d)
+02   2026-12-23   placement        -89        -10.8    +13     23.6% est n/a       138,574      not recorded not recorded
+03   2026-12-23   placement        -82        -12.3    +13     23.7% est n/a       140,360      not recorded not recorded
+04   2026-12-23   clock tree       -21        -0.72    +16     1,758 trk n/a       157,941      not recorded not recorded
+05   2026-12-24   global route     -0.5       -0.0005  1 ep    0         n/a       162,982      not recorded not recorded
+06   2026-12-24   global route     -47.8      -0.59    -22     0         n/a       169,125      not recorded 29,124 (d)
+06P  2026-12-24   placement        -3.0       -0.007   +12.5   n/a       n/a       141,898      not recorded not recorded
+07   2026-12-24   placement        -3.1       -0.007   +12.7   n/a       n/a       143,352      not recorded 29,129 (d)
+08   2026-12-24   global route     -34.0      -0.29    -15     0         n/a       172,744 (a)  72,028       31,516
+08F  2026-12-24   sign-off         -68.0      -11.33   -60.2   0         2 (b)     172,744 (a)  72,028       31,516
+08C  2026-12-24   clock tree       n/a        n/a      n/a     n/a       n/a       n/a          not recorded not recorded
+08S  2026-12-24   clock tree       +0.08      0        +15     n/a       n/a       n/a          not recorded not recorded
+08R  2026-12-25   study            -34/-68    n/a      n/a     n/a       n/a       n/a          not recorded not recorded
+09A  2026-12-25   ECO repair       +10.06 (c) 0        +8.0    stopped   n/a       n/a          not recorded not recorded
+09B  2026-12-25   ECO repair       n/a        n/a      n/a     n/a       n/a       n/a          not recorded not recorded
+09C  2026-12-25   ECO repair       +10.06 (c) 0        +8.0    stopped   n/a       n/a          not recorded not recorded
+09   2026-12-25   ECO finish       -260.9     -48.70   -22.6   0         2         n/a          72,028       31,704
+09D  2026-12-25   ECO repair       +10.10 (c) 0        +8.04   0         stopped   n/a          72,028       31,767 (e)
+==== ============ ================ ========== ======== ======= ========= ========= ============ ============ ===============
 
 (a) with the 5,922 tap cells; the earlier rows count cells without them.
 Run 08C is a clock-tree experiment judged by the spread of clock arrivals,
@@ -44,6 +44,19 @@ routing open).
 Row 08R is the comparison of the global-route estimate (-34.0 ps) with the
 extraction (-68.0 ps) on run 08's routed database; 09A to 09C are tries of
 the ECO stage that stopped (see run 09's record).
+
+The die area is the bounding box of the notched outline, as the flow's
+reports and signoff's die_area_um2 count it. The cell area is the flow's
+design area from report_design_area: standard cells with taps and ties, and
+the six SRAMs (8,730 um2), without fill. Rows 08, 08F and 09 take both from
+the flow's logs: run 08's global route (5_1_grt) and the finish reports of
+runs 08 and 09 (6_report). Earlier records give only the outline, a 284.04 um
+square for run 01 and 268.38 um from run 02 on.
+(d) the sum of the cell and SRAM areas stated in the run's record: at
+synthesis for run 01 (20,568 um2 of cells), and from the floorplan check on
+the placed database for runs 06 and 07 (20,394 and 20,399 um2).
+(e) report_design_area on the stage's repaired database
+(5_4_eco_repaired.odb), since run 09D stopped before its finish report.
 
 ``runs/signoff.csv`` is written by a whole ``signoff run
 signoff/gyula_scu.toml -j 12 --record`` (run 08's layout, 2026-12-25, SIGNOFF

@@ -5,7 +5,8 @@
 # ==============================================================================
 # Usage: scripts/views.sh          VIEWS_LAYOUT (flow variant, default r08),
 #                                  VIEWS_FLOW (flow work folder, default build/flow)
-# Output goes to build/views, the checked LEF and Liberty also to views/.
+# Output goes to build/views; with VIEWS_COMMIT=1 the checked LEF and Liberty
+# are also copied to views/.
 # The last line is VIEWS PASS or VIEWS FAIL.
 set -uo pipefail
 
@@ -139,10 +140,14 @@ check ff lib "$out/gyula_scu_ff.lib" "$out/gyula_scu.v" ff
 # ------------------------------------------------------------------------------
 # Committed copies
 # ------------------------------------------------------------------------------
-mkdir -p "$committed"
-for view in gyula_scu.lef gyula_scu_ss.lib gyula_scu_ff.lib; do
-  cp "$out/$view" "$committed/$view" || fail "copy of $view to $committed failed"
-done
+# Only on request, so that sign-off's rebuilt check compares the committed
+# views with ones built afresh.
+if [ "${VIEWS_COMMIT:-0}" = 1 ]; then
+  mkdir -p "$committed"
+  for view in gyula_scu.lef gyula_scu_ss.lib gyula_scu_ff.lib; do
+    cp "$out/$view" "$committed/$view" || fail "copy of $view to $committed failed"
+  done
+fi
 
 ls -l "$out" | sed 1d
 echo "run time: $((SECONDS - start)) s"

@@ -141,3 +141,16 @@ registers = [
   "plane.lane0.g_fused.fma.rows_2[4][72]", "plane.lane0.g_fused.fma.rows_2[4][73]", "plane.lane0.g_fused.fma.rows_2[4][75]",
 ]
 reason = "constant registers without reset, replaced by their constant in synthesis (no reset, constant next state)"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# make views builds them from the judged layout; make views-commit copies the
+# abstract and the timing models here.
+[[rebuilt]]
+committed = "views/gyula_scu.lef"
+built     = "build/views/gyula_scu.lef"
+
+[[rebuilt]]
+committed = "views/gyula_scu_*.lib"
+built     = "build/views/gyula_scu_*.lib"
