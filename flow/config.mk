@@ -102,6 +102,10 @@ export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Hold is repaired to 15 ps on the estimate. On run 08's layout (run 08H),
+# sign-off's worst hold slack over its three corners lay up to 21.7 ps below
+# the calibrated estimate's, 13.9 ps at the 0.1st percentile and 9.6 ps at the
+# 1st, over the 20,655 endpoints that the estimate put between 0 and 40 ps.
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
