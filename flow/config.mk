@@ -117,7 +117,7 @@ export TNS_END_PERCENT        = 100
 # only sourced at the floorplan.
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route.tcl
 
-# Layer capacitances fitted to run 08's extraction (run 08F); every stage that
+# Layer capacitances fitted to run 08's extraction (run 08L); every stage that
 # loads the design reads them, and the global-route estimate is the one that
 # they change.
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/rc.tcl
