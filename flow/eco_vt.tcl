@@ -1,0 +1,140 @@
+# ==============================================================================
+# eco_vt.tcl
+# Setup ECO by threshold swap on the routed database
+# ==============================================================================
+
+# LVT, RVT and SLVT versions of an ASAP7 cell share one layout apart from the
+# implant, so a swap between them keeps every pin shape and every wire. This
+# stage repairs setup on the input's own extraction by such swaps alone and
+# writes 5_route.odb without routing anything; a swap that would change a
+# cell's size or pins stops it.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_in.odb 5_route_in.sdc
+source $::env(SCU_ROOT)/flow/setup.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(SCU_ROOT)/flow/gyula_scu.sdc
+set_propagated_clock [all_clocks]
+
+set spef $::env(RESULTS_DIR)/5_route_in.spef
+if {![file exists $spef]} {
+  error "eco_vt: $spef is missing"
+}
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# The resizer reports every swap to the global router, which must hold the
+# routes by then: without this, the first swap crashed OpenROAD in
+# GRouteDbCbk::instItermsDirty (first try of this stage on run 08).
+global_route -start_incremental
+
+proc ::scu::vt_report {label} {
+  puts "eco_vt $label:"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
+::scu::vt_report "before"
+
+set old_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set old_masters [$inst getName] [$inst getMaster]
+}
+
+# ------------------------------------------------------------------------------
+# Setup repair by threshold swap
+# ------------------------------------------------------------------------------
+# A faster cell also shortens the hold paths through it. The first try of this
+# stage on run 08 met setup (+5.1 ps from -68.1) but left 115 hold endpoints
+# negative at FF where 3 had been, most of them scan hops behind flops swapped
+# to SLVT. So each round puts back every swap whose cell now lies on a hold
+# path under the hold margin, bars that cell from swapping, and repairs setup
+# again around it.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3}]
+
+proc ::scu::hold_slack {inst} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set barred {}
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+    -skip_size_down -skip_last_gasp -verbose
+  ::scu::vt_report "after setup repair, round $round"
+
+  set restored 0
+  foreach inst [$block getInsts] {
+    set old [dict get $old_masters [$inst getName]]
+    if {$old eq [$inst getMaster]} {
+      continue
+    }
+    if {[::scu::hold_slack $inst] < $hold_margin} {
+      $inst swapMaster $old
+      lappend barred $inst
+      incr restored
+    }
+  }
+  puts "eco_vt: round $round put back $restored swaps on hold paths under $hold_margin ps"
+  if {$restored == 0} {
+    break
+  }
+  foreach inst $barred {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+  ::scu::vt_report "after round $round"
+}
+foreach inst $barred {
+  unset_dont_touch [get_cells [$inst getName]]
+}
+::scu::vt_report "after"
+
+# ------------------------------------------------------------------------------
+# Footprint check
+# ------------------------------------------------------------------------------
+set swapped 0
+set flavors [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_masters $name]} {
+    error "eco_vt: $name is new, and this stage adds no cell"
+  }
+  set old [dict get $old_masters $name]
+  set new [$inst getMaster]
+  if {$old eq $new} {
+    continue
+  }
+  regsub {_ASAP7_75t_(L|R|SL|SRAM)$} [$old getName] {} old_base
+  regsub {_ASAP7_75t_(L|R|SL|SRAM)$} [$new getName] {} new_base
+  if {$old_base ne $new_base || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    error "eco_vt: $name changed from [$old getName] to [$new getName], not a threshold swap"
+  }
+  dict incr flavors "[$old getName] -> [$new getName]"
+  incr swapped
+}
+if {[llength [$block getInsts]] != [dict size $old_masters]} {
+  error "eco_vt: [expr {[dict size $old_masters] - [llength [$block getInsts]]}] cells removed"
+}
+puts "eco_vt: $swapped cells swapped"
+foreach {swap count} [lsort -stride 2 -index 1 -integer -decreasing $flavors] {
+  puts [format "eco_vt: %6d %s" $count $swap]
+}
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_route_in.sdc $::env(RESULTS_DIR)/5_route.sdc
