@@ -13,10 +13,9 @@ Specification   function, number formats, pipeline, configuration and test
 Interface       ports, registers, encodings and the outcome of requests
                 that meet
 Design review   failing cases found in review, their fixes and their tests
+Integration     outline, pins, clocks, resets, scan, port timing, power and
+                the hand-off views of the macro
 =============== ============================================================
-
-The floorplan and the integration notes will be added to this list when they
-are written.
 
 .. toctree::
    :maxdepth: 1
@@ -24,3 +23,4 @@ are written.
    specification
    interface
    design_review
+   integration

@@ -1,0 +1,194 @@
+=====================================================
+Run 10: closure work on the frozen outline
+=====================================================
+
+Run 08 is the judged layout (SIGNOFF OPEN: setup -68.0 ps at SS on 620
+endpoints, shift-mode hold -60.2 ps at chain heads, 5,419 slew pins, one
+clock buffer with 25 sinks, 2 route violations). This record holds the
+studies made on run 08's databases to find the causes (08L, 08H, 08K, 10T),
+the threshold-swap ECO tried on run 08's routed database (08V), and run 10,
+the whole flow again with every fix found so far. Figures are at SS unless
+a line says otherwise.
+
+1. Layer RC against extraction (run 08L)
+========================================
+
+Run 08R had shown the global-route estimate understating long nets.
+``scripts/rc_fit.tcl`` global-routes run 08's routed database again with the
+flow's settings and reads, for every 10th signal net (16,340 nets), the
+estimate's wire length on each layer: with 1 fF/um on one layer and 0 on the
+others, the estimate reads that layer's length exactly as the estimator
+counts it (the lengths rebuild the platform's estimate to 0.0000 fF).
+``scripts/rc_fit.py`` fits non-negative scales per layer to the extracted
+wire capacitance of ``6_final.spef`` on the 4,847 nets of 1 fF and more
+(residual 1.0 fF rms). ``flow/rc.tcl`` sets the result, and the flow reads it
+through ``LAYER_PARASITICS_FILE`` from run 10 on.
+
+The fitted scales on the platform's capacitance are:
+
+======= ======= ================
+Layer   Scale   C (fF/um), new
+======= ======= ================
+M2      0.812   0.14991
+M3      1.227   0.18888
+M4      1.096   0.20767
+M5      1.243   0.21333
+M6      0.887   0.15627
+M7      1.583   0.23274
+======= ======= ================
+
+On run 08's routed database the estimate and the extraction then compare
+as follows (every 40th net, as run 08R):
+
+=================================== ============ ============ ============
+Figure                              Platform RC  Fitted RC    Extraction
+=================================== ============ ============ ============
+Worst setup slack                   -33.99 ps    -75.94 ps    -68.05 ps
+Setup TNS                           -0.29 ns     -10.88 ns    -11.33 ns
+Slew and capacitance violator lines 167          4,910        5,419
+Extracted/estimated C, nets > 2 fF  1.184        0.999        1
+Extracted/estimated C, 10 to 20 fF  1.275        1.017        1
+=================================== ============ ============ ============
+
+The estimate now errs 7.9 ps to the pessimistic side. Resistance was left at
+the platform's values: with fitted resistances the estimate read -82.5 ps,
+further from extraction, most likely because the extracted network sums
+hold vias and pin access that the estimate counts apart. Nets under 1 fF
+still read about 0.1 fF high (ratio 0.705), from the M2 stub that the
+estimate adds from each M1 pin. Not checked: another routed database, and
+the fast corner.
+
+2. Hold margin (run 08H)
+========================
+
+``scripts/hold_margin.tcl`` writes every endpoint's hold slack under the
+calibrated global-route estimate on run 08's routed database, and
+``scripts/hold_margin.py`` compares it with the whole sign-off run's
+functional-mode slacks at SS, TT and FF
+(``runs/excerpts/run08H_hold_margin.txt``). Over the 20,655 endpoints that
+the estimate puts between 0 and 40 ps, sign-off's worst slack lies below the
+estimate's by up to 21.7 ps, by 13.9 ps at the 0.1st percentile, 9.6 ps at
+the 1st and 6.1 ps at the 5th (median -0.3 ps). The flow's 15 ps hold margin
+on top of the SDC's 8 ps uncertainty therefore stands: 10 ps would leave
+about 1% of those endpoints short at sign-off.
+
+3. Clock tree (run 10T)
+=======================
+
+Three tries on run 08's placement, each judged by
+``scripts/report_clock_arrivals.tcl`` (SS, placement parasitics) after the
+tree alone (``runs/excerpts/run10T_cts_settings.txt``): the stock settings
+(ctsA, identical to run 08), sink clusters of 20 within 50 um (ctsB), and the
+same with BUFx12 only (ctsD). Both changes made the tree later and wider:
+
+============= ================ ================ ================
+Tree          Ungated mean     Ungated spread   Gated groups
+============= ================ ================ ================
+Stock (ctsA)  494.9 ps         468.9 to 573.0   -24.1 to +11.7
+ctsB          513.6 ps         484.5 to 595.2   -31.0 to +9.5
+ctsD          506.8 ps         476.2 to 588.6   -43.3 to -8.4
+============= ================ ================ ================
+
+A designed tree followed (``flow/clock_tree.tcl``, not sourced by the flow):
+nine region taps at the registers' centroids, a trunk of BUFx24 and BUFx16f
+repeaters from the south entry through hubs into both arms, the 23 clock
+gates joined to the clock net that leads the registers by their subtree's
+delay, and ``clock_tree_synthesis -clk_nets`` building the leaves below the
+taps. Its best form (tree7) against the stock tree, with the flow's repair
+after the tree (chain heads false-pathed in those sessions only, because run
+08's placement has no buffer on the scan_in ports;
+``runs/excerpts/run10T_clock_tree_trial.txt``):
+
+======================================= ================ ================
+Figure                                  Stock            Designed (tree7)
+======================================= ================ ================
+Ungated mean (min to max)               494.9 (468.9 to  483.2 (436.9 to
+                                        573.0) ps        544.1) ps
+Gated groups against the ungated mean   -24.1 to +11.7   -46.6 to -7.1
+OCV within one arm                      19.2 to 24.9 ps  26.4 to 27.3 ps
+OCV between arms                        27.3 to 32.1 ps  40.7 to 42.3 ps
+Setup before repair                     -46.7 ps         -86.7 ps
+Hold buffers in the repair              12,201           5,212
+After repair, setup and hold            +0.19 / +5.9 ps  +0.01 / +8.1 ps
+======================================= ================ ================
+
+It halved the hold buffers but lengthened the unshared clock path between
+the arms, since its trunk shares only about 49 ps before it splits, where
+the stock tree's root runs far up before its first branch. The west arm
+lies about 300 um from the south entry, the latest tap sets the target and
+every other tap is padded up to it, so the mean hardly fell. The pads read
+about 25 ps in the build session and 41 to 66 ps in the arrival script; the
+cause was not found. Not adopted: the flow keeps the stock tree. A next try
+should put the hub near the notch corner, so that the shared trunk is long.
+
+4. The detailed router in a new session (run 08K)
+=================================================
+
+``scripts/drt_rerun.tcl`` runs the router's first iteration on run 08's
+routed database with nothing changed (4 threads). Every one of the 166,169
+nets has guides and wires, yet track assignment laid 1.27 million wires, and
+the first iteration worked through the whole block: 40% of it in 28 minutes
+at 35 to 38 GB before it was stopped to free memory
+(``runs/excerpts/run08K_drt_fresh_session.txt``). So an ECO that reroutes
+anything in a new session costs about a whole detailed route (run 09: 1 h
+39 min at 12 threads); only the router's own repeat within the session of
+the main route, as after antenna repair, is incremental.
+
+5. Threshold-swap ECO (run 08V)
+===============================
+
+LVT, RVT and SLVT versions of an ASAP7 cell share one layout apart from the
+implant, so a swap keeps every pin and wire. ``flow/eco_vt.tcl`` repairs
+setup on the input's extraction with ``repair_timing -sequence vt_swap``
+alone (``make -C flow eco_vt``, variant ``ecovt``). On run 08's routed
+database it took setup from -68.05 to +5.12 ps with 373 swaps (84 of them
+scan flops to SLVT), and the stock finish read +5.14 ps on its new
+extraction (``runs/excerpts/run08V_eco_vt_first.txt``). But sign-off then
+found 115 functional hold misses at FF (3 before), and the cause was not
+timing: the resizer's swaps had taken the wires off all 1,107 nets of the
+cells that they changed, which the finish extracted as wireless nets.
+odb's own ``swapMaster`` keeps them (checked on one cell). The stage now
+makes the resizer's swaps again on a fresh copy of the input with
+``swapMaster``, fails if any signal net is left without a wire, and puts
+back any swap whose cell then lies on a hold path under 3 ps (run 08V2 put
+back none). Run 08V3 is that form.
+
+6. Run 10
+=========
+
+Run 10 is the whole flow from a clean base variant (``make -C flow grt
+NUM_CORES=8``), RTL of commit f758e96 and flow of commit 08d7a7c, with the
+layer RC of commit 8c51c0f from the clock tree on. Against run 08 it:
+
+- times the chain heads in the flow SDC (``flow/gyula_scu.sdc``), so that
+  ``buffer_ports`` buffers the scan_in ports and the repairs see the paths
+  from each port to its chain's first flop;
+- moves every pin off the columns of the power stripes on its layer, found
+  by query after the grid is built (``flow/pins_clear.tcl``, 39 pins,
+  ``ring_in_data[8]`` 0.24 um west);
+- keeps the SRAM clock pins off leaf nets that already drive 24 pins
+  (``flow/clock_post.tcl``);
+- stitches the chains in the grouped order (run 08S);
+- repairs slew and capacitance to 80% of the limits (``SLEW_MARGIN`` and
+  ``CAP_MARGIN`` 20), for the long nets that run 08's estimate understated.
+
+The stages so far:
+
+=========================== ========== ==============================================
+Step                        Minutes    Notes
+=========================== ========== ==============================================
+Synthesis                   5          as run 08
+Floorplan to power grid     4          39 pins moved off stripe columns
+Global placement            17         chains of 1,353 flops (0 to 14), 853 (15)
+Resize and setup repair     59.5       slew repair 54.3 min (2,873 violations,
+                                       4,510 buffers in 2,321 nets, 1,947 resized;
+                                       run 08: 21.3 min, 3,167 buffers), then 27
+                                       cells resized for setup
+Detailed placement          4.3        WNS -1.86 ps, TNS -12.3 ps (run 08: -3.14,
+                                       -6.71)
+=========================== ========== ==============================================
+
+The slew repair at 20% margin took two and a half times as long as run 08's;
+on placement parasitics the margin buys most of its buffers on nets that the
+calibrated estimate at global route would judge anyway, so the placement
+stage may not need it.
