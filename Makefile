@@ -8,7 +8,7 @@ NUM_CORES ?= 8
 ROUTE_CORES ?= 12
 CONFIG    := signoff/gyula_scu.toml
 
-.PHONY: ci model-test bench mutants synth place route final eco eco_final early checks signoff reset4 clean
+.PHONY: ci model-test bench mutants synth place route final eco eco_final eco_vt early checks signoff reset4 clean
 
 # Landing checks, as CI runs them
 ci:
@@ -23,7 +23,7 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff-mutants
 
-synth place route final eco eco_final:
+synth place route final eco eco_final eco_vt:
 	$(MAKE) -C flow $@ NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES) WORK=$(CURDIR)/build/flow
 
 early: place
@@ -32,17 +32,18 @@ early: place
 reset4:
 	scripts/reset4.sh
 
-# Whole sign-off from a clean checkout to GDS on the base flow's layout, the
-# one that signoff/gyula_scu.toml judges. (The ECO stage, make eco_final, is
-# not in it yet: run 09's ECO read worse than its input.)
-FINAL_ODB  := build/flow/results/asap7/gyula_scu/base/6_final.odb
-STAGE_LOGS := build/flow/logs/asap7/gyula_scu/base
+# Whole sign-off from a clean checkout: the base flow to GDS, then the
+# threshold-swap ECO on its routed database and the ECO's finish (variant
+# ecovt), which is the layout judged here.
+SIGNOFF_LAYOUT := ecovt
+FINAL_ODB      := build/flow/results/asap7/gyula_scu/$(SIGNOFF_LAYOUT)/6_final.odb
+STAGE_LOGS     := build/flow/logs/asap7/gyula_scu/base
 
 # Every step runs, and the target fails at the end if any of them failed.
-signoff: final
+signoff: eco_vt
 	@failed=""; \
-	VIEWS_LAYOUT=base VIEWS_FLOW=build/flow scripts/views.sh || failed="$$failed views"; \
-	signoff run $(CONFIG) -D layout=base -j $(NUM_CORES) --out build/signoff-full || failed="$$failed signoff"; \
+	VIEWS_LAYOUT=$(SIGNOFF_LAYOUT) VIEWS_FLOW=build/flow scripts/views.sh || failed="$$failed views"; \
+	signoff run $(CONFIG) -D layout=$(SIGNOFF_LAYOUT) -j $(NUM_CORES) --out build/signoff-full || failed="$$failed signoff"; \
 	ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_fanout.tcl || failed="$$failed fanout"; \
 	ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_vt_mix.tcl || failed="$$failed vt-mix"; \
 	CHECK_ODB=$(FINAL_ODB) CHECK_CONFIG=flow/config.mk \

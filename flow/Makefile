@@ -85,6 +85,7 @@ define eco_vt_round
 	cp $(VARIANTS)/$(1)/5_route.odb $(VARIANTS)/$(2)/5_route_in.odb
 	cp $(VARIANTS)/$(1)/5_route.sdc $(VARIANTS)/$(2)/5_route_in.sdc
 	cp $(VARIANTS)/$(1)/6_final.spef $(VARIANTS)/$(2)/5_route_in.spef
+	cp $(VARIANTS)/$(1)/1_2_yosys.v $(VARIANTS)/$(2)/1_2_yosys.v
 	cp $(PROJECT_ROOT)/flow/eco_vt.tcl $(VARIANTS)/$(2)/eco_vt.tcl
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(2) \
 	  RUN_SCRIPT=$(VARIANTS)/$(2)/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt run

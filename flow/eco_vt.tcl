@@ -136,5 +136,38 @@ foreach {swap count} [lsort -stride 2 -index 1 -integer -decreasing $flavors] {
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The resizer's swaps take the wires off every net of the cell that they
+# change (1,107 nets without a wire in the first try of this stage on run 08,
+# whose finish then timed them as wireless), while odb's swapMaster alone
+# keeps them. So the swaps are made again on a fresh copy of the input, and
+# that copy is written.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(RESULTS_DIR)/5_route_in.odb
+set routed_block [[$routed getChip] getBlock]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict get $old_masters $name] eq [$inst getMaster]} {
+    continue
+  }
+  set target [$routed_block findInst $name]
+  set master [$routed findMaster [[$inst getMaster] getName]]
+  if {$target eq "NULL" || $master eq "NULL"} {
+    error "eco_vt: cannot swap $name in the routed copy"
+  }
+  $target swapMaster $master
+}
+
+set unwired 0
+foreach net [$routed_block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    incr unwired
+  }
+}
+if {$unwired > 0} {
+  error "eco_vt: $unwired signal nets without a wire in the routed copy"
+}
+odb::write_db $routed $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/5_route_in.sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -9,13 +9,14 @@ design  = "design.json"
 # About 160,000 cells flat: every tool's time-out is stretched four times.
 patience = 4
 
-# The judged layout is run 08's, whose results are kept as the flow variant
-# 'r08' (a copy of the base variant at flow commit ba33848), since the base
-# variant is rebuilt by later runs. make signoff judges the base variant that
-# it builds (-D layout=base); -D flow=DIR reads another flow work folder.
+# The judged layout is run 08's with the threshold-swap ECO on it (run 08V3,
+# kept as the flow variant 'r08v'; run 08's own results are the variant
+# 'r08'), since the base variant is rebuilt by later runs. make signoff
+# judges the layout that it builds (-D layout=...); -D flow=DIR reads another
+# flow work folder.
 [vars]
 flow   = "build/flow"
-layout = "r08"
+layout = "r08v"
 
 [files]
 synth = "$flow/results/asap7/gyula_scu/$layout/1_2_yosys.v"
