@@ -118,6 +118,10 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $size}]
     continue
   }
+  # Fill and decap on a routed database are not logic
+  if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+    continue
+  }
   lappend cells $inst
   set cell_area [expr {$cell_area + $size}]
   if {[$inst isPlaced] && [um [$area xMax]] > $half + $tolerance && [um [$area yMax]] > $half + $tolerance} {
@@ -312,9 +316,18 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    if {[[$path cget -layer] getRoutingLevel] > 7} {
       incr high_wires
+    }
+    while {[$paths getNextShape $shape]} {
+      if {[[$shape cget -layer] getRoutingLevel] > 7} {
+        incr high_wires
+      }
     }
   }
 }
