@@ -60,6 +60,11 @@ foreach entry $::scu_sram_clocks {
 }
 
 # ------------------------------------------------------------------------------
+# Clock nets over the fanout limit
+# ------------------------------------------------------------------------------
+puts "clock_post: [scu::split_clock_nets 24 clksplit] clock nets split"
+
+# ------------------------------------------------------------------------------
 # Timing repair against the built tree
 # ------------------------------------------------------------------------------
 # Port budgets count from the mean clock arrival, so the SDC is read again
