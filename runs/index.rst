@@ -3,7 +3,8 @@ Gyula-SCU run records
 ==========================================
 
 Each run of the flow that decided something is listed in the table below. Its
-record has the run's number in its title. Figures are at the SS corner unless a record says otherwise.
+record has the run's number in its title; runs 08L to 10 are in run 10's
+record. Figures are at the SS corner unless a record says otherwise.
 
 ==== ============ ================ ========== ======== ======= ========= ========= ============ ============ ===============
 Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC       Cells        Die (um2)    Cell area (um2)
@@ -26,6 +27,13 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 09C  2026-12-25   ECO repair       +10.06 (c) 0        +8.0    stopped   n/a       n/a          not recorded not recorded
 09   2026-12-25   ECO finish       -260.9     -48.70   -22.6   0         2         n/a          72,028       31,704
 09D  2026-12-25   ECO repair       +10.10 (c) 0        +8.04   0         stopped   n/a          72,028       31,767 (e)
+08L  2026-12-25   study            -75.9/-68  n/a      n/a     n/a       n/a       n/a          not recorded not recorded
+08H  2026-12-25   study            n/a        n/a      n/a     n/a       n/a       n/a          not recorded not recorded
+08K  2026-12-25   study            n/a        n/a      n/a     n/a       stopped   n/a          not recorded not recorded
+10T  2026-12-25   clock tree       -86.7 (f)  -14.83   +8.1    n/a       n/a       n/a          not recorded not recorded
+08V  2026-12-25   ECO finish       +5.1       0        -37.9   0         n/a (g)   166,816      72,028       31,516
+08V3 2026-12-25   sign-off         +5.1       0        -60.2   0         2 (b)     166,816      72,028       31,516
+10   2026-12-25   global route     -0.65      -0.001   +15.0   0         running   163,834 (a)  72,028       31,224
 ==== ============ ================ ========== ======== ======= ========= ========= ============ ============ ===============
 
 (a) with the 5,922 tap cells; the earlier rows count cells without them.
@@ -57,6 +65,21 @@ synthesis for run 01 (20,568 um2 of cells), and from the floorplan check on
 the placed database for runs 06 and 07 (20,394 and 20,399 um2).
 (e) report_design_area on the stage's repaired database
 (5_4_eco_repaired.odb), since run 09D stopped before its finish report.
+
+Rows 08L, 08H and 08K are studies on run 08's routed database: the layer
+RC fitted to its extraction (worst slack under the fitted estimate against
+the extraction), the hold margin derived from sign-off's slacks, and the
+detailed router run again on it in a new session. Row 10T is the designed
+clock tree on run 08's placement, judged after the tree's repair.
+(f) before the repair after the tree; hold after it.
+Row 08V is the threshold-swap ECO in its first form on run 08's routed
+database: its finish read +5.1 ps, but sign-off found 115 functional hold
+misses at FF (worst -37.9 ps) because the resizer had taken the wires off
+1,107 nets. (g) not judged: the layout had those nets unrouted. Row 08V3 is
+the stage with the swaps made again on the routed copy, as signed off (the
+judged layout, variant ``r08v``; worst hold from shift mode at the chain
+heads). Row 10 is the whole flow with the fixes of those studies, at global
+route on its calibrated estimate (see run 10's record).
 
 ``runs/signoff.csv`` is written by a whole ``signoff run
 signoff/gyula_scu.toml -j 12 --record`` (run 08's layout, 2026-12-25, SIGNOFF

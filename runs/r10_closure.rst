@@ -151,7 +151,24 @@ odb's own ``swapMaster`` keeps them (checked on one cell). The stage now
 makes the resizer's swaps again on a fresh copy of the input with
 ``swapMaster``, fails if any signal net is left without a wire, and puts
 back any swap whose cell then lies on a hold path under 3 ps (run 08V2 put
-back none). Run 08V3 is that form.
+back none). Run 08V3 is that form, kept as the variant ``r08v`` and judged.
+Its finish extracted all 166,169 nets (165,062 in the first form) and read
++5.12 ps. Sign-off on it, by mode and corner (worst slack in ps):
+
+========== ======== ======== ======== ======== ======== ========
+Check      func SS  func TT  func FF  shift SS shift TT shift FF
+========== ======== ======== ======== ======== ======== ========
+Setup      +5.1     +207.3   +254.5   +6,440.7 +6,512.9 +6,541.9
+Hold       +15.4    +13.6    -0.8     -60.2    -48.5    -38.3
+Out setup  +46.8    +159.7   +223.3   +6,494.4 +6,562.3 +6,599.5
+Out hold   +80.2    +51.5    +33.8    +75.9    +48.5    +31.1
+========== ======== ======== ======== ======== ======== ========
+
+Setup went from -68.0 to +5.1 ps with no wire changed; hold is as on run 08
+(3 scan-in endpoints at -0.8 ps at FF, and the chain heads in shift mode),
+and the slew pins at SS fell from 5,419 to 5,325. The SLVT share went from
+0.7% to 0.9% (1,575 of 166,816 cells, ``scripts/check_vt_mix.tcl``). The
+stage costs 20 minutes on 4 threads and the finish 15.
 
 6. Run 10
 =========
@@ -186,7 +203,25 @@ Resize and setup repair     59.5       slew repair 54.3 min (2,873 violations,
                                        cells resized for setup
 Detailed placement          4.3        WNS -1.86 ps, TNS -12.3 ps (run 08: -3.14,
                                        -6.71)
+Clock tree and its repair   12.0       setup met after 104 resizes; 4,772 hold
+                                       buffers for 6,657 endpoints (run 08:
+                                       11,151 for 6,957)
+Global route and repair     64.0       no overflow, 34.5% of capacity; slew
+                                       25.4 min (1,120 nets, 2,108 buffers),
+                                       setup met after 327 resizes (257 by
+                                       threshold), hold 23 min (1,637 buffers,
+                                       every endpoint at +15 ps); run 08: 122.5
 =========================== ========== ==============================================
+
+At global route on the calibrated estimate: worst setup -0.65 ps (TNS
+-0.85 ps, 2 endpoints), 65 slew pins over the limit (all on plane lane 0's
+constant multiplier operand, up to 409.6 ps, which the RTL change removes),
+no capacitance violation, and two clock branch buffers over the fanout limit
+(``clkbuf_7_39__f_core_clk_regs`` with 31 loads and ``clkbuf_7_45__f`` with
+26): the tree builder left them, and the SRAM pins did not add to them. The
+flow now splits such nets after the tree (``scu::split_clock_nets``, commit
+cd21390, tried on this database: both split, none left over), too late for
+run 10. Its detailed route started at 12:45 with 12 threads.
 
 The slew repair at 20% margin took two and a half times as long as run 08's;
 on placement parasitics the margin buys most of its buffers on nets that the
