@@ -11,6 +11,7 @@
     "rtl/scu_divide.sv",
     "rtl/scu_edge.sv",
     "rtl/scu_expander.sv",
+    "rtl/scu_fp_add.sv",
     "rtl/scu_fp_cvt.sv",
     "rtl/scu_fp_fma.sv",
     "rtl/scu_fp_mul.sv",

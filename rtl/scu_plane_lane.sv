@@ -18,16 +18,13 @@ module scu_plane_lane
   output logic [31:0]      result
 );
 
-  // Step 0 subtracts, so its multiplier is 1.0 here and its multiplier input
-  // is not used. Keeping the constant inside the lane lets the multiplier fold
-  // away also where the lane is synthesized as its own module. Operand sets
-  // that are equal for every operation fold the same way.
-  localparam logic [31:0] ONE = 32'h3F80_0000;
-
+  // Step 0 has no multiplier input and steps 1 and 3 have no addend input.
+  // Operand sets that are equal for every operation fold away.
   logic [1:0]  operation;
   logic [1:0]  operation_next;
   logic [31:0] operand_a;
   logic [31:0] operand_b;
+  logic [31:0] operand_c;
 
   assign operation      = {issue[3] | issue[2], issue[3] | issue[1]};
   assign operation_next = {issue_next[3] | issue_next[2], issue_next[3] | issue_next[1]};
@@ -47,9 +44,7 @@ module scu_plane_lane
 
   assign operand_a = {multiplicand[select_a_high][31:16], multiplicand[select_a_low][15:0]};
 
-  if (STEP == 0) begin : g_unit_multiplier
-    assign operand_b = ONE;
-  end else begin : g_select_multiplier
+  if (STEP != 0) begin : g_select_multiplier
     (* keep *) logic [1:0] select_b_low;
     (* keep *) logic [1:0] select_b_high;
 
@@ -61,10 +56,30 @@ module scu_plane_lane
     assign operand_b = {multiplier[select_b_high][31:16], multiplier[select_b_low][15:0]};
   end
 
-  // Steps 1 and 3 add -0.0, and mul(a, b) is defined as exactly that sum, so
-  // these lanes use the multiplier and delay its result to the lane latency.
-  // Their addend input is not used.
-  if (STEP == 1 || STEP == 3) begin : g_multiply
+  if (STEP == 0 || STEP == 2) begin : g_select_addend
+    (* keep *) logic [1:0] select_c_low;
+    (* keep *) logic [1:0] select_c_high;
+
+    always_ff @(posedge clk) begin
+      select_c_low  <= operation_next;
+      select_c_high <= operation_next;
+    end
+
+    assign operand_c = {addend[select_c_high][31:16], addend[select_c_low][15:0]};
+  end
+
+  // Step 0 is fma(a, 1.0, c) and steps 1 and 3 are fma(a, b, -0.0). The
+  // adder and the multiplier round those sums exactly as the multiply-add
+  // does, so these lanes use them. The adder has the multiply-add latency,
+  // and the multiplier's result is delayed to it.
+  if (STEP == 0) begin : g_add
+    scu_fp_add add (
+      .clk (clk),
+      .a   (operand_a),
+      .b   (operand_c),
+      .y   (result)
+    );
+  end else if (STEP == 1 || STEP == 3) begin : g_multiply
     logic [31:0] product;
     logic [31:0] product_delay [FMA_LATENCY - MUL_LATENCY];
 
@@ -84,17 +99,6 @@ module scu_plane_lane
 
     assign result = product_delay[FMA_LATENCY - MUL_LATENCY - 1];
   end else begin : g_fused
-    (* keep *) logic [1:0] select_c_low;
-    (* keep *) logic [1:0] select_c_high;
-    logic [31:0]           operand_c;
-
-    always_ff @(posedge clk) begin
-      select_c_low  <= operation_next;
-      select_c_high <= operation_next;
-    end
-
-    assign operand_c = {addend[select_c_high][31:16], addend[select_c_low][15:0]};
-
     scu_fp_fma fma (
       .clk (clk),
       .a   (operand_a),
