@@ -186,8 +186,22 @@ module scu_fp_fma (
     end
   end
 
+  // The row biases leave bit 37 of level2[0], bit 43 of level2[2] and bits
+  // 75:49 of level2[4] at 1 for every pair of operands. These bits are kept
+  // in one flop, nonzero_product_2, instead of one flop each, and are set
+  // again at stage 2.
+  localparam logic [WINDOW-1:0] BIAS_SET [6] = '{
+    WINDOW'(1) << 37,
+    '0,
+    WINDOW'(1) << 43,
+    '0,
+    {27'h7FF_FFFF, 49'd0},
+    '0
+  };
+
   // Stage 1 registers
   logic [WINDOW-1:0] rows_2 [6];
+  logic              nonzero_product_2;
   logic [23:0]       mant_c_2;
   logic [6:0]        shift_amount_2;
   logic [9:0]        exponent_base_2;
@@ -200,21 +214,29 @@ module scu_fp_fma (
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 6; r++)
-      rows_2[r]     <= level2[r] & {WINDOW{~zero_product}};
-    mant_c_2        <= mant_c;
-    shift_amount_2  <= shift_amount;
-    exponent_base_2 <= exponent_base;
-    subtract_2      <= sign_product ^ sign_c;
-    sign_product_2  <= sign_product;
-    zero_sign_2     <= zero_product & zero_c & sign_product & sign_c;
-    special_nan_2   <= special_nan;
-    special_inf_2   <= special_inf;
-    special_sign_2  <= special_sign;
+      rows_2[r]       <= level2[r] & ~BIAS_SET[r] & {WINDOW{~zero_product}};
+    nonzero_product_2 <= ~zero_product;
+    mant_c_2          <= mant_c;
+    shift_amount_2    <= shift_amount;
+    exponent_base_2   <= exponent_base;
+    subtract_2        <= sign_product ^ sign_c;
+    sign_product_2    <= sign_product;
+    zero_sign_2       <= zero_product & zero_c & sign_product & sign_c;
+    special_nan_2     <= special_nan;
+    special_inf_2     <= special_inf;
+    special_sign_2    <= special_sign;
+  end
+
+  // The bits that nonzero_product_2 stands for are set for every operand pair
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 6; r++)
+      assert ((level2[r] & BIAS_SET[r]) == BIAS_SET[r]);
   end
 
   // --------------------------------------------------------------------------
   // Stage 2: product rows to two, addend alignment, merge
   // --------------------------------------------------------------------------
+  logic [WINDOW-1:0] product_rows [6];
   logic [WINDOW-1:0] level3 [4];
   logic [WINDOW-1:0] level4 [3];
   logic [WINDOW-1:0] product_sum;
@@ -224,9 +246,12 @@ module scu_fp_fma (
   logic [WINDOW-1:0] addend_window;
 
   always_comb begin
+    for (int r = 0; r < 6; r++)
+      product_rows[r] = rows_2[r] | (BIAS_SET[r] & {WINDOW{nonzero_product_2}});
+
     for (int g = 0; g < 2; g++) begin
-      level3[2*g]   = csa_sum(rows_2[3*g], rows_2[3*g+1], rows_2[3*g+2]);
-      level3[2*g+1] = csa_carry(rows_2[3*g], rows_2[3*g+1], rows_2[3*g+2]);
+      level3[2*g]   = csa_sum(product_rows[3*g], product_rows[3*g+1], product_rows[3*g+2]);
+      level3[2*g+1] = csa_carry(product_rows[3*g], product_rows[3*g+1], product_rows[3*g+2]);
     end
 
     level4[0]     = csa_sum(level3[0], level3[1], level3[2]);
