@@ -112,32 +112,11 @@ reason = "bits 61:13 of an index or header beat are ignored (Gyula-SCU Interface
 # ------------------------------------------------------------------------------
 # Registers that synthesis removed
 # ------------------------------------------------------------------------------
-# The registers that the rtl check found only in the RTL on run 08's netlist.
-# Each has no reset and a constant next state, so synthesis replaced it by
-# that constant: bit 0 of the assembler's slot_records (act_records is 1 or
-# 3), and partial-product bits of the clip FMA and of plane lane 0's FMA,
-# whose operand there is a constant (lane 0 multiplies by 1.0). They differ
-# from the netlist only before their first load.
+# The register that the rtl check finds only in the RTL, on the netlist that
+# synthesis makes of this RTL. Bit 0 of the assembler's slot_records has no
+# reset and a constant next state (act_records is 1 or 3), so synthesis
+# replaces it by that constant. It differs from the netlist only before its
+# first load.
 [[retimed]]
-registers = [
-  "assembler.slot_records[0]", "clip.u_fma.rows_2[0][37]", "clip.u_fma.rows_2[2][43]",
-  "clip.u_fma.rows_2[4][49]", "clip.u_fma.rows_2[4][50]", "clip.u_fma.rows_2[4][51]",
-  "clip.u_fma.rows_2[4][52]", "clip.u_fma.rows_2[4][53]", "clip.u_fma.rows_2[4][54]",
-  "clip.u_fma.rows_2[4][55]", "clip.u_fma.rows_2[4][56]", "clip.u_fma.rows_2[4][57]",
-  "clip.u_fma.rows_2[4][58]", "clip.u_fma.rows_2[4][59]", "clip.u_fma.rows_2[4][60]",
-  "clip.u_fma.rows_2[4][61]", "clip.u_fma.rows_2[4][62]", "clip.u_fma.rows_2[4][63]",
-  "clip.u_fma.rows_2[4][64]", "clip.u_fma.rows_2[4][65]", "clip.u_fma.rows_2[4][66]",
-  "clip.u_fma.rows_2[4][67]", "clip.u_fma.rows_2[4][68]", "clip.u_fma.rows_2[4][69]",
-  "clip.u_fma.rows_2[4][70]", "clip.u_fma.rows_2[4][71]", "clip.u_fma.rows_2[4][72]",
-  "clip.u_fma.rows_2[4][73]", "clip.u_fma.rows_2[4][75]", "plane.lane0.g_fused.fma.rows_2[0][37]",
-  "plane.lane0.g_fused.fma.rows_2[2][43]", "plane.lane0.g_fused.fma.rows_2[4][49]", "plane.lane0.g_fused.fma.rows_2[4][50]",
-  "plane.lane0.g_fused.fma.rows_2[4][51]", "plane.lane0.g_fused.fma.rows_2[4][52]", "plane.lane0.g_fused.fma.rows_2[4][53]",
-  "plane.lane0.g_fused.fma.rows_2[4][54]", "plane.lane0.g_fused.fma.rows_2[4][55]", "plane.lane0.g_fused.fma.rows_2[4][56]",
-  "plane.lane0.g_fused.fma.rows_2[4][57]", "plane.lane0.g_fused.fma.rows_2[4][58]", "plane.lane0.g_fused.fma.rows_2[4][59]",
-  "plane.lane0.g_fused.fma.rows_2[4][60]", "plane.lane0.g_fused.fma.rows_2[4][61]", "plane.lane0.g_fused.fma.rows_2[4][62]",
-  "plane.lane0.g_fused.fma.rows_2[4][63]", "plane.lane0.g_fused.fma.rows_2[4][64]", "plane.lane0.g_fused.fma.rows_2[4][65]",
-  "plane.lane0.g_fused.fma.rows_2[4][66]", "plane.lane0.g_fused.fma.rows_2[4][67]", "plane.lane0.g_fused.fma.rows_2[4][68]",
-  "plane.lane0.g_fused.fma.rows_2[4][69]", "plane.lane0.g_fused.fma.rows_2[4][70]", "plane.lane0.g_fused.fma.rows_2[4][71]",
-  "plane.lane0.g_fused.fma.rows_2[4][72]", "plane.lane0.g_fused.fma.rows_2[4][73]", "plane.lane0.g_fused.fma.rows_2[4][75]",
-]
-reason = "constant registers without reset, replaced by their constant in synthesis (no reset, constant next state)"
+registers = ["assembler.slot_records[0]"]
+reason = "constant register without reset, replaced by its constant in synthesis (no reset, constant next state)"
