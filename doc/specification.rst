@@ -580,8 +580,8 @@ Unit                     Planned   Built    Main contents
 ======================== ========= ======== ===================================
 scu_divide               9,000     46,415   1 reciprocal, 3 multipliers, 3 FMA,
                                             2 snap units, 23 stages
-scu_plane and lanes      22,000    37,817   2 FMA, 2 multipliers, 1 reciprocal,
-                                            6 sideband slots
+scu_plane and lanes      22,000    37,817   1 FMA, 1 adder, 2 multipliers,
+                                            1 reciprocal, 6 sideband slots
 scu_edge                 7,000     18,066   25 x 25 area products, 5 converters
 scu_clip                 6,000     15,272   1 FMA, sequential reciprocal, engine
 assembler and expander   6,000     7,274    assembler, expander, vertex store
@@ -597,6 +597,11 @@ cells, a multiplier to about 3,600 and a correctly rounded reciprocal to about
 divide needs three FMAs and three multipliers to form nine products and nine
 multiply-adds every four cycles. The flops of the kit have only an inverted
 output, so most of the 20,649 flops bring an inverter too.
+
+Lane 0's step multiplies by the constant 1.0, so it has a five-stage adder of
+about 1,835 cells in place of an FMA (7,238 cells in run 08), with the FMA's
+latency and rounding. The built counts above are run 02's and still count an
+FMA there.
 
 ``LANES`` stays at 4. Three lanes give an interval of 6 cycles, which misses
 the throughput target of 4, and a fifth lane would never be used by the
