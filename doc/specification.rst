@@ -638,3 +638,49 @@ and the ring, clocks, resets and scan on the south edge. ``core_clk`` enters
 on the south edge below the square where the arms meet, and ``ring_clk``
 beside the ring pins. Signals are routed on M2 to M7, and M8 and M9 carry the
 power mesh, with the block's supply pins on M9.
+
+13. Power grid
+==============
+
+M1 and M2 carry the followpin rails of every row (0.018 um wide, 0.54 um
+pitch). Pairs of M5 straps (0.12 um) and M6 straps (0.288 um) at a 5.4 um
+pitch join them to M7 straps (0.544 um, 21.6 um pitch), and M8 and M9 straps
+(1.6 um, 21.6 um pitch) form the top mesh, whose M9 straps are the block's
+supply pins (12 for VDD, 13 for VSS). The SRAMs' horizontal M4 supply bars are
+crossed by M5 straps at a 2.7 um pitch that meet the M6 straps. The vias
+between M6 and M7 and between M8 and M9 are given a cut pitch of 0.078 and
+0.114 um, since the default arrays break the cut spacing rules. The static
+IR-drop budget is 3% per rail; with ideal supplies on the M9 pins, the
+sign-off run of run 08V3 reads 1.79% on VDD and 1.54% on VSS at TT, an
+estimate because the SRAM views are typical only.
+
+14. Implementation margins
+==========================
+
+The sign-off constraints carry the required uncertainty (27 ps for setup and
+8 ps for hold) and 5% derates on cell and net delay (10% on the SRAMs, whose
+views are typical only). The flow adds margins of its own, each derived from
+a comparison of its estimate with sign-off on a routed layout, as the table
+below gives.
+
+============================== ========== ===============================================
+Margin                         Value      Derivation
+============================== ========== ===============================================
+Layer capacitance, M2 to M7    0.81 to    fitted per layer to run 08's extraction (run
+                               1.58 times 08L): the estimate then reads -75.9 ps against
+                               the kit's  -68.1 ps extracted, and net capacitance above
+                                          2 fF agrees within 0.1% in total
+Hold repair                    15 ps      sign-off hold lies below the calibrated estimate
+                                          by 13.9 ps at the 0.1st percentile of 20,655
+                                          near-critical endpoints (21.7 ps worst, run 08H)
+Slew and capacitance repair    20%        run 08's long nets carried 1.25 times the
+                                          estimated capacitance (run 08R), and slew
+                                          follows the load
+Chain-head input delay (hold)  -35 ps     the flow's mean clock arrival stood 28.4 ps
+                                          after sign-off's shift-mode reference at SS
+                                          (run 09), rounded up for the fast corner
+Threshold-swap ECO, setup      5 ps       repair on the layout's own extraction, which
+                                          sign-off reproduced within 0.02 ps (run 08V3)
+Threshold-swap ECO, hold guard 3 ps       a swapped cell on a hold path with less slack
+                                          at its output is put back
+============================== ========== ===============================================
