@@ -227,3 +227,15 @@ The slew repair at 20% margin took two and a half times as long as run 08's;
 on placement parasitics the margin buys most of its buffers on nets that the
 calibrated estimate at global route would judge anyway, so the placement
 stage may not need it.
+
+7. Run 11 started
+=================
+
+Run 11 is the whole flow from HEAD's RTL (commit 56eacfe and later: plane
+lane 0's adder, the multiply-add's constant row bits in one flop) with the
+clock-net split after the tree, in its own work folder (``build/flow11``,
+``make -C flow grt NUM_CORES=8 WORK=build/flow11``), started at 13:07 beside
+run 10's detailed route. At global placement its largest register fanout is
+23 (``scripts/check_fanout.tcl`` on ``3_3_place_gp.odb``); synthesis gave
+135,087 cells as the RTL change's own synthesis did.
+
