@@ -221,7 +221,46 @@ no capacitance violation, and two clock branch buffers over the fanout limit
 26): the tree builder left them, and the SRAM pins did not add to them. The
 flow now splits such nets after the tree (``scu::split_clock_nets``, commit
 cd21390, tried on this database: both split, none left over), too late for
-run 10. Its detailed route started at 12:45 with 12 threads.
+run 10. Its detailed route started at 12:45 with 12 threads and ran beside
+run 11's first stages (with 16 to 18 GB of swap in use):
+
+=========================== ========== ==============================================
+Step                        Minutes    Notes
+=========================== ========== ==============================================
+Detailed route              87.4       violations by iteration 57,463, 9,089, 7,186,
+                                       354, 30, 8, 8, then 2 to the 20th; peak 47.8 GB
+                                       (run 08: 149.5 min)
+Antenna repair, fill        0.3        no antenna violation
+Finish                      about 10   extraction and final report
+=========================== ========== ==============================================
+
+The 2 violations left are new: Metal Spacing on M5 between ``rast_data[36]``
+and the notch's obstruction, at y = 134.12 to 134.19 um (x = 166.46 and
+170.98), where the router ran the net along the notch edge; that pin was not
+moved by ``pins_clear.tcl``, and run 08 had no violation there. The 2 by
+``ring_in_data[8]`` are gone.
+
+The finish report on the extraction (``6_finish.rpt``) against the
+calibrated estimate at global route:
+
+============================ ================ ================
+Figure                       Global route     Extraction
+============================ ================ ================
+Worst setup slack            -0.65 ps         -17.50 ps
+Setup TNS                    -0.85 ps         -347.95 ps
+Setup endpoints              2                72
+Slew violations              65               87
+Fanout violations (clock)    2                2
+Hold violations (flow SDC)   0                3 (worst -2.18 ps, scan_in[2])
+============================ ================ ================
+
+The estimate now errs 16.9 ps to the optimistic side at the end of the flow
+(run 08: 34.1 ps), against 7.9 ps to the pessimistic side when run 08L read
+run 08's routed wires with it. The difference is the detailed route's own
+detours and the repair at global route, which works each critical path down
+to zero on the estimate; the target of about 10 ps is not met. The chain
+heads, timed in the flow from this run on, end at -2.18 ps in the flow's own
+view, against -86 ps on run 08's layout.
 
 The slew repair at 20% margin took two and a half times as long as run 08's;
 on placement parasitics the margin buys most of its buffers on nets that the
