@@ -212,19 +212,35 @@ proc ::scu::port_net {name} {
 }
 
 # Drives an output port from a chain's last flop. A port buffer is kept and
-# its input moved; otherwise the port leaves its tie cell.
+# its input moved. Where the port had none (its tie cell drove it), one is
+# placed at the port: the last flop often drives logic as well, and a port on
+# such a net fails sign-off's port-buffer check (scan_out[1], [3], [8] and
+# [15] in run 10).
 proc ::scu::drive_port {name net} {
-  set bterm [[ord::get_db_block] findBTerm $name]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
   set port_net [$bterm getNet]
   set driver [expr {$port_net eq "NULL" ? "NULL" : [scu::driver_of $port_net]}]
   if {$driver ne "NULL" && [scu::is_buffer $driver]} {
     set input [scu::input_of $driver]
     $input disconnect
     $input connect $net
-  } else {
-    $bterm disconnect
-    $bterm connect $net
+    return
   }
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set buffer_name "[string map {[ _ ] {}} $name]_buffer"
+  set buffer [odb::dbInst_create $block $master $buffer_name]
+  set output [odb::dbNet_create $block "${buffer_name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $bterm disconnect
+  $bterm connect $output
+  set pin [lindex [$bterm getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  set x [expr {min(max([$box xMin], [scu::dbu $::scu::core_left]), [scu::dbu $::scu::core_right] - [$master getWidth])}]
+  set y [expr {min(max([$box yMin], [scu::dbu $::scu::core_bottom]), [scu::dbu $::scu::core_top] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 # Flops behind one clock gate stay together. The tree balances a gated
