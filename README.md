@@ -42,9 +42,13 @@ Every figure below names its run; runs/ holds the commands and reports.
 
 Run 10, the whole flow again with the fixes for those causes (calibrated
 layer RC, chain heads timed, pins off the stripe columns, grouped scan order,
-slew repaired to 80% of its limit), reached global route in 2 h 46 min with
-setup at -0.65 ps on its calibrated estimate and no overflow; its detailed
-route was running when this README was written (runs/r10_closure.rst).
+slew repaired to 80% of its limit), reached global route in 2 h 46 min
+(setup -0.65 ps on its calibrated estimate, no overflow) and routed in 87
+minutes; its finish on the extraction reads setup -17.5 ps on 72 endpoints,
+the chain heads at -2.2 ps in the flow's own view (-86 ps on run 08's
+layout), 87 slew pins, the same 2 clock buffers over the fanout limit as at
+global route, and 2 new route violations by `rast_data[36]` at the notch
+edge (runs/r10_closure.rst). The threshold-swap ECO on it (run 10V, 68 swaps, variant `ecovt`) meets setup and hold in both modes at every corner in sign-off (`--only slack,electrical`: setup +5.1 ps at SS, hold +2.2 ps at FF, chain heads included), so slack is closed on that layout; electrical stays open on 87 slew pins at SS (plane lane 0's constant operand, which the RTL change removes), the two clock buffers (31 and 26 loads, now split by the flow after the tree) and four scan_out ports without a port buffer (now buffered by the stitch). A whole sign-off run of run 10V at the frozen RTL (branch `r10v-signoff`, commit `77c3a08`) was running at landing.
 
 **RTL.** Runs 08, 08V3 and 10 are built from the frozen RTL of commit
 `f758e96`. After the sign-off run above, the RTL change that run 08's
@@ -92,23 +96,29 @@ otherwise.
 
 ## Open items
 
-- Hold at the chain heads (shift mode, -60.2 ps at SS on run 08V3): the flow
-  did not time the paths from the scan_in ports before run 10. Run 10 times
-  them (`flow/gyula_scu.sdc`), and its repair buffered the ports; its routed
-  result is not yet judged. On run 08's layout a fix needs hold buffers and
-  so a new detailed route: a router started in a new session works through
-  the whole block even when nothing changed (run 08K, 40% of one iteration in
-  28 minutes at 35 to 38 GB), so a routing ECO costs as much as the main
-  route.
-- Slew (5,325 pins at SS on run 08V3, worst 1.0 ns on scan-in pins at the
-  end of long chain hops) and fanout (one clock branch buffer with 25 loads):
-  run 10 repairs slew to 80% of the limit on calibrated RC (65 pins over at
-  its global route, on plane lane 0's constant multiplier operand, which the
-  RTL change removes), and the flow now splits clock nets over 24 loads after
-  the tree (commit `cd21390`, after run 10's tree: run 10 has two such
-  buffers, with 31 and 26 loads). Hop length is not bounded in stitching.
-- Route violations: 2 on M5 by `ring_in_data[8]` on run 08's wires; run 10
-  moved that pin and 38 others off the stripe columns.
+- Hold at the chain heads (shift mode, -60.2 ps at SS on run 08V3): the
+  flow did not time the paths from the scan_in ports before run 10. Run 10
+  times them, and run 10V meets hold everywhere (+2.2 ps at FF). On run 08's
+  layout a fix would need hold buffers and so a new detailed route: a router
+  started in a new session works through the whole block even when nothing
+  changed (run 08K), so a routing ECO costs as much as the main route.
+- Slew and fanout: run 10V has 87 slew pins at SS, all but one on plane lane
+  0's constant multiplier operand (gone with the RTL change), against 5,325 on
+  run 08V3; and two clock branch buffers with 31 and 26 loads, which the flow
+  now splits after the tree (commit `cd21390`, after run 10's tree). Hop
+  length is not bounded in stitching; the slew repair at 80% of the limit on
+  calibrated RC took the hops' slew under the limit in run 10.
+- Port buffers: four scan_out ports of run 10 sit on the net of a chain's last
+  flop, which also drives logic; the stitch now buffers every scan_out (commit
+  `038f796`, after run 10's and run 11's stitching).
+- Route violations: run 10 cleared the 2 by `ring_in_data[8]` (pins off the
+  stripe columns) but left 2 new Metal Spacing violations on M5 between
+  `rast_data[36]` and the notch's obstruction, where the router ran the net
+  along the notch edge; not yet addressed.
+- Estimate against extraction: on run 10 the calibrated estimate read -0.65 ps
+  at global route and the extraction -17.5 ps after routing (run 08: -34 and
+  -68); the target of about 10 ps between them is not met. The
+  threshold-swap ECO closes the rest on the extraction.
 - Clock tree: the stock H-tree stands. Sink clustering and buffer settings
   made it later and wider, and a designed tree (region taps, a trunk into
   both arms, gates balanced against the ungated registers) halved the hold
