@@ -267,6 +267,33 @@ on placement parasitics the margin buys most of its buffers on nets that the
 calibrated estimate at global route would judge anyway, so the placement
 stage may not need it.
 
+6.1 Threshold-swap ECO on run 10 (run 10V)
+------------------------------------------
+
+``make -C flow`` for ``ecovt/6_final.gds`` on run 10's routed database: 68
+swaps took setup from -17.50 to +5.10 ps on the extraction (no swap put back
+by the hold guard; worst hold -3.08 ps in the flow's view), in 14 minutes
+with the finish. ``signoff run --only slack,electrical -D layout=ecovt``
+(``runs/excerpts/run10v_signoff_timing.txt``):
+
+========== ======== ======== ======== ======== ======== ========
+Check      func SS  func TT  func FF  shift SS shift TT shift FF
+========== ======== ======== ======== ======== ======== ========
+Setup      +5.1     +189.6   +248.7   +6,611.0 +6,700.8 +6,720.1
+Hold       +25.4    +13.3    +2.2     +25.4    +13.3    +2.2
+========== ======== ======== ======== ======== ======== ========
+
+Every slack item passes (the slack group then fails only because its pending
+row has nothing left to cover). Electrical is open on 87 slew pins at SS (1
+at TT), all but one on plane lane 0's constant multiplier operand (worst
+427.6 ps); the two clock branch buffers with 31 and 26 loads; and four
+scan_out ports (1, 3, 8 and 15) that sit on the net of a chain's last flop,
+which also drives logic. The stitch placed no port buffer where the port had
+been tied, and in the grouped order those chains end on such flops; the
+stitch now buffers every scan_out (commit 038f796). A whole sign-off run of
+run 10V at the frozen RTL was started from branch ``r10v-signoff`` (commit
+77c3a08: its pending rows and views).
+
 7. Run 11 started
 =================
 
