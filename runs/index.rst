@@ -36,6 +36,7 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 10   2026-12-25   global route     -0.65      -0.001   +15.0   0         n/a       163,834 (a)  72,028       31,224
 10F  2026-12-25   finish           -17.50     -0.35    -2.18   0         2         163,834 (a)  72,028       31,224
 10V  2026-12-25   sign-off timing  +5.1       0        +2.2    0         2         163,834 (a)  72,028       31,224
+11   2026-12-25   global route     -24.22     -0.20    +15.0   0         n/a       155,475 (a)  72,028       30,344
 ==== ============ ================ ========== ======== ======= ========= ========= ============ ============ ===============
 
 (a) with the 5,922 tap cells; the earlier rows count cells without them.
@@ -83,7 +84,8 @@ judged layout, variant ``r08v``; worst hold from shift mode at the chain
 heads). Row 10 is the whole flow with the fixes of those studies, at global
 route on its calibrated estimate, and row 10F its finish report on the
 extraction after the detailed route, and row 10V the threshold-swap ECO on
-it, judged by sign-off's slack and electrical groups (see run 10's record).
+it, judged by sign-off's slack and electrical groups; row 11 is the flow on
+HEAD's RTL at global route (see run 10's record).
 
 ``runs/signoff.csv`` is written by a whole ``signoff run
 signoff/gyula_scu.toml -j 12 --record`` (run 08's layout, 2026-12-25, SIGNOFF

@@ -303,5 +303,28 @@ clock-net split after the tree, in its own work folder (``build/flow11``,
 ``make -C flow grt NUM_CORES=8 WORK=build/flow11``), started at 13:07 beside
 run 10's detailed route. At global placement its largest register fanout is
 23 (``scripts/check_fanout.tcl`` on ``3_3_place_gp.odb``); synthesis gave
-135,087 cells as the RTL change's own synthesis did.
+135,087 cells as the RTL change's own synthesis did. Its stitch ran before
+the scan_out buffers were added (commit 038f796), so it has the same four
+unbuffered ports as run 10. It reached global route at 14:57:
+
+=========================== ========== ==============================================
+Step                        Minutes    Notes
+=========================== ========== ==============================================
+Synthesis                   4.9        135,087 cells (run 10: 140,460)
+Floorplan to power grid     3.2
+Global placement            9.4
+Resize and setup repair     39.4       run 10: 59.5
+Detailed placement          3.4
+Clock tree and its repair   9.5        2 clock nets split (27 and 28 loads); 11,092
+                                       hold buffers for 6,861 endpoints (run 10:
+                                       4,772 for 6,657)
+Global route and repair     43.4       575 hold buffers (run 10: 1,637)
+=========================== ========== ==============================================
+
+At global route: setup -24.22 ps on 18 endpoints (TNS -0.20 ns), no hold,
+fanout or capacitance violation, 13 slew pins. The slew pins on lane 0's
+constant operand are gone with the RTL change, and no clock net is over the
+fanout limit. The hold buffers at the tree more than doubled against run 10
+for the same scan order and settings; the cause was not found. Its stages
+to global route took 113 minutes against run 10's 166.
 

@@ -124,13 +124,17 @@ otherwise.
   both arms, gates balanced against the ungated registers) halved the hold
   buffers but raised setup and the OCV between arms, so it was not taken
   (run 10T, `flow/clock_tree.tcl`, not sourced by the flow).
-- `make signoff` has not been run from a clean checkout. Its stages add up
-  to about 7 hours: synthesis to global route 2 h 46 min (run 10, of which
-  the slew repair at 20% margin took 54 min at placement), detailed route
-  2 h 30 min (run 08), finish, threshold-swap ECO and its finish about 45
-  min, views and the whole sign-off about 1 h. It does not fit in six hours
-  yet; the slew margin at placement and the router's time are the places to
-  cut.
+- `make signoff` has not been run from a clean checkout. By the stage
+  figures it now takes about 4 h 45 min: synthesis to global route 1 h 53
+  min (run 11, HEAD's RTL), detailed route 1 h 27 min (run 10), finish,
+  threshold-swap ECO and its finish about 25 min (run 10V), views and the
+  whole sign-off about 1 h. That is an estimate from separate runs, not a
+  measured run.
+- Run 11 (HEAD's RTL) reached global route with setup at -24.2 ps on 18
+  endpoints, no hold, fanout or capacitance violation and 13 slew pins, but
+  with 11,092 hold buffers at the tree against run 10's 4,772 for the same
+  settings; the cause was not found. It was stitched before the scan_out
+  buffers were added.
 - Detailed routing holds about 48 GB at this size, whatever its thread count
   (36 GB at 4 threads in run 08K); the machine needs a swap file (40 GB
   served). The block has about 167,000 cells against the planned 52,000 (the
@@ -199,7 +203,7 @@ the whole sign-off on that layout, then every own check (fanout, Vt mix,
 floorplan and utilization, scan shift through all 16 chains, the four-state
 reset simulation) and the minutes of each flow stage. It fails at the end
 if any step failed. It has not been run through in one piece; by its stage
-figures it takes about 7 hours (open items). Detailed routing holds about
+figures it takes about 4 h 45 min (open items). Detailed routing holds about
 48 GB: on a 48 GB machine, add a swap file first.
 
 Other targets: `make bench`, `make mutants`, `make synth`, `make place`,
