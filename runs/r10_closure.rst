@@ -292,7 +292,15 @@ which also drives logic. The stitch placed no port buffer where the port had
 been tied, and in the grouped order those chains end on such flops; the
 stitch now buffers every scan_out (commit 038f796). A whole sign-off run of
 run 10V at the frozen RTL was started from branch ``r10v-signoff`` (commit
-77c3a08: its pending rows and views).
+77c3a08: its pending rows and views, ``-D flow=`` the main work folder,
+``-D layout=ecovt``). At 15:34, with the routing check still running, it
+had passed lock, rebuilt, size, placement, structure, design, crossings,
+equiv, coverage, LVS, grid, parasitics, slack (36 of 36), corners, bench,
+power, macros, gatesim, IR, rtl, exceptions, constrained, SDC, DRC and
+mutants; electrical was open on its pending row, and clocks failed on one
+clock pin: ``plane/g_slot[2].entry[81]$_DFF_P_/CLK`` at 127.6 ps of slew at
+TT against 60 ps, in both modes (1 of 21,148 clock pins). That pin was not
+looked into.
 
 7. Run 11 started
 =================
