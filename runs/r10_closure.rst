@@ -293,14 +293,16 @@ been tied, and in the grouped order those chains end on such flops; the
 stitch now buffers every scan_out (commit 038f796). A whole sign-off run of
 run 10V at the frozen RTL was started from branch ``r10v-signoff`` (commit
 77c3a08: its pending rows and views, ``-D flow=`` the main work folder,
-``-D layout=ecovt``). At 15:34, with the routing check still running, it
-had passed lock, rebuilt, size, placement, structure, design, crossings,
-equiv, coverage, LVS, grid, parasitics, slack (36 of 36), corners, bench,
-power, macros, gatesim, IR, rtl, exceptions, constrained, SDC, DRC and
-mutants; electrical was open on its pending row, and clocks failed on one
-clock pin: ``plane/g_slot[2].entry[81]$_DFF_P_/CLK`` at 127.6 ps of slew at
-TT against 60 ps, in both modes (1 of 21,148 clock pins). That pin was not
-looked into.
+``-D layout=ecovt``) ended SIGNOFF FAIL: 26 groups passed (lock, rebuilt,
+size, placement, structure, design, crossings, equiv, coverage, LVS, grid,
+parasitics, slack 36 of 36, corners, bench, power, macros, gatesim, IR, rtl,
+exceptions, constrained, SDC, DRC, mutants, goals); routing (the 2 by
+``rast_data[36]``) and electrical open on their pending rows; clocks failed
+on one clock pin, ``plane/g_slot[2].entry[81]$_DFF_P_/CLK`` at 127.6 ps of
+slew at TT against 60 ps in both modes (1 of 21,148 clock pins), not looked
+into; and record failed because hold slack (+2.2 ps) and wire length
+(1.53e6 um) differ from run 08V3's recorded figures
+(``runs/excerpts/run10v_signoff_whole.txt``).
 
 7. Run 11 started
 =================

@@ -48,7 +48,7 @@ minutes; its finish on the extraction reads setup -17.5 ps on 72 endpoints,
 the chain heads at -2.2 ps in the flow's own view (-86 ps on run 08's
 layout), 87 slew pins, the same 2 clock buffers over the fanout limit as at
 global route, and 2 new route violations by `rast_data[36]` at the notch
-edge (runs/r10_closure.rst). The threshold-swap ECO on it (run 10V, 68 swaps, variant `ecovt`) meets setup and hold in both modes at every corner in sign-off (`--only slack,electrical`: setup +5.1 ps at SS, hold +2.2 ps at FF, chain heads included), so slack is closed on that layout; electrical stays open on 87 slew pins at SS (plane lane 0's constant operand, which the RTL change removes), the two clock buffers (31 and 26 loads, now split by the flow after the tree) and four scan_out ports without a port buffer (now buffered by the stitch). A whole sign-off run of run 10V at the frozen RTL (branch `r10v-signoff`, commit `77c3a08`) had, by landing, passed every group but three with its routing check still running: slack 36 of 36, electrical open on its pending row, and clocks **failed** on one clock pin (`plane/g_slot[2].entry[81]$_DFF_P_/CLK`, 127.6 ps of slew at TT against 60 ps), which has not been looked into.
+edge (runs/r10_closure.rst). The threshold-swap ECO on it (run 10V, 68 swaps, variant `ecovt`) meets setup and hold in both modes at every corner in sign-off (`--only slack,electrical`: setup +5.1 ps at SS, hold +2.2 ps at FF, chain heads included), so slack is closed on that layout; electrical stays open on 87 slew pins at SS (plane lane 0's constant operand, which the RTL change removes), the two clock buffers (31 and 26 loads, now split by the flow after the tree) and four scan_out ports without a port buffer (now buffered by the stitch). A whole sign-off run of run 10V at the frozen RTL (branch `r10v-signoff`, commit `77c3a08`, -j 8) ended **SIGNOFF FAIL**: 26 groups passed (slack 36 of 36, DRC, LVS, equiv, rtl, gatesim, mutants, IR among them); routing and electrical open on their pending rows; clocks failed on one clock pin (`plane/g_slot[2].entry[81]$_DFF_P_/CLK`, 127.6 ps of slew at TT against 60 ps, not looked into); record failed because hold slack and wire length differ from run 08V3's recorded figures (`runs/excerpts/run10v_signoff_whole.txt`). The judged layout stays run 08V3 until a layout without those failures is signed off.
 
 **RTL.** Runs 08, 08V3 and 10 are built from the frozen RTL of commit
 `f758e96`. After the sign-off run above, the RTL change that run 08's
