@@ -60,6 +60,65 @@ foreach entry $::scu_sram_clocks {
 }
 
 # ------------------------------------------------------------------------------
+# Registers on branch nets
+# ------------------------------------------------------------------------------
+# The tree builder can leave a register on a branch net, beside the buffers
+# that feed its leaves. Run 10's plane/g_slot[2].entry[81] hung on the branch
+# net of slot_clk[2] (a BUFx8 driving eight leaf buffers up to 60 um away) and
+# its clock pin saw 127.6 ps of slew at TT against sign-off's 60 ps; it was the
+# only register of the block on a branch net. Each such register moves to the
+# output net of the nearest buffer on its branch whose leaf is under the
+# fanout limit, so it is clocked with the registers round it.
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set branch_buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend branch_buffers $inst
+    } elseif {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $branch_buffers] == 0} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best NULL
+    set best_distance inf
+    foreach buffer $branch_buffers {
+      set leaf [[$buffer findITerm Y] getNet]
+      if {$leaf eq "NULL" || [llength [$leaf getITerms]] - 1 >= $max_leaf_loads} {
+        continue
+      }
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($x - $bx) + abs($y - $by)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} {
+      puts "clock_post: [[$iterm getInst] getName] stays on branch net [$net getName]: every leaf is full"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts "clock_post: [[$iterm getInst] getName] moved from branch net [$net getName] to [$best getName]"
+    incr moved
+  }
+}
+puts "clock_post: $moved registers moved from branch nets to leaves"
+
+# ------------------------------------------------------------------------------
 # Clock nets over the fanout limit
 # ------------------------------------------------------------------------------
 puts "clock_post: [scu::split_clock_nets 24 clksplit] clock nets split"

@@ -47,10 +47,24 @@ if {![info exists ::scu::margins_closed]} {
 
   # West edge, pins on M4 and M6
   scu::close_margin {M3 M5 M7} 0 0 [expr {$::scu::core_left - $clear}] $::scu::box
+
+  # Notch edge, last tracks only. Run 10 ran rast_data[36] along the notch
+  # edge on the last M6 track (y = 134.096 um) and dropped to M5 there; each
+  # via's M5 enclosure (to 134.123) then stood 67 nm from the notch's
+  # obstruction, two Metal Spacing violations on M5 that twenty router
+  # iterations left. The last tracks under the edge are closed, so no via
+  # lands there: M6 from 0.105 um below the edge (its tracks at 134.096 and
+  # 134.160) and M4 from 0.09 um (134.076, 134.124, 134.172). The pins (M5
+  # and M7, 0.24 um deep) keep M6 at 133.968 and 134.032 (a V5 there ends its
+  # M5 enclosure 131 nm from the edge) and M4 at 133.980 and 134.028.
+  scu::close_margin {M6} $::scu::half [expr {$::scu::half - 0.105}] $::scu::box $::scu::half
+  scu::close_margin {M4} $::scu::half [expr {$::scu::half - 0.09}] $::scu::box $::scu::half
 }
 
-# The notch edge stays open: with its strip closed, the detailed router found
-# no guide over 30 of its pins (DRT-0222 on rast_data[130] to [159], run 05).
+# The rest of the notch margin stays open: with its whole strip closed, the
+# detailed router found no guide over 30 of its pins (DRT-0222 on
+# rast_data[130] to [159], run 05), which leave along the margin over the
+# upper record SRAM.
 
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
