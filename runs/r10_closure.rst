@@ -338,3 +338,13 @@ fanout limit. The hold buffers at the tree more than doubled against run 10
 for the same scan order and settings; the cause was not found. Its stages
 to global route took 113 minutes against run 10's 166.
 
+
+Later reading (2026-12-25, evening): the databases after the tree hold 5,656
+cells named ``hold*`` in run 10 and 6,012 in run 11 (all BUFx2 in RVT, 412
+and 438 um2; counted by master in ``4_cts.odb`` of each), so run 11 added
+about 6% more hold buffers, not twice as many. The repair's own count
+(RSZ-0032, 4,772 and 11,092) is not the number of buffers that stay in the
+database; the area column of its log (+2.6% and +2.8%) agrees with the
+database. Run 11's detailed route, started at 15:14, was cut off with the
+session at 15:46 (53,681 violations at 10% of its first iteration); run 11
+was not finished. Run 12 replaces it.
