@@ -113,8 +113,15 @@ otherwise.
   `038f796`, after run 10's and run 11's stitching).
 - Route violations: run 10 cleared the 2 by `ring_in_data[8]` (pins off the
   stripe columns) but left 2 new Metal Spacing violations on M5 between
-  `rast_data[36]` and the notch's obstruction, where the router ran the net
-  along the notch edge; not yet addressed.
+  `rast_data[36]` and the notch's obstruction: V5 vias on the last M6 track
+  under the notch edge, whose M5 enclosure stood 67 nm from the obstruction.
+  The flow now closes the last M4 and M6 tracks under that edge (commit
+  `87d0bae`); not yet through a routed run.
+- Clock pin slew: the one clock pin over the limit in run 10V
+  (`plane/g_slot[2].entry[81]`, 127.6 ps at TT) was the block's only
+  register on a clock branch net, beside the eight leaf buffers of its
+  BUFx8; the flow now moves such registers to the nearest leaf after the tree
+  (commit `87d0bae`, tried on run 10's tree only).
 - Estimate against extraction: on run 10 the calibrated estimate read -0.65 ps
   at global route and the extraction -17.5 ps after routing (run 08: -34 and
   -68); the target of about 10 ps between them is not met. The
@@ -131,10 +138,12 @@ otherwise.
   whole sign-off about 1 h. That is an estimate from separate runs, not a
   measured run.
 - Run 11 (HEAD's RTL) reached global route with setup at -24.2 ps on 18
-  endpoints, no hold, fanout or capacitance violation and 13 slew pins, but
-  with 11,092 hold buffers at the tree against run 10's 4,772 for the same
-  settings; the cause was not found. It was stitched before the scan_out
-  buffers were added.
+  endpoints, no hold, fanout or capacitance violation and 13 slew pins. Its
+  repair log counted 11,092 hold buffers at the tree against run 10's 4,772,
+  but its database holds 6,012 against 5,656 (about 6% more, same area
+  share); its detailed route was cut off with the session. Run 12, the
+  first `make signoff` from a clean checkout (commit `87d0bae`), replaces it
+  and is running.
 - Detailed routing holds about 48 GB at this size, whatever its thread count
   (36 GB at 4 threads in run 08K); the machine needs a swap file (40 GB
   served). The block has about 167,000 cells against the planned 52,000 (the
