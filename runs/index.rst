@@ -37,6 +37,7 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 10F  2026-12-25   finish           -17.50     -0.35    -2.18   0         2         163,834 (a)  72,028       31,224
 10V  2026-12-25   sign-off timing  +5.1       0        +2.2    0         2         163,834 (a)  72,028       31,224
 11   2026-12-25   global route     -24.22     -0.20    +15.0   0         n/a       155,475 (a)  72,028       30,344
+10R  2026-12-25   study            -0.6/-17.5 n/a      n/a     n/a       n/a       n/a          not recorded not recorded
 ==== ============ ================ ========== ======== ======= ========= ========= ============ ============ ===============
 
 (a) with the 5,922 tap cells; the earlier rows count cells without them.
@@ -85,7 +86,10 @@ heads). Row 10 is the whole flow with the fixes of those studies, at global
 route on its calibrated estimate, and row 10F its finish report on the
 extraction after the detailed route, and row 10V the threshold-swap ECO on
 it, judged by sign-off's slack and electrical groups; row 11 is the flow on
-HEAD's RTL at global route (see run 10's record).
+HEAD's RTL at global route (see run 10's record). Row 10R compares run
+10's global-route estimate with its extraction endpoint by endpoint (the
+clock nets with the tree's non-default rule read 1.56 times their extracted
+capacitance; run 10's record, section 8).
 
 ``runs/signoff.csv`` is written by a whole ``signoff run
 signoff/gyula_scu.toml -j 12 --record`` (run 08's layout, 2026-12-25, SIGNOFF

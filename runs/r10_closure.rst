@@ -348,3 +348,48 @@ database; the area column of its log (+2.6% and +2.8%) agrees with the
 database. Run 11's detailed route, started at 15:14, was cut off with the
 session at 15:46 (53,681 violations at 10% of its first iteration); run 11
 was not finished. Run 12 replaces it.
+
+8. Study 10R: estimate against extraction, by endpoint
+======================================================
+
+On run 10's routed database (``6_final.odb``), the 500 endpoints with the
+worst extracted setup slack (SS, all core_clk register to register) were timed
+twice through the same pins and edges: under the flow's global-route estimate
+(``flow/rc.tcl``, the global routes stored in the database) and under the
+extraction (``6_final.spef``). Both worst slacks match the flow's own metrics
+exactly: -0.65 ps estimated (global-route stage) and -17.50 ps extracted
+(finish). The slack lost between them, split by stage (ps, median / 90th
+percentile):
+
+============ =========== ======== ========= ============= ========== ========= ======
+Endpoints    Loss        Launch   Capture   Clock, net    Data cell  Data wire Slew
+============ =========== ======== ========= ============= ========== ========= ======
+Worst 500    4.7 / 15.9  -49.8    +53.4     1.5 / 11.4    -2.2 / 7.4 2.9 / 7.0 1.4 / 4.0
+Worst 10     28.1        -43.8    +55.5     11.7          8.5        2.8       5.3
+============ =========== ======== ========= ============= ========== ========= ======
+
+The estimate reads every clock arrival about 50 ps late, and most of it sits
+on the 63 clock nets that carry the tree's non-default rule (double
+spacing): their global-route length equals the routed length within 4%, but
+they extract at 0.64 of the estimate (266.7 against 417.7 fF; 0.134 to 0.139
+fF/um on M4 and M5 against rc.tcl's 0.208 and 0.213). The estimator scales a
+non-default rule's resistance by its width but not its capacitance by its
+spacing, and rc.tcl was fitted on signal nets only, so the fit never saw it.
+The common part cancels; the worst group (``edge_stage/s2_alt_area``)
+launches through 3 such nets after the shared trunk and captures through 5,
+which reads its slack 11.8 ps optimistic. The rest (about 16 ps on the worst
+10) is in a few repair-buffer nets of 13 to 23 pins driven by BUFx2 and
+BUFx3 (``edge_stage/net20700`` on 17 of the worst 100 paths), which extract
+18 to 26% above the estimate; signal nets of 1 fF and more are within 3 to 6%
+in capacitance, long M5 and M7 nets match, routed length is 0.91 of the
+global route, and no missing via resistance shows.
+
+Re-timed with the 63 rule nets at 0.64 of rc.tcl's capacitance, the estimate
+reads -8.68 ps, 8.8 ps from the extraction (the target is about 10); a
+layer table refitted with the clock nets included, or M2 halved, made the
+estimate more optimistic (+6.6 and +13.0 ps), since one table per layer
+cannot serve both classes. The correction needs the rule nets annotated
+after each global-route estimate (a second estimate at the scaled
+capacitance, read back for those nets only), which ORFS's global-route stage
+gives no hook for; it is not in the flow yet, and it was not tried in a run.
+Only setup at SS was timed; hold, FF and sign-off were not.

@@ -124,8 +124,14 @@ otherwise.
   (commit `87d0bae`, tried on run 10's tree only).
 - Estimate against extraction: on run 10 the calibrated estimate read -0.65 ps
   at global route and the extraction -17.5 ps after routing (run 08: -34 and
-  -68); the target of about 10 ps between them is not met. The
-  threshold-swap ECO closes the rest on the extraction.
+  -68); the target of about 10 ps between them is not met. Endpoint by
+  endpoint (study 10R), about 12 ps of the worst paths' 28 ps is the clock
+  nets with the tree's double-spacing rule, whose capacitance the estimate
+  reads 1.56 times too high (the estimator scales such a rule's resistance,
+  not its capacitance); with those nets corrected the estimate reads -8.7 ps.
+  The correction is not in the flow yet (ORFS's global-route stage has no
+  hook for it). The rest is in a few repair-buffer nets of 13 to 23 pins.
+  The threshold-swap ECO closes what is left on the extraction.
 - Clock tree: the stock H-tree stands. Sink clustering and buffer settings
   made it later and wider, and a designed tree (region taps, a trunk into
   both arms, gates balanced against the ungated registers) halved the hold
