@@ -103,6 +103,124 @@ foreach inst $barred {
 ::scu::vt_report "after"
 
 # ------------------------------------------------------------------------------
+# Slew repair by threshold swap
+# ------------------------------------------------------------------------------
+# Run 12's global route left 4 pins over the 320 ps limit (scan-in pins at the
+# ends of long chain hops, a flop's QN), which a buffer would fix only with a
+# new detailed route. The driver of each such net goes to SLVT instead; where
+# the driver already is SLVT, the round after swaps the cells that drive its
+# inputs. A swap that leaves a hold path under the margin is put back. Clock
+# nets are left alone, since a swap there moves the clock arrivals.
+proc ::scu::slew_violators {} {
+  sta::redirect_string_begin
+  set failed [catch {report_check_types -max_slew -violators} message]
+  set report [sta::redirect_string_end]
+  if {$failed} {
+    error "eco_vt: slew report failed: $message"
+  }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[string first VIOLATED $line] < 0} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      error "eco_vt: slew report line not understood: $line"
+    }
+    lappend pins $pin
+  }
+  if {[llength $pins] == 0 && [sta::max_slew_violation_count] > 0} {
+    error "eco_vt: [sta::max_slew_violation_count] slew violations, none read from the report"
+  }
+  return [lsort -unique $pins]
+}
+
+proc ::scu::driver_cells {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    if {[get_ports -quiet $pin_name] ne ""} {
+      return {}
+    }
+    error "eco_vt: no pin or port $pin_name"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    return {}
+  }
+  set cells {}
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    lappend cells [get_cells -of_objects $driver]
+  }
+  return $cells
+}
+
+proc ::scu::to_slvt {inst} {
+  set old [$inst getMaster]
+  if {![regsub {_ASAP7_75t_(L|R)$} [$old getName] {_ASAP7_75t_SL} name]} {
+    return NULL
+  }
+  set new [[ord::get_db] findMaster $name]
+  if {$new eq "NULL" || [$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight]} {
+    return NULL
+  }
+  $inst swapMaster $new
+  return $old
+}
+
+set slew_swaps 0
+set slew_put_back 0
+for {set round 1} {$round <= 3} {incr round} {
+  set violators [::scu::slew_violators]
+  puts "eco_vt: slew round $round, [llength $violators] pins over the limit"
+  if {[llength $violators] == 0} {
+    break
+  }
+  set candidates {}
+  foreach pin $violators {
+    foreach cell [::scu::driver_cells $pin] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+        if {[[$inst getMaster] isSequential]} {
+          continue
+        }
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+          foreach upstream [::scu::driver_cells [get_full_name $input]] {
+            lappend candidates [sta::sta_to_db_inst $upstream]
+          }
+        }
+      } else {
+        lappend candidates $inst
+      }
+    }
+  }
+  set changed {}
+  foreach inst [lsort -unique $candidates] {
+    if {$inst eq "NULL" || [lsearch -exact $barred $inst] >= 0} {
+      continue
+    }
+    set old [::scu::to_slvt $inst]
+    if {$old ne "NULL"} {
+      lappend changed [list $inst $old]
+    }
+  }
+  foreach entry $changed {
+    lassign $entry inst old
+    if {[::scu::hold_slack $inst] < $hold_margin} {
+      $inst swapMaster $old
+      lappend barred $inst
+      incr slew_put_back
+    } else {
+      incr slew_swaps
+    }
+  }
+  if {[llength $changed] == 0} {
+    break
+  }
+}
+puts "eco_vt: $slew_swaps slew swaps to SLVT, $slew_put_back put back on hold paths under $hold_margin ps"
+puts "eco_vt: [llength [::scu::slew_violators]] pins over the slew limit after the stage"
+::scu::vt_report "after slew repair"
+
+# ------------------------------------------------------------------------------
 # Footprint check
 # ------------------------------------------------------------------------------
 set swapped 0
