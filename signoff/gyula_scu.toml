@@ -9,14 +9,12 @@ design  = "design.json"
 # About 160,000 cells flat: every tool's time-out is stretched four times.
 patience = 4
 
-# The judged layout is run 08's with the threshold-swap ECO on it (run 08V3,
-# kept as the flow variant 'r08v'; run 08's own results are the variant
-# 'r08'), since the base variant is rebuilt by later runs. make signoff
-# judges the layout that it builds (-D layout=...); -D flow=DIR reads another
-# flow work folder.
+# The judged layout is the one make signoff builds: the base flow with the
+# threshold-swap ECO on it (variant 'ecovt', run 12V). -D layout=NAME judges
+# another variant and -D flow=DIR another flow work folder.
 [vars]
 flow   = "build/flow"
-layout = "r08v"
+layout = "ecovt"
 
 [files]
 synth = "$flow/results/asap7/gyula_scu/$layout/1_2_yosys.v"
