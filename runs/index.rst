@@ -3,8 +3,8 @@ Gyula-SCU run records
 ==========================================
 
 Each run of the flow that decided something is listed in the table below. Its
-record has the run's number in its title; runs 08L to 10 are in run 10's
-record. Figures are at the SS corner unless a record says otherwise.
+record has the run's number in its title; runs 08L to 11 and study 10R are
+in run 10's record. Figures are at the SS corner unless a record says otherwise.
 
 ==== ============ ================ ========== ======== ======= ========= ========= ============ ============ ===============
 Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC       Cells        Die (um2)    Cell area (um2)
@@ -38,6 +38,9 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 10V  2026-12-25   sign-off timing  +5.1       0        +2.2    0         2         163,834 (a)  72,028       31,224
 11   2026-12-25   global route     -24.22     -0.20    +15.0   0         n/a       155,475 (a)  72,028       30,344
 10R  2026-12-25   study            -0.6/-17.5 n/a      n/a     n/a       n/a       n/a          not recorded not recorded
+12   2026-12-25   global route     +0.14      0        +13.7   0         n/a       161,122 (a)  72,028       30,325
+12F  2026-12-25   finish           -17.84     -0.22    -3.7    0         0         161,122 (a)  72,028       30,325
+12V  2026-12-25   sign-off         +5.2       0        +3.9    0         0         161,122 (a)  72,028       30,325
 ==== ============ ================ ========== ======== ======= ========= ========= ============ ============ ===============
 
 (a) with the 5,922 tap cells; the earlier rows count cells without them.
@@ -89,10 +92,14 @@ it, judged by sign-off's slack and electrical groups; row 11 is the flow on
 HEAD's RTL at global route (see run 10's record). Row 10R compares run
 10's global-route estimate with its extraction endpoint by endpoint (the
 clock nets with the tree's non-default rule read 1.56 times their extracted
-capacitance; run 10's record, section 8).
+capacitance; run 10's record, section 8). Row 12 is the first ``make
+signoff`` from a clean checkout (HEAD's RTL, commit 87d0bae, threshold-swap
+ECO of 17abfa0) at global route, 12F its finish on the extraction (hold from
+the flow's chain-head view at FF) and 12V its threshold-swap ECO as signed
+off, the judged layout (run 12's record).
 
 ``runs/signoff.csv`` is written by a whole ``signoff run
-signoff/gyula_scu.toml -j 12 --record`` (run 08's layout, 2026-12-25, SIGNOFF
-OPEN; before it, by ``--only timing,size --record``); signoff's record
-check compares later runs with it (15 figures; excerpt
-``runs/excerpts/run08_signoff_whole_record.txt``).
+signoff/gyula_scu.toml -j 8 --record`` on run 12V (commit 0c452d7,
+2026-12-25, SIGNOFF PASS; excerpt ``runs/excerpts/run12v_signoff_record.txt``);
+signoff's record check compares later runs with its 15 figures. Before it,
+the file held run 08V3's figures.
