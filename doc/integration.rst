@@ -6,18 +6,22 @@ Gyula-SCU Integration Notes
 =========
 
 Gyula-SCU is delivered as one flat ASAP7 macro, ``gyula_scu``, placed once in
-each graphics cluster beside its rasterizer. The macro hand-off is run 08's
-routed and filled layout, kept in the flow's results as variant ``r08`` (RTL
-of commit f758e96, flow of commit ba33848). Every figure in these notes comes
-from that layout and names run 08.
+each graphics cluster beside its rasterizer. The macro hand-off is run 12V's
+routed and filled layout, kept in the flow's results as variant ``ecovt``
+(RTL and base flow of commit 87d0bae, threshold-swap ECO of commit 17abfa0 on
+the routed database). Every figure in these notes comes from that layout and
+names run 12V.
 
-Run 08 is not signed off. Its whole sign-off run ended SIGNOFF OPEN, with
-three checks open on their pending rows: slack (setup at SS misses by
-68.0 ps on 620 of 43,246 endpoints, hold in shift mode by 60.2 ps at SS on 8
-endpoints, and hold at FF by 0.8 ps on 3), electrical (slew over 320 ps on
-5,419 pins at SS, and one clock buffer with a fanout of 25) and routing (2
-violations at one spot on M5 beside ``ring_in_data[8]``). The views below
-describe the layout as it stands, so a later layout brings new views.
+Run 12V's whole sign-off passes its design checks. In the sign-off run of
+``make signoff`` every design check passed, among them setup and hold in
+both modes at every corner (setup +5.2 ps at SS, hold +3.9 ps at FF), slew,
+capacitance and fanout with no pin over its limit, and routing with no
+violation. That run ended SIGNOFF FAIL on bookkeeping alone, because it still
+held pending rows with nothing left under them and the views and recorded
+figures of the previous layout. The whole sign-off run with ``--record``
+that followed, on the same layout and the committed views of run 12V, ended
+SIGNOFF PASS with the same figures. The views below describe the layout as it stands, so a later
+layout brings new views.
 
 2. Outline and pins
 ===================
@@ -41,7 +45,7 @@ the notch.
 --------
 
 Every signal pin lies on the die edge of its interface, as a shape 0.024 um
-or 0.032 um wide and 0.24 um deep. The pins of run 08 are given by interface
+or 0.032 um wide and 0.24 um deep. The pins of run 12V are given by interface
 in the table below. Positions are measured along the edge from the die's
 lower left corner.
 
@@ -69,9 +73,9 @@ The supply pins are described in section 8.
 
 The block has two clocks, asynchronous to each other in functional mode. Each
 enters on the south edge and drives its own tree. The insertion delay of each
-tree at run 08 is given in the table below. It runs from the clock pin,
+tree at run 12V is given in the table below. It runs from the clock pin,
 driven by an ideal edge, to the clock pins of the registers and SRAMs, with
-the extracted parasitics of run 08 (``gyula_scu_ss_clocks.txt`` and
+the extracted parasitics of run 12V (``gyula_scu_ss_clocks.txt`` and
 ``gyula_scu_ff_clocks.txt`` of ``make views``). The earliest arrival carries
 the early derate of 0.95 and the latest the late derate of 1.05. The mean is
 taken midway between early and late, as sign-off counts it.
@@ -79,23 +83,26 @@ taken midway between early and late, as sign-off counts it.
 ========== ========== ======== ===== ============= ========= ==========
 Clock      Period     Corner   Pins  Earliest (ps) Mean (ps) Latest (ps)
 ========== ========== ======== ===== ============= ========= ==========
-core_clk   0.909 ns   SS       20301 356.9         418.3     524.5
-core_clk   0.909 ns   FF       20301 222.8         263.1     358.3
-ring_clk   4.0 ns     SS       853   93.6          107.6     120.6
-ring_clk   4.0 ns     FF       853   57.1          66.1      73.9
+core_clk   0.909 ns   SS       19927 304.9         373.9     469.1
+core_clk   0.909 ns   FF       19927 197.4         235.9     314.5
+ring_clk   4.0 ns     SS       853   92.4          106.4     122.2
+ring_clk   4.0 ns     FF       853   56.5          64.6      74.4
 ========== ========== ======== ===== ============= ========= ==========
 
 Both clocks run at 10 ns in shift mode. Sign-off drives each clock pin with a
 ``BUFx4_ASAP7_75t_R``, which adds its own delay to these figures. The mean
-``core_clk`` arrivals of run 08's sign-off were 442.5 ps at SS, 332.9 ps at TT and
-271.6 ps at FF, and its mean ``ring_clk`` arrivals 129.2, 93.7 and 74.3 ps.
+``core_clk`` arrivals of run 12V's sign-off were 398.7 ps at SS, 299.8 ps at
+TT and 244.6 ps at FF, and its mean ``ring_clk`` arrivals 123.4, 89.9 and
+71.4 ps.
 
 The ``core_clk`` tree has 23 clock gates. With the sign-off driver at SS,
-the 16,096 ungated registers arrive between 431.5 and 534.0 ps (late
-arrivals, mean 474.2 ps), and the mean of each gated group lies within
--29.8 and +11.2 ps of theirs. The latest leaves, up to 75 ps after their
-group's mean, feed plane slot 3 (``runs/excerpts/run08_final_arrivals.txt``,
-from ``scripts/report_clock_arrivals.tcl`` on run 08's ``6_final.odb``).
+the 15,722 ungated registers arrive between 393.2 and 495.5 ps (late
+arrivals, mean 430.3 ps), and the mean of each gated group lies between 42.9
+and 4.1 ps earlier than theirs. No leaf buffer's registers lie more than
+36.9 ps from their group's mean. The furthest are ungated ``core_clk``
+leaves, which arrive early (``scripts/report_clock_arrivals.tcl`` on run
+12V's ``6_final.odb`` with its SPEF, as summarized in
+``runs/r12_signoff.rst``; its output is not committed).
 
 The port budgets of section 6 count from the mean arrival at the block's
 registers. The top must therefore clock the neighbor's registers at the
@@ -134,8 +141,8 @@ section 2.2.
 
 The constraints bound each reset pin to one period of its clock up to the
 synchronizer's first stage and check no hold there. The timing models carry
-the matching setup arc alone, -356.4 ps at SS and -226.8 ps at FF for
-``core_rst_n``, and -51.6 ps and -36.9 ps for ``ring_rst_n`` (run 08).
+the matching setup arc alone, -309.6 ps at SS and -200.1 ps at FF for
+``core_rst_n``, and -49.6 ps and -34.6 ps for ``ring_rst_n`` (run 12V).
 
 5. Scan
 =======
@@ -143,25 +150,28 @@ the matching setup arc alone, -356.4 ps at SS and -226.8 ps at FF for
 The block is full scan with 16 chains. Chains 0 to 14 hold the ``core_clk``
 registers and chain 15 the ``ring_clk`` registers, so no chain crosses
 clocks. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The ASAP7 scan
-flop has only an inverted output, so a pattern leaves every chain inverted.
-The chains of run 08 are given in the table below, as traced and shifted by
-``scripts/scan_shift.sh`` on run 08's routed database
-(``runs/excerpts/run08_scan_shift.txt``).
+flop has only an inverted output, so whether a chain returns its pattern
+inverted depends on the inversions along it. The chains of run 12V are given
+in the table below, as traced and shifted by ``scripts/scan_shift.sh`` on
+run 12V's final database (``runs/excerpts/run12_make_signoff.txt``).
 
-========= ========= ================ ==========
+========= ========= ================ ============
 Chains    Clock     Length (flops)   Output
-========= ========= ================ ==========
-0 to 14   core_clk  1,353 each       inverted
+========= ========= ================ ============
+0 to 13   core_clk  1,328 each       not inverted
+14        core_clk  1,329            inverted
 15        ring_clk  853              inverted
-========= ========= ================ ==========
+========= ========= ================ ============
 
 In shift mode ``scan_en`` is 1, both clocks run at 10 ns, the resets are
 held high and the functional inputs low. ``scan_en`` also opens every clock
 gate through its test enable. Scan inputs and outputs have 3 ns of external
 delay on the shift clock of their chain. The shift simulation was zero-delay,
-so it shows the stitching and not the shift timing. Shift-mode hold is open
-at run 08: the worst endpoint, -60.2 ps at SS, runs from ``scan_in[3]``
-straight into the head of chain 3. In functional mode ``scan_in`` and
+so it shows the stitching and not the shift timing. Shift-mode hold is met
+at run 12V. Its worst endpoint, +23.5 ps at SS and +3.9 ps at FF, is a scan
+hop inside the clip unit (``clip/u_recip/remainder[2]`` to
+``clip/u_fma/sum_3[1]``), so the chain heads behind ``scan_in`` hold with
+more margin than that. In functional mode ``scan_in`` and
 ``scan_en`` are held at 0, and ``scan_out`` carries no data.
 
 6. Port timing
@@ -193,7 +203,7 @@ Ports                               Clock      Input delay Output delay
 
 The timing models give each port its arcs against the rising edge at the
 block's own clock pin, with the insertion delay inside the block included.
-The worst figures of each interface in the models of run 08 are given in the
+The worst figures of each interface in the models of run 12V are given in the
 table below. Setup and hold are the largest over the interface's bits and
 both data edges. A negative setup lets the data arrive after the clock edge
 at the pin. Clock to output is read at a load of 5 fF, as the range over the
@@ -203,16 +213,16 @@ interface's bits.
 Ports                       Setup   Hold    Setup   Hold    Clock to output     Clock to output
                             SS (ps) SS (ps) FF (ps) FF (ps) SS (ps)             FF (ps)
 =========================== ======= ======= ======= ======= =================== ===================
-vertex write inputs         -223.5  314.5   -175.7  217.7
-``vtx_ready``                                               740.4 to 744.4      427.9 to 429.0
-index stream inputs         -227.0  322.9   -174.1  224.6
-``idx_ready``,                                              654.5 to 751.9      386.3 to 421.9
+vertex write inputs         -151.8  260.2   -142.0  184.8
+``vtx_ready``                                               699.8 to 716.5      400.0 to 402.5
+index stream inputs         -183.5  284.7   -147.9  193.5
+``idx_ready``,                                              614.8 to 632.2      350.3 to 361.9
 ``idx_release``
-``rast_credit``             -254.9  300.4   -184.4  209.1
-``rast_valid``,                                             535.4 to 819.5      319.7 to 446.2
+``rast_credit``             -179.3  225.1   -142.7  169.1
+``rast_valid``,                                             501.4 to 703.7      299.7 to 402.7
 ``rast_data``
-ring inputs                 18.2    38.2    -5.0    34.5
-ring outputs                                                227.2 to 335.9      131.1 to 179.9
+ring inputs                 22.2    35.9    -0.9    33.0
+ring outputs                                                223.3 to 285.3      125.8 to 153.5
 =========================== ======= ======= ======= ======= =================== ===================
 
 The hold figures of the ``core_clk`` inputs are large because the block's
@@ -222,7 +232,7 @@ its registers are clocked at the block's mean, as section 3 requires.
 Some ports carry no arc in the functional models. ``scan_en`` and
 ``scan_in`` are held by case analysis, the 49 index bits 61:13 are not read,
 and ``rast_data[159:130]`` are tied to 0 (interface specification, sections
-5.1 and 6.1). ``scan_out`` carries clock-to-output arcs, 224.4 to 855.4 ps
+5.1 and 6.1). ``scan_out`` carries clock-to-output arcs, 273.3 to 747.1 ps
 at SS, which no functional budget uses.
 
 7. Rasterizer link
@@ -264,22 +274,22 @@ between straps of one net and ``VDD`` 3.2 um east of ``VSS``. There are 12
 to 266.23 um, and east of it they end at y = 133.19 um, below the notch. M8
 carries the block's own mesh and is obstructed in the abstract.
 
-The power and static IR drop of run 08, as its sign-off measured them, are
+The power and static IR drop of run 12V, as its sign-off measured them, are
 given in the table below. The IR analysis fed each rail at every one of its
 M9 pins and counted each 256x128 SRAM at 4 mW and each 64x256 SRAM at 3 mW.
 
 =============================== =============================================
-Figure                          Run 08
+Figure                          Run 12V
 =============================== =============================================
-power, TT, workload test        117.9 mW (macros 40.6 mW, leakage 0.97 mW)
-static drop on VDD              1.79 % (12.5 mV), limit 3 %
-static drop on VSS              1.54 % (10.8 mV), limit 3 %
+power, TT, workload test        115.1 mW (macros 40.6 mW, leakage 0.96 mW)
+static drop on VDD              1.52 % (10.6 mV), limit 3 %
+static drop on VSS              1.46 % (10.2 mV), limit 3 %
 =============================== =============================================
 
 Drops at successive levels add. The specification's limit is 3% per rail, and
-the block's own grid takes 1.79% of it on ``VDD`` and 1.54% on ``VSS`` from
+the block's own grid takes 1.52% of it on ``VDD`` and 1.46% on ``VSS`` from
 ideal supplies at its pins. The top's grid from the bumps to the block's M9
-pins must therefore stay within 1.21% on ``VDD`` and 1.46% on ``VSS``.
+pins must therefore stay within 1.48% on ``VDD`` and 1.54% on ``VSS``.
 
 9. Views
 ========
@@ -288,10 +298,10 @@ pins must therefore stay within 1.21% on ``VDD`` and 1.46% on ``VSS``.
 ------------
 
 ``make views`` builds the views from the layout that the sign-off
-configuration names (``VIEWS_LAYOUT``, ``r08`` as committed) into
-``build/views``. The checked abstract and timing models are also copied into
-``views/``, where they are committed. The views are listed in the table
-below.
+configuration names (``layout`` in its ``[vars]``, ``ecovt`` as committed)
+into ``build/views``. ``make views-commit`` also copies the checked abstract
+and timing models into ``views/``, where they are committed. The views of
+run 12V are listed in the table below.
 
 ======================== ========================================== ==========================================
 File                     View                                       Made by
@@ -302,10 +312,10 @@ File                     View                                       Made by
                                                                     rewritten from the die polygon
 ``gyula_scu_ss.lib``     timing model, SS, 0.63 V, 100 C            ``write_timing_model``, SS session
 ``gyula_scu_ff.lib``     timing model, FF, 0.77 V, 0 C              ``write_timing_model``, FF session
-``gyula_scu.v``          netlist, 166,822 cells, no fill, decap     ``write_verilog -remove_cells`` with every
-                         or tap cells                               master that has only supply pins
-``gyula_scu_physical.v`` netlist, 364,899 cells with 96,016 fill,   ``write_verilog -include_pwr_gnd``
-                         96,139 decap and 5,922 tap cells, supply
+``gyula_scu.v``          netlist, 155,200 cells with the 6 SRAMs,   ``write_verilog -remove_cells`` with every
+                         no fill, decap or tap cells                master that has only supply pins
+``gyula_scu_physical.v`` netlist, 352,258 cells with 91,770 fill,   ``write_verilog -include_pwr_gnd``
+                         99,366 decap and 5,922 tap cells, supply
                          connections included
 ``gyula_scu_ss.spef``,   extracted parasitics for each corner       copies of the flow's ``6_final.spef``
 ``gyula_scu_ff.spef``
@@ -329,7 +339,8 @@ extracted parasitics, sets ``::clock_tree_built`` so that the clocks
 propagate, and reads the functional constraints without their
 ``set_driving_cell`` line. ``write_timing_model`` would otherwise fold the
 driving cell into every arc and the clock pin's driver into the insertion
-delay (about 24 ps at SS), and a top adds its own drivers.
+delay (about 25 ps at SS in run 12V, the difference between the sign-off
+mean of section 3 and the model's), and a top adds its own drivers.
 
 The models come out of ``write_timing_model`` with the following properties,
 which a top must allow for:
@@ -347,7 +358,7 @@ which a top must allow for:
 standard cells' name (``PVT_0P63V_100C``, ``PVT_0P77V_0C``) with a voltage
 map, writes ``VDD`` and ``VSS`` as supply pins where the tool wrote them as
 inputs, and sets the area to the notched die's 54,020.9 um2 in place of the
-cells' 31,144.9 um2.
+cells' 29,959.8 um2 (run 12V).
 
 9.3 Checks
 ----------
@@ -375,9 +386,11 @@ seen to fail on a bad input.
   compares their pin counts. It is first run on a good case, which passes,
   and on an abstract without a pin, which fails.
 
-The last ``make views`` took 223 s: 22 s for the layout session, then the SS
-and FF sessions side by side (189 s and 197 s, one thread and 2.9 GB each).
-It wrote the abstract and both models byte for byte as the run before it.
+The last build of the views from run 12V (``scripts/views.sh`` with
+``VIEWS_COMMIT=1``) took 151 s: 16 s for the layout session, then the SS and
+FF sessions side by side (130 s and 133 s, one thread and 2.7 GB each). It
+wrote the abstract and both models byte for byte as the build in run 12's
+``make signoff``, whose checksums that run's sign-off report lists.
 
 10. Estimates
 =============
@@ -393,7 +406,7 @@ models only through the load of their 6 clock pins on the ``core_clk`` tree,
 taken from the typical view at both corners, so the insertion delays of
 section 3 carry that estimate.
 
-Among the run 08 figures in these notes, the IR drop and the power rest on
+Among the run 12V figures in these notes, the IR drop and the power rest on
 the SRAM powers of the specification, and the block's internal slack at the
 SRAM pins on their typical arcs, so all three are estimates.
 
@@ -407,8 +420,7 @@ The following were not made or not run for these notes:
   flat timing of the block.
 * The abstract has no antenna figures. ``write_abstract_lef`` writes none,
   and the kit has no antenna rules.
-* The GDS, the netlists and the SPEF are copies or direct writes of run 08's
-  database. They were not checked again beyond run 08's sign-off (LVS and
+* The GDS, the netlists and the SPEF are copies or direct writes of run 12V's
+  database. They were not checked again beyond run 12V's sign-off (LVS and
   equivalence passed there), and the netlist with physical cells was read by
   no other tool.
-* The open sign-off items of section 1 stand in these views.
