@@ -651,7 +651,7 @@ crossed by M5 straps at a 2.7 um pitch that meet the M6 straps. The vias
 between M6 and M7 and between M8 and M9 are given a cut pitch of 0.078 and
 0.114 um, since the default arrays break the cut spacing rules. The static
 IR-drop budget is 3% per rail; with ideal supplies on the M9 pins, the
-sign-off run of run 08V3 reads 1.79% on VDD and 1.54% on VSS at TT, an
+sign-off run of run 12V reads 1.52% on VDD and 1.46% on VSS at TT, an
 estimate because the SRAM views are typical only.
 
 14. Implementation margins
@@ -683,4 +683,7 @@ Threshold-swap ECO, setup      5 ps       repair on the layout's own extraction,
                                           sign-off reproduced within 0.02 ps (run 08V3)
 Threshold-swap ECO, hold guard 3 ps       a swapped cell on a hold path with less slack
                                           at its output is put back
+Threshold-swap ECO, slew       none       drivers of pins over Liberty's 320 ps go to
+                                          SLVT on the extraction that sign-off reads;
+                                          run 12V's worst pin then stood at 319.6 ps
 ============================== ========== ===============================================
