@@ -133,9 +133,6 @@ Every figure is from run 12V and make signoff's sign-off run on it (signoff
   first read after a new configuration one cycle earlier; the interface
   specification gives no exact cycle for it, so no port-level test can see
   it until one is specified.
-- CI took 31 minutes on 3 threads here (flow through global placement,
-  signoff `--early`, function, coverage and mutants side by side) and 16
-  minutes on the CI machine, against an aim of 20.
 - Scan shift simulation is zero-delay; shift timing is left to sign-off's
   shift mode.
 
@@ -174,8 +171,9 @@ its own work folder (`build/ci/flow`); `signoff run --early` on that
 database; the floorplan and scan check on a legalized copy; the fanout and
 Vt-mix checks, the scan shift simulation's self-test, the four-state reset
 simulation and the stage-minutes script, each also once on a bad input that
-must fail. It prints `N passed, N failed` last. With an empty HOME on 3
-threads it took 31 minutes (14 passed), against an aim of 20.
+must fail. It prints `N passed, N failed` last. With an empty HOME it took
+15 min 26 s at `NUM_CORES=8` on this machine (14 passed, commit `99765f3`),
+31 minutes at 3 threads, and 16 minutes on the CI machine; the aim is 20.
 
 `make signoff` rebuilds from a clean checkout: the base flow to GDS
 (`NUM_CORES=8`, detailed route `ROUTE_CORES=12`; each count is pinned since
