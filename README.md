@@ -50,9 +50,14 @@ from run 12V (identical to make signoff's own), and the whole sign-off run
 with `--record` on it is the verdict above; `runs/signoff.csv` holds its
 figures.
 
+A `signoff run --release` on the same layout in the working copy at commit
+`1f86f6d` also ended **SIGNOFF PASS** (30 groups, record 17 of 17 within 2%
+of the recorded figures; `runs/excerpts/run12v_signoff_release_preview.txt`).
+
 **Not yet released.** Release 1.0 needs one more `make signoff` from a clean
 checkout of the commit that holds these records, placed where the lock is,
-compared with this README; it has not been run (about 4 hours).
+compared with this README, and `signoff run --release` on it; that run has
+not been made (about 4 hours).
 
 The frozen outline: bounding box 268.38 x 268.38 um (72,027.8 um2, the
 locked goal is 72,028), notched die 54,020.9 um2, notched core 51,720.7
