@@ -6,22 +6,22 @@ Gyula-SCU Integration Notes
 =========
 
 Gyula-SCU is delivered as one flat ASAP7 macro, ``gyula_scu``, placed once in
-each graphics cluster beside its rasterizer. The macro hand-off is run 12V's
-routed and filled layout, kept in the flow's results as variant ``ecovt``
-(RTL and base flow of commit 87d0bae, threshold-swap ECO of commit 17abfa0 on
-the routed database). Every figure in these notes comes from that layout and
-names run 12V.
+each graphics cluster beside its rasterizer. The macro hand-off is release
+1.0: the routed and filled layout of release run 13, ``make signoff`` from a
+clean checkout of commit 7c26103, kept in the flow's results as variant
+``ecovt``. That layout is run 12V's rebuilt exactly (RTL and base flow of
+commit 87d0bae, threshold-swap ECO of commit 17abfa0 on the routed
+database; nothing that the flow reads changed after 17abfa0): its DEF,
+netlist and views are byte for byte run 12V's. The figures in these notes
+were read from run 12V's views and sign-off and hold for run 13 unchanged;
+they name run 12V.
 
-Run 12V's whole sign-off passes its design checks. In the sign-off run of
-``make signoff`` every design check passed, among them setup and hold in
-both modes at every corner (setup +5.2 ps at SS, hold +3.9 ps at FF), slew,
-capacitance and fanout with no pin over its limit, and routing with no
-violation. That run ended SIGNOFF FAIL on bookkeeping alone, because it still
-held pending rows with nothing left under them and the views and recorded
-figures of the previous layout. The whole sign-off run with ``--record``
-that followed, on the same layout and the committed views of run 12V, ended
-SIGNOFF PASS with the same figures. The views below describe the layout as it stands, so a later
-layout brings new views.
+Run 13's sign-off ended SIGNOFF PASS, with every design check passing,
+among them setup and hold in both modes at every corner (setup +5.2 ps at
+SS, hold +3.9 ps at FF), slew, capacitance and fanout with no pin over its
+limit, and routing with no violation; the views that it rebuilt equal the
+committed ones. The views below describe this layout, so a later layout
+brings new views.
 
 2. Outline and pins
 ===================
@@ -417,7 +417,9 @@ The following were not made or not run for these notes:
 
 * No shift-mode or TT timing model, and no CCS model.
 * The views were not used in a top, and the models were not compared with
-  flat timing of the block.
+  flat timing of the block. A top that times the block flat may read hold
+  inside it a few picoseconds worse than the block alone, against the
+  block's +3.9 ps at FF; the top should leave that margin or check it.
 * The abstract has no antenna figures. ``write_abstract_lef`` writes none,
   and the kit has no antenna rules.
 * The GDS, the netlists and the SPEF are copies or direct writes of run 12V's

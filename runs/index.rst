@@ -4,7 +4,8 @@ Gyula-SCU run records
 
 Each run of the flow that decided something is listed in the table below. Its
 record has the run's number in its title; runs 08L to 11 and study 10R are
-in run 10's record. Figures are at the SS corner unless a record says otherwise.
+in run 10's record. Run 13 is the release run, a clean ``make signoff`` that
+rebuilt run 12V's layout. Figures are at the SS corner unless a record says otherwise.
 
 ==== ============ ================ ========== ======== ======= ========= ========= ============ ============ ===============
 Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC       Cells        Die (um2)    Cell area (um2)
@@ -41,6 +42,7 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 12   2026-12-25   global route     +0.14      0        +13.7   0         n/a       161,122 (a)  72,028       30,325
 12F  2026-12-25   finish           -17.84     -0.22    -3.7    0         0         161,122 (a)  72,028       30,325
 12V  2026-12-25   sign-off         +5.2       0        +3.9    0         0         161,122 (a)  72,028       30,325
+13   2026-12-26   release sign-off +5.2       0        +3.9    0         0         161,122 (a)  72,028       30,325
 ==== ============ ================ ========== ======== ======= ========= ========= ============ ============ ===============
 
 (a) with the 5,922 tap cells; the earlier rows count cells without them.

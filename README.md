@@ -10,9 +10,10 @@ beats. It is hardened as one flat ASAP7 macro, `gyula_scu`, for 1.1 GHz at
 SS, 0.63 V, 100 C, on a notched outline with six SRAMs, full scan and two
 clocks.
 
-![Placement by unit, run 12V](runs/images/run12v_units.png)
+![Placement by unit, run 12V as rebuilt by release run 13](runs/images/run12v_units.png)
 
-*Run 12V (variant `ecovt`), final placement shaded by unit, drawn by
+*Run 12V (variant `ecovt`), which release run 13 rebuilt unchanged; final
+placement shaded by unit, drawn by
 `scripts/layout_shapes.tcl` and `scripts/layout_picture.py`. The notch is
 hatched; pins are marked on the west (vertex, index), south (ring, clocks,
 resets, scan) and notch (rasterizer) edges.*
@@ -28,36 +29,33 @@ resets, scan) and notch (rasterizer) edges.*
 
 ## Status
 
-**SIGNOFF PASS** for `gyula_scu` on run 12V: `signoff run
-signoff/gyula_scu.toml -j 8 --record` at commit `0c452d7` (signoff 1.6d,
-2026-12-25; 29 groups passed, not applicable: frozen, antenna, levels,
-faults, and record, which it wrote; `runs/excerpts/run12v_signoff_record.txt`).
-The project's own checks (latency and throughput in the bench, fanout, Vt
-mix, floorplan and utilization, scan shift, four-state reset) pass on the
-same layout in run 12's `make signoff`.
+**Release 1.0, SIGNOFF PASS** for `gyula_scu`, from run 13: `make signoff`
+from a clean checkout of commit `7c26103`, placed beside the specification's
+lock with an empty build folder, ran in 3 h 48 min on this machine
+(2026-12-25 22:05 to 2026-12-26 01:53 UTC) and ended `make signoff: every
+step passed`. Its sign-off run ended SIGNOFF PASS (signoff 1.6d, 30 groups
+passed, lock, rebuilt and record among them; not applicable: frozen,
+antenna, levels, faults), and the project's own checks (fanout, Vt mix,
+floorplan and utilization, scan shift, four-state reset) passed on its
+layout (`runs/r13_release.rst`, `runs/excerpts/run13_make_signoff.txt`).
+`signoff run signoff/gyula_scu.toml -j 8 --release` on run 13's build, in
+the same checkout, then ended **SIGNOFF PASS** (30 groups passed, record 17
+of 17; not applicable: frozen, antenna, levels, faults; 2026-12-26 01:55 to
+02:31 UTC;
+`runs/excerpts/run13_signoff_release.txt`).
 
-The judged layout is run 12V (flow variant `ecovt`): the RTL as merged in
-commit `56eacfe` (unchanged since) through the whole flow with the flow
-fixes of the closure runs, and the threshold-swap ECO on its routed
-database. It was built by the first `make signoff` run
-in one piece, from a clean checkout of commit `87d0bae` (fast-forwarded to
-`17abfa0` during the detailed route, a change to the ECO stage only), in 3 h
-52 min on this machine (runs/r12_signoff.rst). That run's own sign-off
-failed only on bookkeeping: three pending rows with nothing left under
-them, the views committed from the previous layout and the figures recorded
-from it. Commit `0c452d7` removed the rows and committed the views rebuilt
-from run 12V (identical to make signoff's own), and the whole sign-off run
-with `--record` on it is the verdict above; `runs/signoff.csv` holds its
-figures.
+Release 1.0 is the commit tagged `v1.0`. It adds to `7c26103` only this
+README, run records under `runs/` (the recorded figures, `runs/signoff.csv`,
+unchanged) and the integration notes; the flow reads none of them.
 
-A `signoff run --release` on the same layout in the working copy at commit
-`1f86f6d` also ended **SIGNOFF PASS** (30 groups, record 17 of 17 within 2%
-of the recorded figures; `runs/excerpts/run12v_signoff_release_preview.txt`).
-
-**Not yet released.** Release 1.0 needs one more `make signoff` from a clean
-checkout of the commit that holds these records, placed where the lock is,
-compared with this README, and `signoff run --release` on it; that run has
-not been made (about 4 hours).
+The released layout is run 12V's (flow variant `ecovt`): commit `7c26103`
+changes nothing that the flow reads since run 12 (`17abfa0`), and run 13
+rebuilt it exactly. Its DEF, netlist and views are byte for byte run 12V's,
+its SPEF differs only in the date line and its GDS only in date records.
+The RTL is as merged in commit `56eacfe`. Run 12 (`runs/r12_signoff.rst`)
+made the layout first and closed the last violations; its own sign-off
+failed on bookkeeping (stale pending rows, views and recorded figures),
+which commit `0c452d7` renewed.
 
 The frozen outline: bounding box 268.38 x 268.38 um (72,027.8 um2, the
 locked goal is 72,028), notched die 54,020.9 um2, notched core 51,720.7
@@ -65,9 +63,11 @@ um2.
 
 ## Targets and results
 
-Every figure is from run 12V and make signoff's sign-off run on it (signoff
-1.6d, 2026-12-25; `runs/excerpts/run12_make_signoff.txt` and
-`runs/excerpts/run12v_signoff_items.txt`) unless the row says otherwise.
+Every figure is from release run 13 and the sign-off run of its `make
+signoff` (signoff 1.6d, commit `7c26103`, 2026-12-26;
+`runs/excerpts/run13_make_signoff.txt` and, item by item,
+`runs/excerpts/run13_signoff_items.txt`) unless the row says otherwise.
+Each equals run 12V's figure, since the layout is the same.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -79,29 +79,29 @@ Every figure is from run 12V and make signoff's sign-off run on it (signoff
 | Port budgets | input and output delays of the interface specification | every port path met: output setup +110.2 ps and output hold +40.0 ps worst (func); port skew 31.0 ps against 45.5 | sign-off run |
 | Sustained throughput | at most 4 cycles per triangle | 4 | sign-off run, bench |
 | Unclipped latency | constant, at most 64 cycles | 62 for every unclipped primitive | sign-off run, bench |
-| Register fanout after placement | at most 24 sinks | 20 (`scripts/check_fanout.tcl`); sign-off: 24 at most on any pin | run 12V, `6_final.odb` |
-| SLVT share | at most 32% of cells | 0.5% (719 of 155,194) | run 12V, `scripts/check_vt_mix.tcl` |
-| Utilization, notched core | 54% at start | 54% planned; 58.6% final (fill and decap left out) | `flow/config.mk`; run 12V, `scripts/check_floorplan.tcl` |
+| Register fanout after placement | at most 24 sinks | 20 (`scripts/check_fanout.tcl`); sign-off: 24 at most on any pin | run 13, `6_final.odb` |
+| SLVT share | at most 32% of cells | 0.5% (719 of 155,194) | run 13, `scripts/check_vt_mix.tcl` |
+| Utilization, notched core | 54% at start | 54% planned; 58.6% final (fill and decap left out) | `flow/config.mk`; run 13, `scripts/check_floorplan.tcl` |
 | Static IR drop | at most 3% per rail | VDD 1.52%, VSS 1.46% (estimate: typical-only SRAM views, ideal supplies on the M9 pins) | sign-off run, ir |
 | Layers | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7; grid on M1, M2 and M5 to M9, supply pins on M9 | `scripts/check_floorplan.tcl`, sign-off grid |
 | Slew | Liberty's 320 ps | 0 pins over; worst 319.6 ps at SS | sign-off run |
 | Clock pin slew | 60 ps at TT | 54.2 ps | sign-off run, clocks |
-| Routing | no violation | 0; DRC and LVS pass | run 12 route; sign-off run |
-| Cells | about 52,000 planned | 155,194 placed without taps (161,122 with taps and SRAMs); 135,087 synthesized | run 12V |
+| Routing | no violation | 0 (53,142, 8,515, 6,581, 239, 4, 0 by iteration); DRC and LVS pass | run 13 route; sign-off run |
+| Cells | about 52,000 planned | 155,194 placed without taps (161,122 with taps and SRAMs); 135,087 synthesized | run 13 (layout of run 12V) |
 | Power | from the bench's sustained workload | 115.1 mW at TT (estimate: typical-only SRAM views, activity without cell delays) | sign-off run, power |
 | Die area | at most 72,028 um2 (frozen outline) | 72,027.8 um2 bounding box | sign-off run, goals |
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.26% / 98.79%; 96.7% and 95% | sign-off run |
 | Gate-level bench, equivalence, crossings, DRC, LVS | pass | pass (24 of 24 gate-level runs) | sign-off run |
-| Four-state reset, scan shift | no unknown control output; every chain returns its pattern | pass; 16 of 16 chains | `scripts/reset4.sh`; `scripts/scan_shift.sh` on run 12V |
-| make signoff run time | within 6 hours | 3 h 52 min (base flow 2 h 57 min, detailed route 66.5 min at 48.9 GB peak) | run 12 |
+| Four-state reset, scan shift | no unknown control output; every chain returns its pattern | pass; 16 of 16 chains | `scripts/reset4.sh`; `scripts/scan_shift.sh` on run 13 |
+| make signoff run time | within 6 hours | 3 h 48 min (base flow 2 h 52 min, detailed route 69.2 min at 48.9 GB peak); run 12: 3 h 52 min | run 13 |
 
 ## Open items
 
-- Release 1.0 has not been made: it needs a clean `make signoff` of the
-  commit that holds run 12V's records (see Status).
 - Margins are thin: setup +5.2 ps at SS, hold +3.9 ps at FF, worst slew 0.4
   ps under its limit. The threshold-swap ECO's setup margin (5 ps) and hold
-  guard (3 ps) set the first two.
+  guard (3 ps) set the first two. A top that times the block flat, rather
+  than through its models, may read hold inside the block a few picoseconds
+  worse than the block alone; that comparison was not run.
 - Estimate against extraction: run 12's calibrated estimate read +0.14 ps at
   global route and the extraction -17.84 ps (run 10: -0.65 and -17.5); the
   target of about 10 ps is not met. Endpoint by endpoint (study 10R, on run
@@ -122,7 +122,7 @@ Every figure is from run 12V and make signoff's sign-off run on it (signoff
 - No lockup latch where a chain crosses between clock groups: the grouped
   scan order cut the crossings' hold buffers, and hold is met at sign-off,
   but the latches were not built.
-- Detailed routing peaked at 48.9 GB (run 12, 12 threads; 36 GB at 4 threads
+- Detailed routing peaked at 48.9 GB (runs 12 and 13, 12 threads; 36 GB at 4 threads
   in run 08K); the machine needs a swap file (40 GB served). The block has
   about 155,000 cells against the planned 52,000 (the floating-point units);
   that is what holds the router's memory.
@@ -187,11 +187,12 @@ the results depend on it), the threshold-swap ECO on its routed database
 eco_vt`, variant `ecovt`), the views, the whole sign-off on that layout,
 then every own check (fanout, Vt mix, floorplan and utilization, scan shift
 through all 16 chains, the four-state reset simulation) and the minutes of
-each flow stage. It fails at the end if any step failed. Run 12 took 3 h 52
-min on this machine (15 cores); detailed routing peaked at 48.9 GB, so a
-48 GB machine needs a swap file (40 GB served). The checkout must sit
-beside the specification's lock (the sign-off's lock check reads it there;
-run 12's clone did not, and that check was not applicable).
+each flow stage. It fails at the end if any step failed. Release run 13
+took 3 h 48 min on this machine (15 cores) and run 12 3 h 52 min; detailed
+routing peaked at 48.9 GB, so a 48 GB machine needs a swap file (40 GB
+served). The checkout must sit beside the specification's lock (the
+sign-off's lock check reads it there; run 13's did, run 12's clone did not,
+and there that check was not applicable).
 
 Other targets: `make bench`, `make mutants`, `make synth`, `make place`,
 `make route`, `make final`, `make eco_vt`, `make early`, `make reset4`,
