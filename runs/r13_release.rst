@@ -91,6 +91,12 @@ build/signoff-release`` on run 13's build, in the same clone, from 01:55 to
 record 17 of 17 with the same figures; not applicable: frozen, antenna,
 levels, faults). Its whole log is ``runs/excerpts/run13_signoff_release.txt``.
 
+The clone was then fast-forwarded to the commit tagged ``v1.0``
+(``7713d3a``: README, run records and integration notes only), and
+``signoff run --release --out build/signoff-release-v1.0`` on the same build
+ran again from 02:32 to 03:09 UTC: **SIGNOFF PASS**, 30 groups, the same
+figures line (``runs/excerpts/run13_signoff_release_v1.0.txt``).
+
 What it decided
 ===============
 

@@ -44,9 +44,14 @@ of 17; not applicable: frozen, antenna, levels, faults; 2026-12-26 01:55 to
 02:31 UTC;
 `runs/excerpts/run13_signoff_release.txt`).
 
-Release 1.0 is the commit tagged `v1.0`. It adds to `7c26103` only this
-README, run records under `runs/` (the recorded figures, `runs/signoff.csv`,
-unchanged) and the integration notes; the flow reads none of them.
+Release 1.0 is the commit tagged `v1.0` (`7713d3a`). It adds to `7c26103`
+only this README, run records under `runs/` (the recorded figures,
+`runs/signoff.csv`, unchanged) and the integration notes; the flow reads
+none of them. `signoff run --release` in the same checkout at the tagged
+commit itself, on run 13's build, also ended **SIGNOFF PASS** (30 groups,
+the same figures; 2026-12-26 02:32 to 03:09 UTC;
+`runs/excerpts/run13_signoff_release_v1.0.txt`). The commits after the tag
+add records only.
 
 The released layout is run 12V's (flow variant `ecovt`): commit `7c26103`
 changes nothing that the flow reads since run 12 (`17abfa0`), and run 13
