@@ -374,6 +374,8 @@ module scu_clip
 
   scu_fp_fma u_fma (
     .clk (clk),
+    .test_en (1'b0),
+    .load ('1),
     .a   (fma_a),
     .b   (fma_b),
     .c   (fma_c),

@@ -110,12 +110,16 @@ module scu_divide
 
   scu_fp_recip u_recip (
     .clk (clk),
+    .test_en (1'b0),
+    .load ('1),
     .a   (lane.w),
     .y   (w_recip)
   );
 
   scu_fp_mul u_mul_x (
     .clk (clk),
+    .test_en (1'b0),
+    .load ('1),
     .a   (position[PROJ_AT].x),
     .b   (w_recip),
     .y   (x_clip)
@@ -123,6 +127,8 @@ module scu_divide
 
   scu_fp_mul u_mul_y (
     .clk (clk),
+    .test_en (1'b0),
+    .load ('1),
     .a   (position[PROJ_AT].y),
     .b   (w_recip),
     .y   (y_clip)
@@ -130,6 +136,8 @@ module scu_divide
 
   scu_fp_mul u_mul_z (
     .clk (clk),
+    .test_en (1'b0),
+    .load ('1),
     .a   (position[PROJ_AT].z),
     .b   (w_recip),
     .y   (z_clip)
@@ -137,6 +145,8 @@ module scu_divide
 
   scu_fp_fma u_fma_x (
     .clk (clk),
+    .test_en (1'b0),
+    .load ('1),
     .a   (x_clip),
     .b   (cfg_q.vp_xscale),
     .c   (cfg_q.vp_xoff),
@@ -145,6 +155,8 @@ module scu_divide
 
   scu_fp_fma u_fma_y (
     .clk (clk),
+    .test_en (1'b0),
+    .load ('1),
     .a   (y_clip),
     .b   (cfg_q.vp_yscale),
     .c   (cfg_q.vp_yoff),
@@ -153,6 +165,8 @@ module scu_divide
 
   scu_fp_fma u_fma_z (
     .clk (clk),
+    .test_en (1'b0),
+    .load ('1),
     .a   (z_clip),
     .b   (cfg_q.z_scale),
     .c   (cfg_q.z_off),

@@ -430,30 +430,40 @@ module scu_edge
   // --------------------------------------------------------------------------
   scu_fp_cvt #(.WIDTH(25), .SCALE(8)) u_cvt_dx1 (
     .clk (clk),
+    .test_en (scan_en),
+    .load ('1),
     .n   (s3_dx1),
     .y   (out_plane.dx1)
   );
 
   scu_fp_cvt #(.WIDTH(25), .SCALE(8)) u_cvt_dy1 (
     .clk (clk),
+    .test_en (scan_en),
+    .load ('1),
     .n   (s3_dy1),
     .y   (out_plane.dy1)
   );
 
   scu_fp_cvt #(.WIDTH(25), .SCALE(8)) u_cvt_dx2 (
     .clk (clk),
+    .test_en (scan_en),
+    .load ('1),
     .n   (s3_dx2),
     .y   (out_plane.dx2)
   );
 
   scu_fp_cvt #(.WIDTH(25), .SCALE(8)) u_cvt_dy2 (
     .clk (clk),
+    .test_en (scan_en),
+    .load ('1),
     .n   (s3_dy2),
     .y   (out_plane.dy2)
   );
 
   scu_fp_cvt #(.WIDTH(51), .SCALE(16)) u_cvt_area (
     .clk (clk),
+    .test_en (scan_en),
+    .load ('1),
     .n   (s3_plane_area),
     .y   (out_plane.area)
   );

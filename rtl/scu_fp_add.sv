@@ -5,6 +5,8 @@
 
 module scu_fp_add (
   input  logic        clk,
+  input  logic        test_en,
+  input  logic [4:0]  load,
   input  logic [31:0] a,
   input  logic [31:0] b,
   output logic [31:0] y
@@ -33,6 +35,22 @@ module scu_fp_add (
     end
     return count[0];
   endfunction
+
+  // --------------------------------------------------------------------------
+  // Stage clocks
+  // --------------------------------------------------------------------------
+  // Stage k loads only in a cycle in which load[k-1] marks a valid
+  // operation at its input, and holds otherwise.
+  logic [5:1] stage_clk;
+
+  for (genvar k = 1; k <= 5; k++) begin : g_stage_gate
+    scu_clock_gate stage_gate (
+      .clk     (clk),
+      .en      (load[k-1]),
+      .test_en (test_en),
+      .gclk    (stage_clk[k])
+    );
+  end
 
   // --------------------------------------------------------------------------
   // Stage 1: unpack, order by magnitude, exponent difference
@@ -100,7 +118,7 @@ module scu_fp_add (
   logic        special_inf_2;
   logic        special_sign_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     mant_large_2   <= mant_large;
     mant_small_2   <= mant_small;
     shift_amount_2 <= shift_amount;
@@ -133,7 +151,7 @@ module scu_fp_add (
   logic              special_inf_3;
   logic              special_sign_3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     large_3        <= {1'b0, mant_large_2, 3'd0};
     small_3        <= small_window;
     exponent_3     <= exponent_2;
@@ -162,7 +180,7 @@ module scu_fp_add (
   logic              special_inf_4;
   logic              special_sign_4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     total_4        <= total;
     exponent_4     <= exponent_3;
     sign_4         <= sign_3;
@@ -194,7 +212,7 @@ module scu_fp_add (
   logic              special_inf_5;
   logic              special_sign_5;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     normal_5       <= normal;
     exponent_5     <= exponent_normal;
     sign_5         <= sign_4;
@@ -243,7 +261,7 @@ module scu_fp_add (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     y <= result;
   end
 

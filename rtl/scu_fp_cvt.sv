@@ -8,6 +8,8 @@ module scu_fp_cvt #(
   parameter int SCALE = 8
 ) (
   input  logic             clk,
+  input  logic             test_en,
+  input  logic [1:0]       load,
   input  logic [WIDTH-1:0] n,
   output logic [31:0]      y
 );
@@ -37,6 +39,22 @@ module scu_fp_cvt #(
   endfunction
 
   // --------------------------------------------------------------------------
+  // Stage clocks
+  // --------------------------------------------------------------------------
+  // Stage k loads only in a cycle in which load[k-1] marks a valid
+  // operation at its input, and holds otherwise.
+  logic [2:1] stage_clk;
+
+  for (genvar k = 1; k <= 2; k++) begin : g_stage_gate
+    scu_clock_gate stage_gate (
+      .clk     (clk),
+      .en      (load[k-1]),
+      .test_en (test_en),
+      .gclk    (stage_clk[k])
+    );
+  end
+
+  // --------------------------------------------------------------------------
   // Stage 1: magnitude and leading zeros
   // --------------------------------------------------------------------------
   logic             sign;
@@ -60,7 +78,7 @@ module scu_fp_cvt #(
   logic [5:0]       zeros_2;
   logic             sign_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     magnitude_2 <= magnitude;
     zeros_2     <= zeros;
     sign_2      <= sign;
@@ -106,7 +124,7 @@ module scu_fp_cvt #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     y <= result;
   end
 

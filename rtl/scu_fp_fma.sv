@@ -5,6 +5,8 @@
 
 module scu_fp_fma (
   input  logic        clk,
+  input  logic        test_en,
+  input  logic [4:0]  load,
   input  logic [31:0] a,
   input  logic [31:0] b,
   input  logic [31:0] c,
@@ -50,6 +52,22 @@ module scu_fp_fma (
     end
     return count[0];
   endfunction
+
+  // --------------------------------------------------------------------------
+  // Stage clocks
+  // --------------------------------------------------------------------------
+  // Stage k loads only in a cycle in which load[k-1] marks a valid
+  // operation at its input, and holds otherwise.
+  logic [5:1] stage_clk;
+
+  for (genvar k = 1; k <= 5; k++) begin : g_stage_gate
+    scu_clock_gate stage_gate (
+      .clk     (clk),
+      .en      (load[k-1]),
+      .test_en (test_en),
+      .gclk    (stage_clk[k])
+    );
+  end
 
   // --------------------------------------------------------------------------
   // Stage 1: unpack, exponents, Booth rows, two carry-save levels
@@ -212,7 +230,7 @@ module scu_fp_fma (
   logic              special_inf_2;
   logic              special_sign_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     for (int r = 0; r < 6; r++)
       rows_2[r]       <= level2[r] & ~BIAS_SET[r] & {WINDOW{~zero_product}};
     nonzero_product_2 <= ~zero_product;
@@ -276,7 +294,7 @@ module scu_fp_fma (
   logic              special_inf_3;
   logic              special_sign_3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     sum_3           <= csa_sum(product_sum, product_carry, addend_window);
     carry_3         <= csa_carry(product_sum, product_carry, addend_window);
     exponent_base_3 <= exponent_base_2;
@@ -344,7 +362,7 @@ module scu_fp_fma (
   logic        special_inf_4;
   logic        special_sign_4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     magnitude_4     <= magnitude;
     exponent_base_4 <= exponent_base_3;
     sign_4          <= sign_product_3 ^ negative;
@@ -382,7 +400,7 @@ module scu_fp_fma (
   logic        special_inf_5;
   logic        special_sign_5;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     normal_5        <= normal;
     zeros_5         <= zeros;
     exponent_base_5 <= exponent_base_4;
@@ -434,7 +452,7 @@ module scu_fp_fma (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     y <= result;
   end
 

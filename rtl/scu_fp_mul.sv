@@ -5,6 +5,8 @@
 
 module scu_fp_mul (
   input  logic        clk,
+  input  logic        test_en,
+  input  logic [2:0]  load,
   input  logic [31:0] a,
   input  logic [31:0] b,
   output logic [31:0] y
@@ -29,6 +31,22 @@ module scu_fp_mul (
     return {(first[WIDTH-2:0] & second[WIDTH-2:0]) | (first[WIDTH-2:0] & third[WIDTH-2:0])
             | (second[WIDTH-2:0] & third[WIDTH-2:0]), 1'b0};
   endfunction
+
+  // --------------------------------------------------------------------------
+  // Stage clocks
+  // --------------------------------------------------------------------------
+  // Stage k loads only in a cycle in which load[k-1] marks a valid
+  // operation at its input, and holds otherwise.
+  logic [3:1] stage_clk;
+
+  for (genvar k = 1; k <= 3; k++) begin : g_stage_gate
+    scu_clock_gate stage_gate (
+      .clk     (clk),
+      .en      (load[k-1]),
+      .test_en (test_en),
+      .gclk    (stage_clk[k])
+    );
+  end
 
   // --------------------------------------------------------------------------
   // Stage 1: unpack, exponent, Booth rows, four carry-save levels
@@ -142,7 +160,7 @@ module scu_fp_mul (
   logic             special_nan_2;
   logic             special_inf_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     rows_2          <= level4;
     exponent_base_2 <= exponent_base;
     sign_2          <= sign_product;
@@ -180,7 +198,7 @@ module scu_fp_mul (
   logic             special_nan_3;
   logic             special_inf_3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     product_3          <= product_sum + product_carry;
     exponent_base_3    <= exponent_base_2;
     flush_by_step_3    <= flush_by_step;
@@ -228,7 +246,7 @@ module scu_fp_mul (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     y <= result;
   end
 

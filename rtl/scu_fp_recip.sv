@@ -5,6 +5,8 @@
 
 module scu_fp_recip (
   input  logic        clk,
+  input  logic        test_en,
+  input  logic [11:0] load,
   input  logic [31:0] a,
   output logic [31:0] y
 );
@@ -104,6 +106,22 @@ module scu_fp_recip (
   assign residual_in.carry = RESIDUAL'(27'h100_0001);
 
   // --------------------------------------------------------------------------
+  // Stage clocks
+  // --------------------------------------------------------------------------
+  // Stage k loads only in a cycle in which load[k-1] marks a valid
+  // operation at its input, and holds otherwise.
+  logic [12:1] stage_clk;
+
+  for (genvar k = 1; k <= 12; k++) begin : g_stage_gate
+    scu_clock_gate stage_gate (
+      .clk     (clk),
+      .en      (load[k-1]),
+      .test_en (test_en),
+      .gclk    (stage_clk[k])
+    );
+  end
+
+  // --------------------------------------------------------------------------
   // Stages 1 to 11: digit recurrence
   // --------------------------------------------------------------------------
   residual_t         residual_q [STAGES+1];
@@ -134,7 +152,7 @@ module scu_fp_recip (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[stage]) begin
       residual_q[stage] <= residual_next;
       divisor_q[stage]  <= divisor_q[stage-1];
       plus_q[stage]     <= plus_next;
@@ -224,7 +242,7 @@ module scu_fp_recip (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[12]) begin
     y <= result;
   end
 

@@ -60,6 +60,8 @@ module scu_plane
 
   scu_fp_recip area_reciprocal (
     .clk (clk),
+    .test_en (scan_en),
+    .load ('1),
     .a   (in_plane.area),
     .y   (reciprocal)
   );

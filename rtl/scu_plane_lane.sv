@@ -75,6 +75,8 @@ module scu_plane_lane
   if (STEP == 0) begin : g_add
     scu_fp_add add (
       .clk (clk),
+      .test_en (1'b0),
+      .load ('1),
       .a   (operand_a),
       .b   (operand_c),
       .y   (result)
@@ -85,6 +87,8 @@ module scu_plane_lane
 
     scu_fp_mul multiply (
       .clk (clk),
+      .test_en (1'b0),
+      .load ('1),
       .a   (operand_a),
       .b   (operand_b),
       .y   (product)
@@ -101,6 +105,8 @@ module scu_plane_lane
   end else begin : g_fused
     scu_fp_fma fma (
       .clk (clk),
+      .test_en (1'b0),
+      .load ('1),
       .a   (operand_a),
       .b   (operand_b),
       .c   (operand_c),
