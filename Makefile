@@ -52,6 +52,7 @@ signoff: eco_vt
 	scripts/reset4.sh || failed="$$failed reset4"; \
 	echo "flow threads: NUM_CORES=$(NUM_CORES), ROUTE_CORES=$(ROUTE_CORES) (detailed routing)"; \
 	scripts/stage_minutes.py $(STAGE_LOGS) || failed="$$failed stage-minutes"; \
+	scripts/stage_hashes.sh build/flow/results/asap7/gyula_scu $(SIGNOFF_LAYOUT) || failed="$$failed stage-hashes"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
