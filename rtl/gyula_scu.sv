@@ -220,9 +220,29 @@ module gyula_scu
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    xfer_plane            <= edge_plane;
-    xfer_side             <= edge_side;
+  logic xfer_clk;
+  logic xfer_pair_clk;
+
+  scu_clock_gate xfer_gate (
+    .clk     (core_clk),
+    .en      (edge_valid),
+    .test_en (scan_en),
+    .gclk    (xfer_clk)
+  );
+
+  scu_clock_gate xfer_pair_gate (
+    .clk     (core_clk),
+    .en      (edge_pair_valid),
+    .test_en (scan_en),
+    .gclk    (xfer_pair_clk)
+  );
+
+  always_ff @(posedge xfer_clk) begin
+    xfer_plane <= edge_plane;
+    xfer_side  <= edge_side;
+  end
+
+  always_ff @(posedge xfer_pair_clk) begin
     xfer_pair_drop        <= edge_pair_drop;
     xfer_pair_back        <= edge_pair_back;
     xfer_pair_first_zero  <= edge_pair_first_zero;
@@ -254,6 +274,7 @@ module gyula_scu
   scu_expander expander (
     .clk              (core_clk),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .in_valid         (plane_valid),
     .in_plane         (plane_out),
     .in_side          (plane_side),
@@ -270,6 +291,7 @@ module gyula_scu
   scu_output output_stage (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .rec_valid  (rec_valid),
     .rec_data   (rec_data),
     .rast_valid (rast_valid),
@@ -300,6 +322,7 @@ module gyula_scu
   scu_config config_regs (
     .clk          (core_clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .hold_cfg     (hold_cfg),
     .hold_tag     (hold_tag),
     .req          (commit_req),

@@ -8,6 +8,7 @@ module scu_config
 (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
   input  config_t    hold_cfg,
   input  logic [3:0] hold_tag,
   input  logic       req,
@@ -68,20 +69,40 @@ module scu_config
 
   // Hold set is stable while req_sync is high, so these paths cross clocks
   // without a synchronizer of their own.
-  always_ff @(posedge clk) begin
-    if (take) begin
-      pending_cfg <= hold_cfg;
-      pending_tag <= hold_tag;
-    end
+  logic pending_clk;
+
+  scu_clock_gate pending_gate (
+    .clk     (clk),
+    .en      (take),
+    .test_en (scan_en),
+    .gclk    (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_cfg <= hold_cfg;
+    pending_tag <= hold_tag;
   end
 
   // --------------------------------------------------------------------------
   // Active set
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  logic active_load;
+  logic active_clk;
+
+  // Reset opens the gate so that the defaults load
+  assign active_load = rst || (pending_full && apply);
+
+  scu_clock_gate active_gate (
+    .clk     (clk),
+    .en      (active_load),
+    .test_en (scan_en),
+    .gclk    (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
     if (rst) begin
       active <= CONFIG_DEFAULT;
-    end else if (pending_full && apply) begin
+    end else begin
       active <= pending_cfg;
     end
   end

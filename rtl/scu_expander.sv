@@ -8,6 +8,7 @@ module scu_expander
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  plane_out_t   in_plane,
   input  edge_side_t   in_side,
@@ -53,13 +54,20 @@ module scu_expander
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      held_drop        <= pair_drop;
-      held_back        <= pair_back;
-      held_first_zero  <= pair_first_zero;
-      held_second_zero <= pair_second_zero;
-    end
+  logic pair_clk;
+
+  scu_clock_gate pair_gate (
+    .clk     (clk),
+    .en      (pair_valid),
+    .test_en (scan_en),
+    .gclk    (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    held_drop        <= pair_drop;
+    held_back        <= pair_back;
+    held_first_zero  <= pair_first_zero;
+    held_second_zero <= pair_second_zero;
   end
 
   // --------------------------------------------------------------------------
@@ -166,28 +174,47 @@ module scu_expander
   logic [1:0]   element;
   logic         record_back;
   logic         expanded;
+  logic         record_clk;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      fields      <= in_side.fields;
-      planes      <= in_plane;
-      record_back <= back;
-      expanded    <= line_mode || point_mode;
-      if (point_mode) begin
-        kind <= KIND_POINT;
-      end else if (line_mode) begin
-        kind <= KIND_LINE;
-      end else begin
-        kind <= in_side.mode.kind;
-      end
+  scu_clock_gate record_gate (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (scan_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    fields      <= in_side.fields;
+    planes      <= in_plane;
+    record_back <= back;
+    expanded    <= line_mode || point_mode;
+    if (point_mode) begin
+      kind <= KIND_POINT;
+    end else if (line_mode) begin
+      kind <= KIND_LINE;
+    end else begin
+      kind <= in_side.mode.kind;
     end
   end
 
-  // Later records of one triangle differ only in the element field
-  always_ff @(posedge clk) begin
+  // Later records of one triangle differ only in the element field, which
+  // also loads while the sequence still has elements to send
+  logic element_load;
+  logic element_clk;
+
+  assign element_load = in_valid || (todo != 3'd0);
+
+  scu_clock_gate element_gate (
+    .clk     (clk),
+    .en      (element_load),
+    .test_en (scan_en),
+    .gclk    (element_clk)
+  );
+
+  always_ff @(posedge element_clk) begin
     if (in_valid) begin
       element <= first_index;
-    end else if (todo != 3'd0) begin
+    end else begin
       element <= next_index;
     end
   end

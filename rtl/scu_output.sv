@@ -8,6 +8,7 @@ module scu_output
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         rec_valid,
   input  logic [511:0] rec_data,
   output logic         rast_valid,
@@ -50,12 +51,19 @@ module scu_output
     end
   end
 
-  // Every arriving record is copied, which keeps the wide enable off the
-  // arbitration logic. A copy is only used when stage_full is set with it.
-  always_ff @(posedge clk) begin
-    if (rec_valid) begin
-      stage_data <= rec_data;
-    end
+  // Every arriving record is copied, which keeps the arbitration logic off
+  // the gate enable. A copy is only used when stage_full is set with it.
+  logic stage_clk;
+
+  scu_clock_gate stage_gate (
+    .clk     (clk),
+    .en      (rec_valid),
+    .test_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_data <= rec_data;
   end
 
   always_ff @(posedge clk) begin
@@ -124,10 +132,20 @@ module scu_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (loading && (beat == 2'd0)) begin
-      rest <= {high_rdata, low_rdata[255:128]};
-    end
+  logic rest_load;
+  logic rest_clk;
+
+  assign rest_load = loading && (beat == 2'd0);
+
+  scu_clock_gate rest_gate (
+    .clk     (clk),
+    .en      (rest_load),
+    .test_en (scan_en),
+    .gclk    (rest_clk)
+  );
+
+  always_ff @(posedge rest_clk) begin
+    rest <= {high_rdata, low_rdata[255:128]};
   end
 
   assign beat_data = beat[1] ? (beat[0] ? rest[383:256] : rest[255:128])
@@ -137,6 +155,7 @@ module scu_output
   // Link registers
   // --------------------------------------------------------------------------
   logic [129:0] link_data;
+  logic         link_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -146,10 +165,15 @@ module scu_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (loading) begin
-      link_data <= {beat, beat_data};
-    end
+  scu_clock_gate link_gate (
+    .clk     (clk),
+    .en      (loading),
+    .test_en (scan_en),
+    .gclk    (link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
+    link_data <= {beat, beat_data};
   end
 
   assign rast_data = {30'd0, link_data};
