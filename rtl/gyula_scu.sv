@@ -148,6 +148,7 @@ module gyula_scu
   scu_clip clip (
     .clk          (core_clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .in_valid     (asm_valid),
     .in_prim      (asm_prim),
     .busy         (clip_busy),
@@ -164,6 +165,7 @@ module gyula_scu
   scu_divide divide (
     .clk       (core_clk),
     .rst       (core_rst),
+    .scan_en   (scan_en),
     .cfg       (active_cfg),
     .in_valid  (clip_valid),
     .in_prim   (clip_prim),

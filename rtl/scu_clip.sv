@@ -8,6 +8,7 @@ module scu_clip
 (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
 
   input  logic       in_valid,
   input  asm_prim_t  in_prim,
@@ -138,8 +139,8 @@ module scu_clip
   // --------------------------------------------------------------------------
   // Holds the primitive for the whole split, because busy stops new input.
   logic       held_valid;
+  logic       emit_pass;
   asm_prim_t  held;
-  logic       held_pass;
   logic       held_reject;
   logic       held_split;
   logic       held_one_behind;
@@ -154,29 +155,38 @@ module scu_clip
   logic [1:0] held_line_behind;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       held_valid <= 1'b0;
-    else
+      emit_pass  <= 1'b0;
+    end else begin
       held_valid <= in_valid;
+      emit_pass  <= in_valid && !in_any;
+    end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      held             <= in_prim;
-      held_pass        <= !in_any;
-      held_reject      <= in_all;
-      held_split       <= in_any && !in_all;
-      held_one_behind  <= in_one_behind;
-      held_line        <= (in_prim.mode.kind == KIND_LINE);
-      held_a           <= in_odd;
-      held_b           <= in_b;
-      held_c           <= in_c;
-      held_fp          <= in_fp;
-      held_kp          <= in_kp;
-      held_fq          <= in_fq;
-      held_kq          <= in_kq;
-      held_line_behind <= in_behind[1:0];
-    end
+  logic input_clk;
+
+  scu_clock_gate input_gate (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (scan_en),
+    .gclk    (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    held             <= in_prim;
+    held_reject      <= in_all;
+    held_split       <= in_any && !in_all;
+    held_one_behind  <= in_one_behind;
+    held_line        <= (in_prim.mode.kind == KIND_LINE);
+    held_a           <= in_odd;
+    held_b           <= in_b;
+    held_c           <= in_c;
+    held_fp          <= in_fp;
+    held_kp          <= in_kp;
+    held_fq          <= in_fq;
+    held_kq          <= in_kq;
+    held_line_behind <= in_behind[1:0];
   end
 
   vertex_t held_vertex [3];
@@ -198,15 +208,13 @@ module scu_clip
   // --------------------------------------------------------------------------
   logic       active;
   logic [6:0] step;
+  logic [6:0] step_next;
   logic [6:0] step_second;
   logic [6:0] step_done;
-  logic       emit_first;
-  logic       emit_second;
 
+  assign step_next   = step + 7'd1;
   assign step_second = held_expanded ? 7'(STEP_EMIT + GAP_EXPANDED) : 7'(STEP_EMIT + GAP_FILL);
   assign step_done   = (held_one_behind && !held_line) ? step_second + 7'd1 : 7'(STEP_EMIT + 1);
-  assign emit_first  = active && (step == 7'(STEP_EMIT));
-  assign emit_second = active && held_one_behind && !held_line && (step == step_second);
 
   // Busy is a copy of active in its own flop, so the assembler's launch path
   // starts at a register. It rises one cycle after the split primitive is at
@@ -223,7 +231,36 @@ module scu_clip
     end else if (active) begin
       active <= (step != step_done);
       busy   <= (step != step_done);
-      step   <= step + 7'd1;
+      step   <= step_next;
+    end
+  end
+
+  // Step strobes
+  // Strobes that enable clock gates or start the reciprocal are decoded
+  // from the next step and registered, so that every gate enable comes
+  // straight from a flop. Each of these steps lies inside the active run,
+  // so the next step is step + 1.
+  logic recip_load;
+  logic recip_start;
+  logic stash_load;
+  logic emit_first;
+  logic emit_second;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      recip_load  <= 1'b0;
+      recip_start <= 1'b0;
+      stash_load  <= 1'b0;
+      emit_first  <= 1'b0;
+      emit_second <= 1'b0;
+    end else begin
+      recip_load  <= active && ((step_next == 7'(STEP_RECIP_P)) || (step_next == 7'(STEP_RECIP_Q)));
+      recip_start <= active && ((step_next == 7'(STEP_START_P)) || (step_next == 7'(STEP_START_Q)));
+      stash_load  <= active && (((step_next >= 7'(STEP_SUB_OUT)) && (step_next < 7'(STEP_SUB_OUT + 6)))
+                             || ((step_next >= 7'(STEP_LERP_P)) && (step_next < 7'(STEP_LERP_P + 6)))
+                             || ((step_next >= 7'(STEP_LERP_OUT)) && (step_next < 7'(STEP_LERP_OUT + 6))));
+      emit_first  <= active && (step_next == 7'(STEP_EMIT));
+      emit_second <= active && held_one_behind && !held_line && (step_next == step_second);
     end
   end
 
@@ -238,6 +275,7 @@ module scu_clip
   logic [1:0]  a_source;   // 0 vertex, 1 multiply-add result, 2 hold
   logic [1:0]  b_source;   // 0 one, 1 reciprocal, 2 difference, 3 hold
   logic        c_constant;
+  logic        issue;      // the step loads a multiply-add operation
 
   always_comb begin
     a_vertex   = held_fp;
@@ -248,6 +286,7 @@ module scu_clip
     c_comp     = COMP_X;
     c_negate   = 1'b0;
     c_constant = 1'b0;
+    issue      = 1'b1;
 
     case (step)
       7'(STEP_D_P): begin
@@ -288,6 +327,7 @@ module scu_clip
       end
       7'(STEP_START_Q): begin
         b_source = 2'd1;
+        issue    = 1'b0;
       end
       7'(STEP_T_P): begin
         a_vertex   = held_fp;
@@ -314,7 +354,9 @@ module scu_clip
         c_vertex = held_fq;
         c_comp   = (step == 7'(STEP_LERP_Q)) ? COMP_X : (step == 7'(STEP_LERP_Q + 1)) ? COMP_Y : COMP_W;
       end
-      default: ;
+      default: begin
+        issue = 1'b0;
+      end
     endcase
   end
 
@@ -341,7 +383,18 @@ module scu_clip
 
   assign c_operand = component(held_vertex[c_vertex], c_comp);
 
-  always_ff @(posedge clk) begin
+  // Operand registers run while the engine is active. Every run loads all
+  // three at step 0, so nothing from an idle cycle is used.
+  logic engine_clk;
+
+  scu_clock_gate engine_gate (
+    .clk     (clk),
+    .en      (active),
+    .test_en (scan_en),
+    .gclk    (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk) begin
     case (a_source)
       2'd0:    fma_a <= component(held_vertex[a_vertex], a_comp);
       2'd1:    fma_a <= fma_y;
@@ -361,52 +414,70 @@ module scu_clip
       fma_c <= {c_operand[31] ^ c_negate, c_operand[30:0]};
   end
 
-  // d of Q waits here while the reciprocal of P runs
-  logic recip_start;
-  logic recip_done;
-
-  assign recip_start = active && ((step == 7'(STEP_START_P)) || (step == 7'(STEP_START_Q)));
+  // Multiply-add stage loads
+  logic [4:0] fma_load;
 
   always_ff @(posedge clk) begin
-    if ((step == 7'(STEP_RECIP_P)) || (step == 7'(STEP_RECIP_Q)))
-      recip_a <= fma_y;
+    if (rst)
+      fma_load <= '0;
+    else
+      fma_load <= {fma_load[3:0], active && issue};
   end
 
   scu_fp_fma u_fma (
-    .clk (clk),
-    .test_en (1'b0),
-    .load ('1),
-    .a   (fma_a),
-    .b   (fma_b),
-    .c   (fma_c),
-    .y   (fma_y)
+    .clk     (clk),
+    .test_en (scan_en),
+    .load    (fma_load),
+    .a       (fma_a),
+    .b       (fma_b),
+    .c       (fma_c),
+    .y       (fma_y)
   );
 
+  // d of Q waits here while the reciprocal of P runs
+  logic recip_a_clk;
+  logic recip_done;
+
+  scu_clock_gate recip_a_gate (
+    .clk     (clk),
+    .en      (recip_load),
+    .test_en (scan_en),
+    .gclk    (recip_a_clk)
+  );
+
+  always_ff @(posedge recip_a_clk) begin
+    recip_a <= fma_y;
+  end
+
   scu_fp_recip_seq u_recip (
-    .clk   (clk),
-    .rst   (rst),
-    .start (recip_start),
-    .a     (recip_a),
-    .done  (recip_done),
-    .y     (recip_y)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .start   (recip_start),
+    .a       (recip_a),
+    .done    (recip_done),
+    .y       (recip_y)
   );
 
   // Difference and result stash
   // Results shift in at stash[5]. While the interpolations load, the stash
   // rotates so that stash[0] always holds the next difference.
-  logic stash_shift;
+  logic stash_clk;
   logic stash_rotate;
 
-  assign stash_shift  = active && (((step >= 7'(STEP_SUB_OUT)) && (step < 7'(STEP_SUB_OUT + 6)))
-                               || ((step >= 7'(STEP_LERP_OUT)) && (step < 7'(STEP_LERP_OUT + 6))));
-  assign stash_rotate = active && (step >= 7'(STEP_LERP_P)) && (step < 7'(STEP_LERP_P + 6));
+  assign stash_rotate = (step >= 7'(STEP_LERP_P)) && (step < 7'(STEP_LERP_P + 6));
 
-  always_ff @(posedge clk) begin
-    if (stash_shift || stash_rotate) begin
-      for (int i = 0; i < 5; i++)
-        stash[i] <= stash[i + 1];
-      stash[5] <= stash_rotate ? stash[0] : fma_y;
-    end
+  scu_clock_gate stash_gate (
+    .clk     (clk),
+    .en      (stash_load),
+    .test_en (scan_en),
+    .gclk    (stash_clk)
+  );
+
+  always_ff @(posedge stash_clk) begin
+    for (int i = 0; i < 5; i++)
+      stash[i] <= stash[i + 1];
+    stash[5] <= stash_rotate ? stash[0] : fma_y;
   end
 
   // --------------------------------------------------------------------------
@@ -418,15 +489,13 @@ module scu_clip
   assign point_p = '{w: stash[2], z: FP_ZERO, y: stash[1], x: stash[0]};
   assign point_q = '{w: stash[5], z: FP_ZERO, y: stash[4], x: stash[3]};
 
-  logic       emit_pass;
   logic       emit;
   logic [1:0] slot0;
   logic [1:0] slot1;
   logic [1:0] slot2;
   clip_prim_t next_prim;
 
-  assign emit_pass = held_valid && held_pass;
-  assign emit      = emit_pass || emit_first || emit_second;
+  assign emit = emit_pass || emit_first || emit_second;
 
   always_comb begin
     next_prim.mode      = held.mode;
@@ -485,9 +554,20 @@ module scu_clip
     end
   end
 
+  logic out_clk;
+
+  scu_clock_gate out_gate (
+    .clk     (clk),
+    .en      (emit),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_prim <= next_prim;
+  end
+
   always_ff @(posedge clk) begin
-    if (emit)
-      out_prim <= next_prim;
     if (emit_first)
       book_records <= held.reserve;
   end

@@ -8,6 +8,7 @@ module scu_divide
 (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
   input  config_t    cfg,
 
   input  logic       in_valid,
@@ -54,6 +55,38 @@ module scu_divide
   end
 
   // --------------------------------------------------------------------------
+  // Stage clocks
+  // --------------------------------------------------------------------------
+  // Stage s registers load a vertex s - 1 cycles after it was on the lane.
+  // The three vertices use the lane in the three cycles from in_valid, so
+  // each enable is an OR of three arrival bits.
+  logic [DIV_DEPTH-1:0] arrival;
+  logic [WRITE_AT:1]    stage_load;
+  logic [WRITE_AT:1]    stage_clk;
+
+  assign arrival = {arrived, in_valid};
+
+  for (genvar s = 1; s <= WRITE_AT; s++) begin : g_stage_gate
+    assign stage_load[s] = arrival[s - 1] || arrival[s] || arrival[s + 1];
+
+    scu_clock_gate stage_gate (
+      .clk     (clk),
+      .en      (stage_load[s]),
+      .test_en (scan_en),
+      .gclk    (stage_clk[s])
+    );
+  end
+
+  logic input_clk;
+
+  scu_clock_gate input_gate (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (scan_en),
+    .gclk    (input_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Vertex lane
   // --------------------------------------------------------------------------
   // Vertex 0 comes straight from the input, vertices 1 and 2 from hold
@@ -62,37 +95,40 @@ module scu_divide
   vertex_t hold_last;
   vertex_t lane;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      hold_next <= in_prim.v1;
-      hold_last <= in_prim.v2;
-    end else begin
-      hold_next <= hold_last;
-    end
+  always_ff @(posedge input_clk) begin
+    hold_last <= in_prim.v2;
+  end
+
+  // The stage 1 clock also runs in the third lane cycle, when hold_next
+  // takes hold_last a second time and keeps its value
+  always_ff @(posedge stage_clk[1]) begin
+    hold_next <= in_valid ? in_prim.v1 : hold_last;
   end
 
   assign lane = in_valid ? in_prim.v0 : hold_next;
 
   // Position delay to the projection multipliers
-  position_t position [1:PROJ_AT];
+  position_t position [0:PROJ_AT];
 
-  always_ff @(posedge clk) begin
-    position[1] <= '{z: lane.z, y: lane.y, x: lane.x};
-    for (int k = 2; k <= PROJ_AT; k++)
+  assign position[0] = '{z: lane.z, y: lane.y, x: lane.x};
+
+  for (genvar k = 1; k <= PROJ_AT; k++) begin : g_position
+    always_ff @(posedge stage_clk[k]) begin
       position[k] <= position[k - 1];
+    end
   end
 
   // --------------------------------------------------------------------------
   // Local copy of the viewport and guard band
   // --------------------------------------------------------------------------
   // The active configuration lies beside the ring pins, far from the divide,
-  // and its operands feed the first stage of each FMA. They change only
-  // while the pipeline is empty (the configuration hold), and a primitive
-  // reaches the FMAs at least RECIP_LATENCY + MUL_LATENCY cycles after it
-  // enters, so a copy one cycle late serves every primitive.
+  // and its operands feed the first stage of each FMA. The copy is taken as
+  // each primitive enters. The active set changes only while the pipeline is
+  // empty (the configuration hold), so the copy still matches it when the
+  // primitive reaches the FMAs.
   config_t cfg_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     cfg_q <= cfg;
   end
 
@@ -106,77 +142,79 @@ module scu_divide
   logic [31:0] x_view;
   logic [31:0] y_view;
   logic [31:0] z_view;
-  logic [31:0] q_delay [1:Q_DELAY];
+  logic [31:0] q_delay [0:Q_DELAY];
 
   scu_fp_recip u_recip (
-    .clk (clk),
-    .test_en (1'b0),
-    .load ('1),
-    .a   (lane.w),
-    .y   (w_recip)
+    .clk     (clk),
+    .test_en (scan_en),
+    .load    (stage_load[PROJ_AT:1]),
+    .a       (lane.w),
+    .y       (w_recip)
   );
 
   scu_fp_mul u_mul_x (
-    .clk (clk),
-    .test_en (1'b0),
-    .load ('1),
-    .a   (position[PROJ_AT].x),
-    .b   (w_recip),
-    .y   (x_clip)
+    .clk     (clk),
+    .test_en (scan_en),
+    .load    (stage_load[GUARD_AT:PROJ_AT+1]),
+    .a       (position[PROJ_AT].x),
+    .b       (w_recip),
+    .y       (x_clip)
   );
 
   scu_fp_mul u_mul_y (
-    .clk (clk),
-    .test_en (1'b0),
-    .load ('1),
-    .a   (position[PROJ_AT].y),
-    .b   (w_recip),
-    .y   (y_clip)
+    .clk     (clk),
+    .test_en (scan_en),
+    .load    (stage_load[GUARD_AT:PROJ_AT+1]),
+    .a       (position[PROJ_AT].y),
+    .b       (w_recip),
+    .y       (y_clip)
   );
 
   scu_fp_mul u_mul_z (
-    .clk (clk),
-    .test_en (1'b0),
-    .load ('1),
-    .a   (position[PROJ_AT].z),
-    .b   (w_recip),
-    .y   (z_clip)
+    .clk     (clk),
+    .test_en (scan_en),
+    .load    (stage_load[GUARD_AT:PROJ_AT+1]),
+    .a       (position[PROJ_AT].z),
+    .b       (w_recip),
+    .y       (z_clip)
   );
 
   scu_fp_fma u_fma_x (
-    .clk (clk),
-    .test_en (1'b0),
-    .load ('1),
-    .a   (x_clip),
-    .b   (cfg_q.vp_xscale),
-    .c   (cfg_q.vp_xoff),
-    .y   (x_view)
+    .clk     (clk),
+    .test_en (scan_en),
+    .load    (stage_load[WRITE_AT:GUARD_AT+1]),
+    .a       (x_clip),
+    .b       (cfg_q.vp_xscale),
+    .c       (cfg_q.vp_xoff),
+    .y       (x_view)
   );
 
   scu_fp_fma u_fma_y (
-    .clk (clk),
-    .test_en (1'b0),
-    .load ('1),
-    .a   (y_clip),
-    .b   (cfg_q.vp_yscale),
-    .c   (cfg_q.vp_yoff),
-    .y   (y_view)
+    .clk     (clk),
+    .test_en (scan_en),
+    .load    (stage_load[WRITE_AT:GUARD_AT+1]),
+    .a       (y_clip),
+    .b       (cfg_q.vp_yscale),
+    .c       (cfg_q.vp_yoff),
+    .y       (y_view)
   );
 
   scu_fp_fma u_fma_z (
-    .clk (clk),
-    .test_en (1'b0),
-    .load ('1),
-    .a   (z_clip),
-    .b   (cfg_q.z_scale),
-    .c   (cfg_q.z_off),
-    .y   (z_view)
+    .clk     (clk),
+    .test_en (scan_en),
+    .load    (stage_load[WRITE_AT:GUARD_AT+1]),
+    .a       (z_clip),
+    .b       (cfg_q.z_scale),
+    .c       (cfg_q.z_off),
+    .y       (z_view)
   );
 
-  always_ff @(posedge clk) begin
-    q_delay[1] <= w_recip;
-    for (int k = 2; k <= Q_DELAY; k++)
+  assign q_delay[0] = w_recip;
+
+  for (genvar k = 1; k <= Q_DELAY; k++) begin : g_q_delay
+    always_ff @(posedge stage_clk[PROJ_AT + k]) begin
       q_delay[k] <= q_delay[k - 1];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -203,25 +241,25 @@ module scu_divide
 
   // The test reads the projected products x_clip and y_clip, so the sign of
   // w waits beside the reciprocal and the first multiply.
-  logic [GUARD_AT:1] w_positive;
-  logic              lane_w_positive;
-  logic              vertex_bad;
-  logic              bad [GUARD_AT+1:WRITE_AT];
+  logic w_positive [0:GUARD_AT];
+  logic bad [GUARD_AT:WRITE_AT];
 
-  assign lane_w_positive = !lane.w[31] && (lane.w[30:23] != 8'h00) && !fp_is_nan(lane.w);
+  assign w_positive[0] = !lane.w[31] && (lane.w[30:23] != 8'h00) && !fp_is_nan(lane.w);
 
-  always_ff @(posedge clk) begin
-    w_positive <= {w_positive[GUARD_AT-1:1], lane_w_positive};
+  for (genvar k = 1; k <= GUARD_AT; k++) begin : g_w_positive
+    always_ff @(posedge stage_clk[k]) begin
+      w_positive[k] <= w_positive[k - 1];
+    end
   end
 
-  assign vertex_bad = !w_positive[GUARD_AT]
-                   || !fp_abs_le({1'b0, x_clip[30:0]}, cfg_q.guard_x)
-                   || !fp_abs_le({1'b0, y_clip[30:0]}, cfg_q.guard_y);
+  assign bad[GUARD_AT] = !w_positive[GUARD_AT]
+                      || !fp_abs_le({1'b0, x_clip[30:0]}, cfg_q.guard_x)
+                      || !fp_abs_le({1'b0, y_clip[30:0]}, cfg_q.guard_y);
 
-  always_ff @(posedge clk) begin
-    bad[GUARD_AT + 1] <= vertex_bad;
-    for (int k = GUARD_AT + 2; k <= WRITE_AT; k++)
+  for (genvar k = GUARD_AT + 1; k <= WRITE_AT; k++) begin : g_bad
+    always_ff @(posedge stage_clk[k]) begin
       bad[k] <= bad[k - 1];
+    end
   end
 
   // Snap
@@ -258,13 +296,27 @@ module scu_divide
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid)
-      side_fifo[side_write] <= '{mode:      in_prim.mode,
-                                 part:      in_prim.part,
-                                 edge_mask: in_prim.edge_mask,
-                                 vtx_mask:  in_prim.vtx_mask,
-                                 reserve:   in_prim.reserve};
+  // Each entry loads on its own gated clock
+  for (genvar slot = 0; slot < 8; slot++) begin : g_side_slot
+    logic  slot_clk;
+    side_t entry;
+
+    scu_clock_gate slot_gate (
+      .clk     (clk),
+      .en      (in_valid && (side_write == 3'(slot))),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      entry <= '{mode:      in_prim.mode,
+                 part:      in_prim.part,
+                 edge_mask: in_prim.edge_mask,
+                 vtx_mask:  in_prim.vtx_mask,
+                 reserve:   in_prim.reserve};
+    end
+
+    assign side_fifo[slot] = entry;
   end
 
   // --------------------------------------------------------------------------
@@ -276,31 +328,57 @@ module scu_divide
   // shortened line still carries its old behind vertex in v2.
   screen_vertex_t done_vertex;
   side_t          side_head;
+  screen_vertex_t out_v0;
+  screen_vertex_t out_v1;
+  screen_vertex_t out_v2;
+  side_t          out_side;
+  logic           guard_reject;
 
   assign done_vertex = '{q: q_delay[Q_DELAY], z: z_view, y: y_fixed, x: x_fixed};
   assign side_head   = side_fifo[side_read];
 
-  always_ff @(posedge clk) begin
-    if (arrived[WRITE_AT]) begin
-      out_prim.v0           <= done_vertex;
-      out_prim.mode         <= side_head.mode;
-      out_prim.part         <= side_head.part;
-      out_prim.edge_mask    <= side_head.edge_mask;
-      out_prim.vtx_mask     <= side_head.vtx_mask;
-      out_prim.reserve      <= side_head.reserve;
-      out_prim.guard_reject <= bad[WRITE_AT];
-    end
-    if (arrived[WRITE_AT + 1]) begin
-      out_prim.v1           <= done_vertex;
-      out_prim.guard_reject <= out_prim.guard_reject
-                            || (bad[WRITE_AT] && (out_prim.mode.kind != KIND_POINT));
-    end
-    if (arrived[WRITE_AT + 2]) begin
-      out_prim.v2           <= done_vertex;
-      out_prim.guard_reject <= out_prim.guard_reject
-                            || (bad[WRITE_AT] && (out_prim.mode.kind == KIND_TRI));
-    end
+  logic [2:0] write_clk;
+
+  for (genvar i = 0; i < 3; i++) begin : g_write_gate
+    scu_clock_gate write_gate (
+      .clk     (clk),
+      .en      (arrived[WRITE_AT + i]),
+      .test_en (scan_en),
+      .gclk    (write_clk[i])
+    );
   end
+
+  always_ff @(posedge write_clk[0]) begin
+    out_v0   <= done_vertex;
+    out_side <= side_head;
+  end
+
+  always_ff @(posedge write_clk[1]) begin
+    out_v1 <= done_vertex;
+  end
+
+  always_ff @(posedge write_clk[2]) begin
+    out_v2 <= done_vertex;
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrived[WRITE_AT])
+      guard_reject <= bad[WRITE_AT];
+    if (arrived[WRITE_AT + 1])
+      guard_reject <= guard_reject || (bad[WRITE_AT] && (out_side.mode.kind != KIND_POINT));
+    if (arrived[WRITE_AT + 2])
+      guard_reject <= guard_reject || (bad[WRITE_AT] && (out_side.mode.kind == KIND_TRI));
+  end
+
+  assign out_prim = '{mode:         out_side.mode,
+                      part:         out_side.part,
+                      edge_mask:    out_side.edge_mask,
+                      vtx_mask:     out_side.vtx_mask,
+                      reserve:      out_side.reserve,
+                      guard_reject: guard_reject,
+                      v2:           out_v2,
+                      v1:           out_v1,
+                      v0:           out_v0};
 
   always_ff @(posedge clk) begin
     if (rst)

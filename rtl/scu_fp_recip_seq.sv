@@ -6,6 +6,7 @@
 module scu_fp_recip_seq (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [31:0] a,
   output logic        done,
@@ -49,12 +50,34 @@ module scu_fp_recip_seq (
   // --------------------------------------------------------------------------
   // Recurrence
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  logic operand_clk;
+  logic step_clk;
+
+  scu_clock_gate operand_gate (
+    .clk     (clk),
+    .en      (start),
+    .test_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  scu_clock_gate step_gate (
+    .clk     (clk),
+    .en      (start || busy),
+    .test_en (scan_en),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand <= a;
+  end
+
+  // The recurrence also steps in the cycle that loads the result. Nothing
+  // reads it after that before the next start reloads it.
+  always_ff @(posedge step_clk) begin
     if (start) begin
-      operand   <= a;
       remainder <= 25'h100_0000;
       quotient  <= 26'd1;
-    end else if (busy && !last) begin
+    end else begin
       remainder <= {(fits ? trial[23:0] : remainder[23:0]), 1'b0};
       quotient  <= {quotient[24:0], fits};
     end
@@ -105,9 +128,17 @@ module scu_fp_recip_seq (
       result = {operand[31], exponent_out, significand[22:0]};
   end
 
-  always_ff @(posedge clk) begin
-    if (busy && last && !start)
-      y <= result;
+  logic result_clk;
+
+  scu_clock_gate result_gate (
+    .clk     (clk),
+    .en      (busy && last && !start),
+    .test_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    y <= result;
   end
 
 endmodule
