@@ -69,6 +69,21 @@ module scu_edge
   assign out_valid = valid[5];
 
   // --------------------------------------------------------------------------
+  // Stage clocks
+  // --------------------------------------------------------------------------
+  // Stage k registers load only while stage k-1 holds a primitive
+  logic [5:2] stage_clk;
+
+  for (genvar k = 2; k <= 5; k++) begin : g_stage_gate
+    scu_clock_gate stage_gate (
+      .clk     (clk),
+      .en      (valid[k-1]),
+      .test_en (scan_en),
+      .gclk    (stage_clk[k])
+    );
+  end
+
+  // --------------------------------------------------------------------------
   // Stage 1: differences and Booth digits
   // --------------------------------------------------------------------------
   function automatic logic [24:0] difference(input logic [23:0] to, input logic [23:0] from);
@@ -309,7 +324,7 @@ module scu_edge
   logic [50:0] s2_alt_area;
   logic        s2_alt_use;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     s2_sum          <= tree_sum;
     s2_carry        <= tree_carry;
     s2_virtual      <= s1_is_point || s1_is_line;
@@ -414,7 +429,7 @@ module scu_edge
   logic        s3_zero;
   logic        s3_alternate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     s3_dx1        <= alternate ? alt_dx1     : primary_dx1;
     s3_dy1        <= alternate ? alt_dy1     : primary_dy1;
     s3_dx2        <= alternate ? alt_dx2     : primary_dx2;
@@ -429,43 +444,43 @@ module scu_edge
   // Stages 4 and 5: conversion
   // --------------------------------------------------------------------------
   scu_fp_cvt #(.WIDTH(25), .SCALE(8)) u_cvt_dx1 (
-    .clk (clk),
+    .clk     (clk),
     .test_en (scan_en),
-    .load ('1),
-    .n   (s3_dx1),
-    .y   (out_plane.dx1)
+    .load    (valid[4:3]),
+    .n       (s3_dx1),
+    .y       (out_plane.dx1)
   );
 
   scu_fp_cvt #(.WIDTH(25), .SCALE(8)) u_cvt_dy1 (
-    .clk (clk),
+    .clk     (clk),
     .test_en (scan_en),
-    .load ('1),
-    .n   (s3_dy1),
-    .y   (out_plane.dy1)
+    .load    (valid[4:3]),
+    .n       (s3_dy1),
+    .y       (out_plane.dy1)
   );
 
   scu_fp_cvt #(.WIDTH(25), .SCALE(8)) u_cvt_dx2 (
-    .clk (clk),
+    .clk     (clk),
     .test_en (scan_en),
-    .load ('1),
-    .n   (s3_dx2),
-    .y   (out_plane.dx2)
+    .load    (valid[4:3]),
+    .n       (s3_dx2),
+    .y       (out_plane.dx2)
   );
 
   scu_fp_cvt #(.WIDTH(25), .SCALE(8)) u_cvt_dy2 (
-    .clk (clk),
+    .clk     (clk),
     .test_en (scan_en),
-    .load ('1),
-    .n   (s3_dy2),
-    .y   (out_plane.dy2)
+    .load    (valid[4:3]),
+    .n       (s3_dy2),
+    .y       (out_plane.dy2)
   );
 
   scu_fp_cvt #(.WIDTH(51), .SCALE(16)) u_cvt_area (
-    .clk (clk),
+    .clk     (clk),
     .test_en (scan_en),
-    .load ('1),
-    .n   (s3_plane_area),
-    .y   (out_plane.area)
+    .load    (valid[4:3]),
+    .n       (s3_plane_area),
+    .y       (out_plane.area)
   );
 
   // --------------------------------------------------------------------------
@@ -518,7 +533,7 @@ module scu_edge
   logic        s4_pair_negative;
   logic        s4_first_zero;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     s4_area          <= s3_area;
     s4_zero          <= s3_zero;
     s4_back          <= (s1_tag.mode.kind == KIND_TRI) && s3_back;
@@ -564,7 +579,7 @@ module scu_edge
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     out_side.mode               <= s1_tag.mode;
     out_side.part               <= s1_tag.part;
     out_side.edge_mask          <= s1_tag.edge_mask;

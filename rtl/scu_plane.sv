@@ -59,11 +59,11 @@ module scu_plane
   logic [31:0] reciprocal_lane;
 
   scu_fp_recip area_reciprocal (
-    .clk (clk),
+    .clk     (clk),
     .test_en (scan_en),
-    .load ('1),
-    .a   (in_plane.area),
-    .y   (reciprocal)
+    .load    (valid_delay[RECIP_LATENCY-1:0]),
+    .a       (in_plane.area),
+    .y       (reciprocal)
   );
 
   logic first_clk;
@@ -178,11 +178,31 @@ module scu_plane
   logic [31:0] difference;
   logic [31:0] difference_delay [6];
 
-  always_ff @(posedge clk) begin
-    difference_delay[0] <= difference;
-    for (int k = 1; k < 6; k++) begin
-      difference_delay[k] <= difference_delay[k-1];
+  // Register k shifts only in the four cycles in which its input carries the
+  // differences of one primitive. Every register skips the same idle cycles
+  // as the one before it, so the taps read what a free shift would hold.
+  for (genvar k = 0; k < 6; k++) begin : g_difference
+    logic        shift_clk;
+    logic [31:0] held;
+
+    scu_clock_gate shift_gate (
+      .clk     (clk),
+      .en      (|valid_delay[k+8:k+5]),
+      .test_en (scan_en),
+      .gclk    (shift_clk)
+    );
+
+    if (k == 0) begin : g_first
+      always_ff @(posedge shift_clk) begin
+        held <= difference;
+      end
+    end else begin : g_next
+      always_ff @(posedge shift_clk) begin
+        held <= difference_delay[k-1];
+      end
     end
+
+    assign difference_delay[k] = held;
   end
 
   // --------------------------------------------------------------------------
@@ -196,7 +216,8 @@ module scu_plane
   scu_plane_lane #(.STEP(0)) lane0 (
     .clk          (clk),
     .rst          (rst),
-    .issue        (valid_delay[3:0]),
+    .scan_en      (scan_en),
+    .issue        (valid_delay[7:0]),
     .issue_next   (valid_delay[2:0]),
     .multiplicand ({q2_hold, q1_hold, z2_hold, in_plane.z1}),
     .multiplier   ('0),
@@ -208,7 +229,8 @@ module scu_plane
   scu_plane_lane #(.STEP(1)) lane1 (
     .clk          (clk),
     .rst          (rst),
-    .issue        (valid_delay[8:5]),
+    .scan_en      (scan_en),
+    .issue        (valid_delay[12:5]),
     .issue_next   (valid_delay[7:5]),
     .multiplicand ({difference, difference, difference, difference}),
     .multiplier   ({dy1_lane, dx2_lane, dy1_lane, dx2_lane}),
@@ -220,7 +242,8 @@ module scu_plane
   scu_plane_lane #(.STEP(2)) lane2 (
     .clk          (clk),
     .rst          (rst),
-    .issue        (valid_delay[13:10]),
+    .scan_en      (scan_en),
+    .issue        (valid_delay[17:10]),
     .issue_next   (valid_delay[12:10]),
     .multiplicand ({difference_delay[5], difference_delay[3], difference_delay[5], difference_delay[3]}),
     .multiplier   ({dy2_lane, dx1_lane, dy2_lane, dx1_lane}),
@@ -232,7 +255,8 @@ module scu_plane
   scu_plane_lane #(.STEP(3)) lane3 (
     .clk          (clk),
     .rst          (rst),
-    .issue        (valid_delay[18:15]),
+    .scan_en      (scan_en),
+    .issue        (valid_delay[22:15]),
     .issue_next   (valid_delay[17:15]),
     .multiplicand ({update, update, update, update}),
     .multiplier   ({reciprocal_lane, reciprocal_lane, reciprocal_lane, reciprocal_lane}),
@@ -248,7 +272,7 @@ module scu_plane
   // --------------------------------------------------------------------------
   // At most six primitives are in flight, because a slot written at t is read
   // at t + 22 and the sixth later launch writes no earlier than t + 24. The
-  // output register loads every cycle and holds the right slot at t + 23.
+  // output register takes the slot at t + 22 and holds it.
   side_entry_t side_slot [SIDE_SLOTS];
   side_entry_t side_out;
   logic [2:0]  write_slot;
@@ -288,7 +312,16 @@ module scu_plane
     assign side_slot[slot] = entry;
   end
 
-  always_ff @(posedge clk) begin
+  logic out_clk;
+
+  scu_clock_gate out_gate (
+    .clk     (clk),
+    .en      (valid_delay[LAT_PLANE-1]),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     side_out <= side_slot[read_slot];
   end
 
