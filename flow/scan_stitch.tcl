@@ -129,12 +129,22 @@ foreach flop [dict keys $clock_of] {
     dict set second_of $source $flop
   }
 }
+# A flop that samples held data of the other clock under a qualified
+# crossing (the configuration's pending set) has no second stage. It joins
+# no pair, but no chain ends on it either. A reset synchronizer always has
+# its second stage.
+set captures {}
 foreach first $first_stages {
-  if {![dict exists $second_of $first]} {
-    error "synchronizer stage [$first getName] has no second stage"
+  if {[dict exists $second_of $first]} {
+    continue
   }
+  if {[scu::data_source [$first findITerm D]] in $reset_ports} {
+    error "reset synchronizer stage [$first getName] has no second stage"
+  }
+  lappend captures $first
 }
 set seconds [dict values $second_of]
+puts "scan stitch: [dict size $second_of] synchronizer pairs, [llength $captures] capture flops of held data"
 
 # ------------------------------------------------------------------------------
 # Order by placement
@@ -164,14 +174,27 @@ proc ::scu::serpentine {flops seconds second_of strip} {
 }
 
 # Cuts an order into chains whose lengths differ by one flop at most. A cut
-# that would end a chain on a first stage moves that pair one place earlier.
-proc ::scu::cut {order count first_stages} {
+# that would end a chain on a first stage moves that pair one place earlier,
+# and one that would end it on a capture flop takes the next free flop in.
+proc ::scu::cut {order count first_stages seconds captures} {
   set total [llength $order]
   set chains {}
   set start 0
   for {set chain 0} {$chain < $count} {incr chain} {
     set end [expr {($chain + 1) * $total / $count - 1}]
-    if {[lindex $order $end] in $first_stages} {
+    if {[lindex $order $end] in $captures} {
+      # The next flop that is no stage of a crossing ends the chain instead
+      set next [expr {$end + 1}]
+      while {$next < $total && ([lindex $order $next] in $first_stages ||
+             [lindex $order $next] in $seconds)} {
+        incr next
+      }
+      if {$next == $total} {
+        error "no flop after [[lindex $order $end] getName] can end chain $chain"
+      }
+      set single [lindex $order $next]
+      set order [linsert [lreplace $order $next $next] $end $single]
+    } elseif {[lindex $order $end] in $first_stages} {
       set before [expr {$end - 1}]
       while {$before >= $start && ([lindex $order $before] in $first_stages ||
              [lindex $order [expr {$before - 1}]] in $first_stages)} {
@@ -300,8 +323,8 @@ if {$::env(SCAN_ORDER) eq "grouped"} {
 }
 set ring_order [scu::serpentine [dict get $domain ring_clk] $seconds $second_of $strip_height]
 
-set chains [scu::cut $core_order $core_chains $first_stages]
-lappend chains {*}[scu::cut $ring_order 1 $first_stages]
+set chains [scu::cut $core_order $core_chains $first_stages $seconds $captures]
+lappend chains {*}[scu::cut $ring_order 1 $first_stages $seconds $captures]
 
 set chain 0
 foreach flops $chains {
