@@ -239,3 +239,114 @@ cases are listed in the table below.
        rule for that value. It is not built.
      - The lane assertion in all testbench runs at ``LANES = 4``. No run
        covers ``LANES = 3``.
+
+3. Review of the clock gating
+=============================
+
+Release 1.1 clocks the floating-point units, the divide, the clip's hold set
+and split engine, the edge stage, the plane and its lanes, the configuration
+sets, the expander, the output stage and the transfer registers through
+``scu_clock_gate``, each gate on the valid or load of the stage that it feeds.
+The change was worked through the RTL case by case against release 1.0, which
+it must match bit for bit at every port. The gating comparison
+(``tests/gating/run.sh``) runs the block testbench on a top that holds both
+designs, connects the gated one to the testbench and compares every output port
+of the two in every cycle of both clocks. It ran all twelve tests at seeds 1
+to 41 (492 runs) with no mismatch. A copy of the RTL whose divide stage
+enables close one cycle early failed it in both tests that were run. The cases
+are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 31 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Launches at ``INTERVAL`` and gaps of 1, 2, 3 and more cycles behind a
+       single primitive, in every gated unit. The three vertices of a
+       primitive use the divide lane in three consecutive cycles, so each
+       divide stage opens on ``in_valid`` or one of the next two arrival
+       bits, and ``hold_next`` takes ``hold_last`` again in the third cycle.
+       The plane's difference delay shifts only in cycles that carry
+       differences, so its taps hold the values that a free shift would hold
+       at each lane issue. No fault was found.
+     - none
+     - Not needed.
+     - Gating comparison with ``spacing``, ``workload`` and ``stalls``. At
+       seed 1 alone these gave 2,827 launches at spacing 4, 129 at 5, 100 at
+       6, 62 at 7 and 1,173 at 8 or more.
+   * - G2
+     - A near-plane split holds the assembler for the whole split while
+       primitives wait behind it. The engine's operand registers run while
+       it is active and every run loads them at step 0. The multiply-add
+       advances only on issued steps, and every read of its result (the
+       reciprocal operand, the stash and the interpolation input) falls on an
+       issued step. The sequential reciprocal now steps once more in the
+       cycle that loads its result, and nothing reads the recurrence again
+       before the next start reloads it. No fault was found.
+     - none
+     - Not needed.
+     - Gating comparison with ``clip`` and ``polygon``, split pairs in every
+       polygon mode under a stalled link.
+   * - G3
+     - The rasterizer withholds credits so that launches wait, for a few
+       cycles at random and for 800 to 1,200 cycles at a time. Nothing in
+       the gated units can stall, so a wait only widens the gaps of G1. No
+       fault was found.
+     - none
+     - Not needed.
+     - Gating comparison with ``credit_hold`` and ``stalls``.
+   * - G4
+     - ``core_rst_n`` alone with the ring running, and ``ring_rst_n`` alone
+       with the core running, both in mid-traffic, each followed by an access
+       in the first cycle after the reset ends. Gated registers without a
+       reset keep stale values after a core reset, and each is loaded again
+       before its first read because its gate follows the same valid as the
+       read. The active configuration set is the only gated register with a
+       synchronous reset, and its enable contains the reset.
+     - none
+     - Not needed.
+     - Gating comparison with ``reset_mid``, ``reset_min`` and ``ring``, and
+       the four-state reset simulation, which passed on 6d7ad1b. The reset in
+       the enable was read in the flattened RTL.
+   * - G5
+     - Scan shift with every functional enable low. All 167 clock gates take
+       ``scan_en`` on their test enable, in the flattened RTL and in the
+       synthesized netlist of run 15 (6d7ad1b), so shift clocks every gated
+       register.
+     - none
+     - Not needed.
+     - Netlist reading only. The scan shift simulation through the chains
+       of the new netlist was not run.
+   * - G6
+     - A new configuration applied at a draw header, since the divide's copy
+       of the viewport and guard band (``cfg_q``) now loads only as a
+       primitive enters. The assembler applies a pending set only after
+       ``LATENCY`` cycles without a launch, a busy clip or a split hold
+       (section 5.4). A primitive leaves the divide in fewer cycles, so none
+       is inside it when the active set changes. The first primitive of the
+       new draw is launched after the settle cycles that follow the apply and
+       enters the divide at least six cycles later, where it reloads the copy
+       from the new active set. No fault was found.
+     - none
+     - Not needed.
+     - Gating comparison with ``config``, two commits during one long draw
+       and records checked against each draw's configuration.
+   * - G7
+     - In the synthesized netlist of run 15 (6d7ad1b), 12 of the 167 gate
+       enables pass through two logic levels from their flops (buffers and
+       inverters not counted): the divide side-queue slots 3 to 7, the plane's
+       difference delay registers 0, 1, 4 and 5, and the plane side slots
+       1, 3 and 5, which release 1.0 already had. The other 155 come
+       straight from a flop or through one gate. No flop in an enable cone
+       drives more than 7 sinks there.
+     - minor
+     - Open. Register the decoded enables a cycle early, as the clip does
+       for its step strobes, or keep them if routed timing of the gate enable
+       pins closes with margin.
+     - Reading of the synthesized netlist. Fanout after placement was not
+       measured for this change.
