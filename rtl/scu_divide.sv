@@ -280,17 +280,20 @@ module scu_divide
   // Primitive fields
   // --------------------------------------------------------------------------
   // Eight entries cover the six primitives that can be in flight.
+  // The write pointer is one-hot so that each slot enable is a single AND of
+  // two flops, because the gate latches its enable early by the insertion
+  // delay of its clock subtree.
   side_t      side_fifo [8];
-  logic [2:0] side_write;
+  logic [7:0] side_write;
   logic [2:0] side_read;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      side_write <= 3'd0;
+      side_write <= 8'd1;
       side_read  <= 3'd0;
     end else begin
       if (in_valid)
-        side_write <= side_write + 3'd1;
+        side_write <= {side_write[6:0], side_write[7]};
       if (arrived[WRITE_AT])
         side_read <= side_read + 3'd1;
     end
@@ -303,7 +306,7 @@ module scu_divide
 
     scu_clock_gate slot_gate (
       .clk     (clk),
-      .en      (in_valid && (side_write == 3'(slot))),
+      .en      (in_valid && side_write[slot]),
       .test_en (scan_en),
       .gclk    (slot_clk)
     );

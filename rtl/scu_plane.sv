@@ -181,13 +181,26 @@ module scu_plane
   // Register k shifts only in the four cycles in which its input carries the
   // differences of one primitive. Every register skips the same idle cycles
   // as the one before it, so the taps read what a free shift would hold.
+  // Bit k of shift_window equals the OR of valid_delay[k+8:k+5]. It is
+  // registered from the taps one cycle earlier so that each shift enable
+  // comes straight from a flop.
+  logic [5:0] shift_window;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shift_window <= '0;
+    end else begin
+      shift_window <= {shift_window[4:0], |valid_delay[7:4]};
+    end
+  end
+
   for (genvar k = 0; k < 6; k++) begin : g_difference
     logic        shift_clk;
     logic [31:0] held;
 
     scu_clock_gate shift_gate (
       .clk     (clk),
-      .en      (|valid_delay[k+8:k+5]),
+      .en      (shift_window[k]),
       .test_en (scan_en),
       .gclk    (shift_clk)
     );
@@ -273,18 +286,21 @@ module scu_plane
   // At most six primitives are in flight, because a slot written at t is read
   // at t + 22 and the sixth later launch writes no earlier than t + 24. The
   // output register takes the slot at t + 22 and holds it.
-  side_entry_t side_slot [SIDE_SLOTS];
-  side_entry_t side_out;
-  logic [2:0]  write_slot;
-  logic [2:0]  read_slot;
+  // The write pointer is one-hot so that each slot enable is a single AND of
+  // two flops, because the gate latches its enable early by the insertion
+  // delay of its clock subtree.
+  side_entry_t           side_slot [SIDE_SLOTS];
+  side_entry_t           side_out;
+  logic [SIDE_SLOTS-1:0] write_slot;
+  logic [2:0]            read_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_slot <= '0;
+      write_slot <= SIDE_SLOTS'(1);
       read_slot  <= '0;
     end else begin
       if (in_valid) begin
-        write_slot <= (write_slot == 3'(SIDE_SLOTS - 1)) ? '0 : write_slot + 3'd1;
+        write_slot <= {write_slot[SIDE_SLOTS-2:0], write_slot[SIDE_SLOTS-1]};
       end
       if (valid_delay[LAT_PLANE-1]) begin
         read_slot <= (read_slot == 3'(SIDE_SLOTS - 1)) ? '0 : read_slot + 3'd1;
@@ -300,7 +316,7 @@ module scu_plane
 
     scu_clock_gate slot_gate (
       .clk     (clk),
-      .en      (in_valid && (write_slot == 3'(slot))),
+      .en      (in_valid && write_slot[slot]),
       .test_en (scan_en),
       .gclk    (slot_clk)
     );
