@@ -101,7 +101,7 @@ of the specification.
        every triangle.
      - serious
      - ``ring_rst_n`` returns the shadow registers to the core's defaults,
-       and the hold set has no reset (sections 2.2 and 9.1).
+       and the hold set has no reset (sections 2.3 and 9.1).
      - ``reset_mid``, with a ring reset alone in mid-traffic followed by a
        partial rewrite and a commit, and the four-state reset simulation.
    * - 8
@@ -345,8 +345,10 @@ are listed in the table below.
        straight from a flop or through one gate. No flop in an enable cone
        drives more than 7 sinks there.
      - minor
-     - Open. Register the decoded enables a cycle early, as the clip does
-       for its step strobes, or keep them if routed timing of the gate enable
-       pins closes with margin.
-     - Reading of the synthesized netlist. Fanout after placement was not
-       measured for this change.
+     - Fixed. The two side-slot write pointers are one-hot, so each slot
+       enable is ``in_valid`` and one flop, and the difference delay takes its
+       enables from a line of six flops that holds each OR a cycle ahead. A
+       new synthesis has 0 of 167 enables at two levels.
+     - Reading of the synthesized netlist after the fix. Locked testbench,
+       coverage and mutants, and the gating comparison at seeds 1 and 2, all
+       passed on it. Fanout after placement was not measured for this change.

@@ -119,7 +119,7 @@ synchronizer (``scu_reset_sync``) with no asynchronous reset of its own. The
 synchronized reset acts synchronously, so assertion and release both wait for
 the domain's clock, which must run while the pin is low. The pin itself may
 change at any time. The minimum lengths are given in the table below, from
-the specification, section 2.2.
+the specification, section 2.3.
 
 ============ ========== =================== =========== ===================================
 Reset        Domain     Minimum length      At 1.1 GHz  Covers

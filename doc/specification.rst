@@ -47,7 +47,46 @@ ring_clk    4.0 ns       10 ns      ring node, shadow registers, commit source
 Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds ``scan_en`` at 1 and
 runs both clocks at 10 ns.
 
-2.2 Resets
+2.2 Clock gating
+----------------
+
+Every pipeline register that carries data is clocked through a clock gate
+(``scu_clock_gate`` on ``ICGx1_ASAP7_75t_R``). The gate's enable is the valid
+of the stage that loads the register, so a register is clocked only in a cycle
+that brings it a new operation. Each floating-point unit has one gate for each
+of its stages, and its caller drives the stage enables from its own valid
+delay line. Registers that hold state or have a reset (valid bits, pointers,
+counters, control) stay on the free clock, except the active configuration,
+whose gate also opens on reset. The core_clk registers are behind the gates in
+the proportions given in the table below (synthesis of run 15).
+
+================ ======= =========== ========= ========
+Unit             Gates   Registers   Gated     Share
+================ ======= =========== ========= ========
+divide           68      6,284       6,254     99.5%
+plane and lanes  54      5,990       5,953     99.4%
+clip             13      1,896       1,865     98.4%
+edge             16      1,744       1,738     99.7%
+output           3       1,043       1,026     98.4%
+assembler        3       846         652       77.1%
+top level        2       629         626       99.5%
+vertex store     3       543         392       72.2%
+config           2       530         526       99.2%
+expander         3       460         451       98.0%
+reset sync       0       2           0         0%
+total            167     19,967      19,483    97.6%
+================ ======= =========== ========= ========
+
+The gate is a latch followed by an AND, so it sees its clock earlier than the
+registers behind it by the insertion delay of its own subtree. Every enable is
+therefore a register output or one gate from register outputs, and no register
+drives more than 24 sinks, enables included. Every gate takes ``scan_en`` on
+its test enable, so shift clocks every register whatever the enables hold. A
+gated register holds its value in idle cycles, and no idle-cycle value reaches
+a record, a port or a control decision, so every port behaves in every cycle
+as it did with free-running registers.
+
+2.3 Resets
 ----------
 
 Each domain has an active-low reset pin that enters through a two-flop reset
