@@ -119,6 +119,9 @@ function_pid=$!
   step reset4 env RESET4_OUT="$root/$out/reset4" scripts/reset4.sh
   step reset4-fails-without-reset expect_fail "RESET4 FAIL" \
     env RESET4_OUT="$root/$out/reset4-bad" scripts/reset4.sh +skip_reset
+  step gating-comparison env GATING_OUT="$root/$out/gating" GATING_JOBS=3 tests/gating/run.sh
+  step gating-fails-without-base expect_fail "GATING FAIL: cannot read" \
+    env GATING_OUT="$root/$out/gating-bad" GATING_BASE=0000000 tests/gating/run.sh
 ) > "$out/scripts.summary" &
 scripts_pid=$!
 
@@ -146,7 +149,7 @@ step vt-mix-fails-on-bad-limit expect_fail "VTMIX FAIL" env ODB="$placed" SLVT_L
 # ----------------------------------------------------------------------------
 # A group that stops early leaves steps without a line, and each counts as failed.
 wait $function_pid $scripts_pid $early_pid
-for group in function:2 scripts:3 early:1; do
+for group in function:2 scripts:5 early:1; do
   summary=$out/${group%:*}.summary
   cat "$summary"
   group_passed=$(grep -c '^PASS' "$summary")
