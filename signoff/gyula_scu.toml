@@ -46,6 +46,15 @@ lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 model = ["tb/models/fakeram7_64x256.sv"]
 
 # ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+# Release 1.1 brings the workload's power at TT under 100 mW at the same clock,
+# outline and limits (release 1.0: 115.1 mW).
+[[goal]]
+figure = "power_mw"
+max    = 100
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 [[crossing]]
