@@ -40,19 +40,32 @@ FINAL_ODB      := build/flow/results/asap7/gyula_scu/$(SIGNOFF_LAYOUT)/6_final.o
 STAGE_LOGS     := build/flow/logs/asap7/gyula_scu/base
 
 # Every step runs, and the target fails at the end if any of them failed.
+# The project's own checks run beside the sign-off, each on the judged
+# layout, and report through build/own-checks.log; a missing result file
+# counts as a failure.
+OWN_LOG    := build/own-checks.log
+OWN_FAILED := build/own-checks.failed
+
 signoff: eco_vt
 	@failed=""; \
 	VIEWS_LAYOUT=$(SIGNOFF_LAYOUT) VIEWS_FLOW=build/flow scripts/views.sh || failed="$$failed views"; \
+	rm -f $(OWN_FAILED); \
+	( own=""; \
+	  ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_fanout.tcl || own="$$own fanout"; \
+	  ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_vt_mix.tcl || own="$$own vt-mix"; \
+	  CHECK_ODB=$(FINAL_ODB) CHECK_CONFIG=flow/config.mk \
+	    openroad -no_init -exit scripts/check_floorplan.tcl || own="$$own floorplan"; \
+	  ODB=$(FINAL_ODB) scripts/scan_shift.sh || own="$$own scan-shift"; \
+	  scripts/reset4.sh || own="$$own reset4"; \
+	  scripts/stage_hashes.sh build/flow/results/asap7/gyula_scu $(SIGNOFF_LAYOUT) || own="$$own stage-hashes"; \
+	  echo "$$own" > $(OWN_FAILED) ) > $(OWN_LOG) 2>&1 & \
+	own_pid=$$!; \
 	signoff run $(CONFIG) -D layout=$(SIGNOFF_LAYOUT) -j $(NUM_CORES) --out build/signoff-full || failed="$$failed signoff"; \
-	ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_fanout.tcl || failed="$$failed fanout"; \
-	ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_vt_mix.tcl || failed="$$failed vt-mix"; \
-	CHECK_ODB=$(FINAL_ODB) CHECK_CONFIG=flow/config.mk \
-	  openroad -no_init -exit scripts/check_floorplan.tcl || failed="$$failed floorplan"; \
-	ODB=$(FINAL_ODB) scripts/scan_shift.sh || failed="$$failed scan-shift"; \
-	scripts/reset4.sh || failed="$$failed reset4"; \
+	wait $$own_pid; \
+	cat $(OWN_LOG); \
+	if [ -f $(OWN_FAILED) ]; then failed="$$failed$$(cat $(OWN_FAILED))"; else failed="$$failed own-checks"; fi; \
 	echo "flow threads: NUM_CORES=$(NUM_CORES), ROUTE_CORES=$(ROUTE_CORES) (detailed routing)"; \
 	scripts/stage_minutes.py $(STAGE_LOGS) || failed="$$failed stage-minutes"; \
-	scripts/stage_hashes.sh build/flow/results/asap7/gyula_scu $(SIGNOFF_LAYOUT) || failed="$$failed stage-hashes"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
