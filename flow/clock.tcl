@@ -25,3 +25,12 @@ foreach sram [concat [scu::instances_of $scu::vertex_sram] [scu::instances_of $s
   lappend ::scu_sram_clocks [list $sram [[$pin getNet] getName]]
   $pin disconnect
 }
+
+# ------------------------------------------------------------------------------
+# Designed core_clk tree
+# ------------------------------------------------------------------------------
+if {$::env(SCU_CLOCK_TREE) eq "designed"} {
+  source $::env(SCU_ROOT)/flow/clock_tree.tcl
+} elseif {$::env(SCU_CLOCK_TREE) ne "stock"} {
+  error "SCU_CLOCK_TREE is '$::env(SCU_CLOCK_TREE)', not designed or stock"
+}

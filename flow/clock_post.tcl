@@ -119,6 +119,13 @@ foreach net [$block getNets] {
 puts "clock_post: $moved registers moved from branch nets to leaves"
 
 # ------------------------------------------------------------------------------
+# Designed tree balance
+# ------------------------------------------------------------------------------
+if {$::env(SCU_CLOCK_TREE) eq "designed"} {
+  source $::env(SCU_ROOT)/flow/clock_balance.tcl
+}
+
+# ------------------------------------------------------------------------------
 # Clock nets over the fanout limit
 # ------------------------------------------------------------------------------
 puts "clock_post: [scu::split_clock_nets 24 clksplit] clock nets split"

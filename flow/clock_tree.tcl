@@ -1,6 +1,6 @@
 # ==============================================================================
 # clock_tree.tcl
-# Designed core clock tree, a trial outside the flow
+# Designed core_clk tree: trunk, hub, region taps and leaves
 # ==============================================================================
 
 source $::env(SCU_ROOT)/flow/setup.tcl
@@ -10,27 +10,48 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Helpers
 # ------------------------------------------------------------------------------
-proc ::scu::clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
+proc ::scu::location {inst} {
+  set box [$inst getBBox]
+  return [list [scu::um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [scu::um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# One clock buffer at (x, y) um from input net to a new output net
+proc ::scu::pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [scu::um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [scu::um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc ::scu::centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [scu::pin_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# One clock buffer at (x, y) um from an input net to a new output net. Its
+# source type stays that of a netlist cell, because the tree builder skips
+# any net that a timing-inserted buffer of its own list drives. For the same
+# reason no tap is of a cell on that list.
 proc ::scu::clock_buffer {name cell x y input} {
-  set master [[ord::get_db] findMaster $cell]
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-  $inst setSourceType TIMING
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   $inst setLocation [scu::dbu $x] [scu::dbu $y]
   $inst setPlacementStatus PLACED
-  set output [scu::clock_net $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
   return $output
 }
 
-# Repeaters from one point to another, vertical leg first, the last one
-# standing at the far end
+# Repeaters from one point to another, vertical leg first, the last one at
+# the far end
 proc ::scu::clock_chain {name cell from to input max_hop} {
   lassign $from x0 y0
   lassign $to x1 y1
@@ -53,384 +74,274 @@ proc ::scu::clock_chain {name cell from to input max_hop} {
   return $net
 }
 
-# A buffer ahead of one input pin, at that pin's instance
-proc ::scu::clock_pad {name cell iterm} {
-  set net [$iterm getNet]
-  lassign [[$iterm getInst] getLocation] x y
-  $iterm disconnect
-  set output [scu::clock_buffer $name $cell [scu::um $x] [scu::um $y] $net]
-  $iterm connect $output
-}
-
-proc ::scu::sta_pin {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc ::scu::mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+# Split sinks into parts of about equal count, each cut across the longer
+# side of their spread
+proc ::scu::bisect {iterms parts} {
+  if {$parts <= 1 || [llength $iterms] < 2} {
+    return [list $iterms]
   }
-  return [expr {$sum / [llength $pins]}]
-}
-
-# Pads for a shortfall: whole pads below it in the first round, then one
-# more while it exceeds half a pad
-proc ::scu::pad_count {shortfall pad_delay round} {
-  if {$round == 1} {
-    return [expr {max(0, int(floor($shortfall / $pad_delay)))}]
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [scu::pin_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
   }
-  return [expr {$shortfall > $pad_delay / 2 ? 1 : 0}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms x $xs y $ys {
+    lappend keyed [list [expr {$axis == 0 ? $x : $y}] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -real -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set first_parts [expr {$parts / 2}]
+  set cut [expr {[llength $sorted] * $first_parts / $parts}]
+  return [concat [scu::bisect [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
+                 [scu::bisect [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
 }
 
-proc ::scu::inside {inst box} {
-  lassign [$inst getLocation] x y
-  lassign $box x0 y0 x1 y1
-  set x [scu::um $x]
-  set y [scu::um $y]
-  return [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
+# Half the perimeter of the box round some sinks, in um
+proc ::scu::span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [scu::pin_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Parts wider than a limit cut in two until none is
+proc ::scu::compact {parts limit} {
+  set result {}
+  foreach part $parts {
+    if {[llength $part] > 1 && [scu::span $part] > $limit} {
+      set result [concat $result [scu::compact [scu::bisect $part 2] $limit]]
+    } else {
+      lappend result $part
+    }
+  }
+  return $result
+}
+
+# Buffers below a net down to leaves of at most leaf_size clock pins, each
+# buffer at the centre of its sinks. Up to leaf_fanout leaves hang on one
+# net, and larger groups get a mid buffer of their own. Leaves and mid
+# groups wider than their span limit are cut again, so that no leaf or mid
+# net runs far.
+proc ::scu::fan_out {name sinks input} {
+  set count [llength $sinks]
+  set group [expr {$::scu::leaf_size * $::scu::leaf_fanout}]
+  if {$count <= $::scu::leaf_size && ($count == 1 || [scu::span $sinks] <= $::scu::leaf_span)} {
+    set net [scu::clock_buffer clkleaf_$name $::scu::leaf_cell {*}[scu::centroid $sinks] $input]
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  } elseif {$count <= $group} {
+    set index 0
+    set parts [scu::bisect $sinks [expr {max(2, int(ceil($count / double($::scu::leaf_size))))}]]
+    foreach part [scu::compact $parts $::scu::leaf_span] {
+      scu::fan_out ${name}_[incr index] $part $input
+    }
+  } else {
+    set index 0
+    set parts [scu::bisect $sinks [expr {int(ceil($count / double($group)))}]]
+    foreach part [scu::compact $parts $::scu::mid_span] {
+      incr index
+      set net [scu::clock_buffer clkmid_${name}_$index $::scu::mid_cell {*}[scu::centroid $part] $input]
+      scu::fan_out ${name}_$index $part $net
+    }
+  }
+}
+
+# The point whose longest Manhattan distance to a set of points is least:
+# the middle of their bounding box turned by 45 degrees
+proc ::scu::center {points} {
+  set sums {}
+  set differences {}
+  foreach point $points {
+    lassign $point x y
+    lappend sums [expr {$x + $y}]
+    lappend differences [expr {$x - $y}]
+  }
+  set sum [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2.0}]
+  set difference [expr {([tcl::mathfunc::min {*}$differences] \
+                           + [tcl::mathfunc::max {*}$differences]) / 2.0}]
+  return [list [expr {($sum + $difference) / 2.0}] [expr {($sum - $difference) / 2.0}]]
+}
+
+proc ::scu::area_of {inst} {
+  lassign [scu::location $inst] x y
+  if {$y >= $::scu::half} {
+    return northwest
+  }
+  if {$x >= $::scu::half} {
+    return southeast
+  }
+  return southwest
 }
 
 # ------------------------------------------------------------------------------
-# Regions and trunk
+# Sinks of the port net
 # ------------------------------------------------------------------------------
-# Each region gets one tap at the centroid of its registers, and the tree
-# builder grows a tree below each tap. The trunk shares one spine from the
-# south entry to a hub in the southwest corner. Repeaters stand at most 80 um
-# apart. On run 08's placement a BUFx16f hop of 40 to 60 um took 41 to 48 ps
-# at SS with the platform's clock wire values, about 1 ps/um.
-set trunk_cell   BUFx16f_ASAP7_75t_L
-set max_hop      80.0
-
-#         node            x       y   parent
-set nodes {
-          hub         109.0    62.0   entry
-          west_hub    100.0   134.0   hub
-          west_corner  14.0   140.0   west_hub
-          west_foot    68.0   150.0   west_hub
-          south_hub   160.0    62.0   hub
-}
-
-# The first region that holds a register takes it. The registers in the
-# three columns beside the vertex banks (west edge, middle channel and east
-# of the banks) get taps of their own, fed up each column, because a tree
-# from the arm's centroid reaches them last.
-set h  $::scu::half
-set q  [expr {$::scu::half / 2}]
-set b  $::scu::box
-set s  200.0
-#          region        x0    y0    x1   y1    node
-set regions [list \
-  west_edge   [list 0    176.0 20.0 $b]  west_corner \
-  west_middle [list 54.0 176.0 82.0 $b]  west_foot \
-  west_east   [list 116.0 176.0 $h  $b]  west_hub \
-  west_a      [list 0    $h    $q   $b]  west_hub \
-  west_b      [list $q   $h    $h   $b]  west_hub \
-  southwest_a [list 0    0     $q   $h]  hub \
-  southwest_b [list $q   0     $h   $h]  hub \
-  south_a     [list $h   0     $s   $h]  south_hub \
-  south_b     [list $s   0     $b   $h]  south_hub]
-
-# ------------------------------------------------------------------------------
-# Sinks off the port net
-# ------------------------------------------------------------------------------
-# Clock gates leave the port net until the region trees are built, because
-# on a tap net the tree builder would put them on a macro tree of their own.
 set port_net [[$block findBTerm core_clk] getNet]
-set ::scu::tree_regions $regions
-set ::scu::gate_clocks {}
-set gated_nets {}
-array unset ::scu::region_sinks
-foreach {region box node} $regions {
-  set ::scu::region_sinks($region) {}
-}
+set gates {}
+set registers {}
 foreach iterm [$port_net getITerms] {
-  set inst [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
-    lappend ::scu::gate_clocks $iterm
-    lappend gated_nets [[$inst findITerm GCLK] getNet]
-    $iterm disconnect
+  if {![$iterm isInputSignal]} {
     continue
   }
-  foreach {region box node} $regions {
-    if {[scu::inside $inst $box]} {
-      lappend ::scu::region_sinks($region) $iterm
-      break
-    }
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates [$iterm getInst]
+  } else {
+    lappend registers $iterm
   }
 }
 
-# ------------------------------------------------------------------------------
-# Trunk
-# ------------------------------------------------------------------------------
-set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set entry [list [scu::um [$port_box xMin]] [expr {$::scu::core_bottom + 1.0}]]
-set entry_net [scu::clock_buffer clktrunk_entry BUFx24_ASAP7_75t_L {*}$entry $port_net]
-set place(entry) $entry
-set drive(entry) $entry_net
-foreach {node x y parent} $nodes {
-  set place($node) [list $x $y]
-  set drive($node) [scu::clock_chain clktrunk_$node $trunk_cell $place($parent) $place($node) \
-                      $drive($parent) $max_hop]
+# The SRAM clock pins join the register tree as sinks of their regions, at
+# their pins, so the post-tree hook has none left to place. On the nearest
+# register's leaf they came 126 ps after the mean (run 15T, second try).
+foreach entry $::scu_sram_clocks {
+  lappend registers [[lindex $entry 0] findITerm clk]
 }
+set ::scu_sram_clocks {}
 
-set ::scu::tap_nets {}
-foreach {region box node} $regions {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $::scu::region_sinks($region) {
-    lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+# ------------------------------------------------------------------------------
+# Clock gates beside their registers
+# ------------------------------------------------------------------------------
+# Each gate stands at the centre of the clock pins that it drives, where the
+# tree below it starts, and detailed placement puts it on a legal site.
+foreach gate $gates {
+  set gclk [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
   }
-  set count [llength $::scu::region_sinks($region)]
-  set tap($region) [list [scu::um [expr {$sum_x / $count}]] [scu::um [expr {$sum_y / $count}]]]
-  set tap_net [scu::clock_chain clktap_$region $trunk_cell $place($node) $tap($region) \
-                 $drive($node) $max_hop]
-  foreach iterm $::scu::region_sinks($region) {
-    $iterm disconnect
-    $iterm connect $tap_net
-  }
-  lappend ::scu::tap_nets [$tap_net getName]
-  puts [format "clock tree: tap %-10s %5d registers at %6.1f %6.1f" $region $count {*}$tap($region)]
+  lassign [scu::centroid $loads] x y
+  $gate setLocation [scu::dbu $x] [scu::dbu $y]
+  $gate setPlacementStatus PLACED
 }
 
 # ------------------------------------------------------------------------------
-# Region, gated and ring trees
+# Regions
 # ------------------------------------------------------------------------------
-# The stock clock_tree_synthesis call of the flow builds them. Its arguments
-# are set here, since the tap and gated nets are only known once the trunk
-# stands, and the stock call follows this hook.
-set clock_nets [concat $::scu::tap_nets ring_clk]
-foreach net $gated_nets {
-  lappend clock_nets [$net getName]
+# The ungated registers and SRAM clock pins of each area (northwest arm,
+# southeast arm, southwest corner) are cut into regions of about 1,500.
+set tap_registers 1500
+foreach area {northwest southeast southwest} {
+  set area_sinks($area) {}
 }
-set ::env(CTS_ARGS) [list -clk_nets [join $clock_nets] -sink_clustering_enable \
-                       -buf_list $::env(CTS_BUF_LIST)]
-
-# ------------------------------------------------------------------------------
-# Balance after the tree builder
-# ------------------------------------------------------------------------------
-# Called by the post-tree hook, once the region and gated trees exist
-proc ::scu::balance_clock_tree {} {
-  set block [ord::get_db_block]
-  set pad_cell BUFx4_ASAP7_75t_L
-  set regions $::scu::tree_regions
-  set gate_clocks $::scu::gate_clocks
-
-  # Region balance
-  # Balancing reads the platform's clock wire values, which came within 20 ps
-  # of run 08's extracted mean arrival, where M5 alone would read the long
-  # trunk hops short.
-  set_wire_rc -clock -resistance 5.13971E-02 -capacitance 1.44549E-01
-  estimate_parasitics -placement
-
-  foreach {region box node} $regions {
-    set pins($region) {}
-    foreach iterm $::scu::region_sinks($region) {
-      lappend pins($region) [scu::sta_pin $iterm]
-    }
-  }
-
-  # Early regions get pads ahead of their tap buffer, one round at a time, up
-  # to the latest region's first mean. Each pad's delay is measured as it goes
-  # in, so the last step rounds to the nearest pad.
-  set reference 0.0
-  foreach {region box node} $regions {
-    set mean($region) [scu::mean_arrival $pins($region)]
-    set pad_delay($region) 25.0
-    set reference [expr {max($reference, $mean($region))}]
-  }
-  for {set round 1} {$round <= 6} {incr round} {
-    array unset padded
-    foreach {region box node} $regions {
-      puts [format "clock tree: round %d %-12s mean %6.1f ps" $round $region $mean($region)]
-      set pads [scu::pad_count [expr {$reference - $mean($region)}] $pad_delay($region) $round]
-      for {set i 1} {$i <= $pads} {incr i} {
-        set tap_input [[$block findInst clktap_$region] findITerm A]
-        scu::clock_pad clkpad_${region}_${round}_$i $pad_cell $tap_input
-      }
-      if {$pads > 0} {
-        set padded($region) $pads
-      }
-    }
-    if {[array size padded] == 0} {
-      break
-    }
-    estimate_parasitics -placement
-    foreach region [array names padded] {
-      set before $mean($region)
-      set mean($region) [scu::mean_arrival $pins($region)]
-      set pad_delay($region) [expr {max(5.0, ($mean($region) - $before) / $padded($region))}]
-    }
-  }
-  set all_pins {}
-  foreach {region box node} $regions {
-    set all_pins [concat $all_pins $pins($region)]
-  }
-  set reference [scu::mean_arrival $all_pins]
-  puts [format "clock tree: ungated mean %6.1f ps" $reference]
-
-  # Gate balance
-  # Each clock gate joins the region tree at the net whose arrival best leads
-  # the registers by the gate's own subtree delay, and pads make up the rest.
-  # A first connection at the region's tap measures that subtree delay.
-  foreach iterm $gate_clocks {
-    set inst [$iterm getInst]
-    foreach {region box node} $regions {
-      if {[scu::inside $inst $box]} {
-        $iterm connect [[[$block findInst clktap_$region] findITerm Y] getNet]
-        break
-      }
-    }
-  }
-  estimate_parasitics -placement
-
-  array set gate_pins {}
-  foreach iterm $gate_clocks {
-    set gclk [[[$iterm getInst] findITerm GCLK] getNet]
-    set gate_pins($iterm) {}
-    set stack [list $gclk]
-    while {[llength $stack]} {
-      set net [lindex $stack end]
-      set stack [lrange $stack 0 end-1]
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} {
-          continue
-        }
-        set output [[$load getInst] getFirstOutput]
-        if {[regexp {^BUF} [[[$load getInst] getMaster] getName]]} {
-          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            lappend stack [$output getNet]
-          }
-        } else {
-          lappend gate_pins($iterm) [scu::sta_pin $load]
-        }
-      }
-    }
-    set subtree($iterm) [expr {[scu::mean_arrival $gate_pins($iterm)] \
-                                 - [get_property [scu::sta_pin $iterm] arrival_max_rise]}]
-  }
-
-  # Candidate nets of the ungated tree, with their drivers and arrivals
-  set candidates {}
-  set stack {}
-  foreach name $::scu::tap_nets {
-    lappend stack [$block findNet $name]
-  }
-  foreach inst [$block getInsts] {
-    if {[string match clktrunk_* [$inst getName]] || [string match clktap_* [$inst getName]]} {
-      lappend stack [[$inst findITerm Y] getNet]
-    }
-  }
-  array set seen {}
-  while {[llength $stack]} {
-    set net [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    if {[info exists seen([$net getName])]} {
-      continue
-    }
-    set seen([$net getName]) 1
-    set driver [scu::driver_of $net]
-    set loads 0
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      incr loads
-      set output [[$load getInst] getFirstOutput]
-      if {[regexp {^BUF} [[[$load getInst] getMaster] getName]] && $output ne "NULL" \
-            && [$output getNet] ne "NULL"} {
-        lappend stack [$output getNet]
-      }
-    }
-    set arrival [get_property [scu::sta_pin [$driver findITerm Y]] arrival_max_rise]
-    lassign [$driver getLocation] x y
-    lappend candidates [list $net [scu::um $x] [scu::um $y] $arrival $loads]
-  }
-
-  # The wire from a candidate's driver to the gate is counted at 1 ps/um, about
-  # what the trunk hops cost.
-  foreach iterm $gate_clocks {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    set x [scu::um $x]
-    set y [scu::um $y]
-    set target [expr {$reference - $subtree($iterm)}]
-    set best ""
-    foreach reach {50.0 100.0 150.0} {
-      set best_arrival -1.0
-      foreach candidate $candidates {
-        lassign $candidate net net_x net_y arrival loads
-        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-        set arrival [expr {$arrival + $distance}]
-        if {$distance > $reach || $loads >= 24 || $arrival > $target - 5.0} {
-          continue
-        }
-        if {$arrival > $best_arrival} {
-          set best $net
-          set best_arrival $arrival
-        }
-      }
-      if {$best ne ""} {
-        break
-      }
-    }
-
-    # A gate whose subtree outlasts every nearby lead takes the earliest net
-    if {$best eq ""} {
-      set best_arrival inf
-      foreach candidate $candidates {
-        lassign $candidate net net_x net_y arrival loads
-        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-        set arrival [expr {$arrival + $distance}]
-        if {$distance <= 150.0 && $loads < 24 && $arrival < $best_arrival} {
-          set best $net
-          set best_arrival $arrival
-        }
-      }
-    }
-    $iterm disconnect
-    $iterm connect $best
-    puts [format "clock tree: gate %-44s subtree %6.1f target %6.1f on %s (%.1f)" \
-            [$inst getName] $subtree($iterm) $target [$best getName] $best_arrival]
-  }
-  estimate_parasitics -placement
-
+foreach iterm $registers {
+  lappend area_sinks([scu::area_of [$iterm getInst]]) $iterm
+}
+set regions {}
+foreach area {northwest southeast southwest} {
+  set parts [expr {max(1, round([llength $area_sinks($area)] / double($tap_registers)))}]
   set index 0
-  foreach iterm $gate_clocks {
+  foreach part [scu::bisect $area_sinks($area) $parts] {
+    lappend regions [list $area$index $area $part]
     incr index
-    set number($iterm) $index
-    set gated($iterm) [scu::mean_arrival $gate_pins($iterm)]
-    set pad_delay($iterm) 25.0
   }
-  for {set round 1} {$round <= 6} {incr round} {
-    array unset padded
-    foreach iterm $gate_clocks {
-      set pads [scu::pad_count [expr {$reference - $gated($iterm)}] $pad_delay($iterm) $round]
-      for {set i 1} {$i <= $pads} {incr i} {
-        scu::clock_pad clkpad_gate$number($iterm)_${round}_$i $pad_cell $iterm
-      }
-      if {$pads > 0} {
-        set padded($iterm) $pads
-      }
-    }
-    if {[array size padded] == 0} {
-      break
-    }
-    estimate_parasitics -placement
-    foreach iterm [array names padded] {
-      set before $gated($iterm)
-      set gated($iterm) [scu::mean_arrival $gate_pins($iterm)]
-      set pad_delay($iterm) [expr {max(5.0, ($gated($iterm) - $before) / $padded($iterm))}]
-    }
-  }
-  foreach iterm $gate_clocks {
-    puts [format "clock tree: gate %-44s %+6.1f ps" [[$iterm getInst] getName] \
-            [expr {$gated($iterm) - $reference}]]
-  }
-
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
 }
+
+# ------------------------------------------------------------------------------
+# Trunk, branches and taps
+# ------------------------------------------------------------------------------
+# Each tap stands at the centre of its registers, and each branch ends where
+# its longest way to a tap of its area is least. The hub stands where its
+# longest way to a branch end is least, toward the notch corner from the
+# south entry. Further on, the trunk that every register shares would grow
+# by less than the branch to the southeast arm, which then turns back south,
+# and every other region would be padded up to that branch. Repeaters stand
+# at most 70 um apart, 35 to 65 ps a hop at SS on the M5 estimate.
+set trunk_cell BUFx16f_ASAP7_75t_L
+set tap_cell   BUFx16f_ASAP7_75t_L
+set max_hop    70.0
+
+foreach region $regions {
+  lassign $region name area sinks
+  set tap($name) [scu::centroid $sinks]
+  lappend area_taps($area) $tap($name)
+}
+foreach area {northwest southeast southwest} {
+  set branch($area) [scu::center $area_taps($area)]
+}
+lassign [scu::center [list $branch(northwest) $branch(southeast) $branch(southwest)]] hub_x hub_y
+if {$hub_x > $::scu::notch_x - 4.0 && $hub_y > $::scu::notch_y - 4.0} {
+  set hub_x [expr {$::scu::notch_x - 4.0}]
+  set hub_y [expr {$::scu::notch_y - 4.0}]
+}
+set hub [list $hub_x $hub_y]
+puts [format "clock tree: hub at %6.1f %6.1f" {*}$hub]
+
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set entry [list [scu::um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]] \
+                [expr {$::scu::core_bottom + 1.0}]]
+set entry_net [scu::clock_buffer clktrunk_entry BUFx24_ASAP7_75t_L {*}$entry $port_net]
+set hub_net [scu::clock_chain clktrunk_hub $trunk_cell $entry $hub $entry_net $max_hop]
+foreach area {northwest southeast southwest} {
+  set branch_net($area) [scu::clock_chain clkbranch_$area $trunk_cell $hub $branch($area) \
+                           $hub_net $max_hop]
+}
+
+# ------------------------------------------------------------------------------
+# Leaves
+# ------------------------------------------------------------------------------
+# Leaves of at most 18 clock pins keep clear of the fanout limit of 24. Ten
+# leaves hang on a mid buffer, so a region of 1,500 registers has a mid
+# buffer and a leaf below its tap, and a gate drives one root buffer beside
+# it. A leaf spans at most 30 um and a mid group 80 um, because the
+# bisection alone gave a leaf along the west edge of the northwest arm that
+# clocked its registers 83 ps after the mean (run 15T, second try).
+set ::scu::leaf_size   18
+set ::scu::leaf_fanout 10
+set ::scu::leaf_span   30.0
+set ::scu::mid_span    80.0
+set ::scu::leaf_cell   BUFx8_ASAP7_75t_L
+set ::scu::mid_cell    BUFx12_ASAP7_75t_L
+
+foreach region $regions {
+  lassign $region name area sinks
+  set tap_net [scu::clock_chain clktap_$name $tap_cell $branch($area) $tap($name) \
+                 $branch_net($area) $max_hop]
+  scu::fan_out $name $sinks $tap_net
+  puts [format "clock tree: tap %-14s %5d registers at %6.1f %6.1f" $name [llength $sinks] {*}$tap($name)]
+}
+
+set index 0
+foreach gate $gates {
+  set gclk [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  incr index
+  set root_net [scu::clock_buffer clkroot_gate$index $::scu::mid_cell {*}[scu::location $gate] $gclk]
+  scu::fan_out gate$index $sinks $root_net
+}
+
+# Gates hang on their area's branch until flow/clock_balance.tcl moves them
+foreach gate $gates {
+  set iterm [$gate findITerm CLK]
+  $iterm disconnect
+  $iterm connect $branch_net([scu::area_of $gate])
+}
+
+# ------------------------------------------------------------------------------
+# Tree builder arguments
+# ------------------------------------------------------------------------------
+# The flow's clock_tree_synthesis call follows this hook and builds only
+# ring_clk's tree, with the stock arguments.
+set ::env(CTS_ARGS) [list -clk_nets ring_clk -sink_clustering_enable -repair_clock_nets \
+                       -buf_list $::env(CTS_BUF_LIST)]

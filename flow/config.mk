@@ -96,6 +96,11 @@ export CAP_MARGIN  = 20
 # ------------------------------------------------------------------------------
 # Clock tree and repair
 # ------------------------------------------------------------------------------
+# core_clk's tree: 'stock' (the tree builder from the port) or 'designed'
+# (flow/clock_tree.tcl: trunk to a hub at the notch, region taps, gates
+# balanced after the tree builder).
+export SCU_CLOCK_TREE        ?= stock
+
 # Port budgets follow the built tree, so the stock repair is skipped and the
 # post-tree hook reads the constraints again before it repairs.
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock.tcl
