@@ -247,6 +247,23 @@ for {set round 1} {$round <= 3} {incr round} {
       }
       puts "clock balance: no tree net within $reach um leads $name to $target($name) ps"
     }
+    # A gate whose subtree outlasts every lead takes the earliest net that
+    # has room, and arrives late by the difference
+    if {$best eq ""} {
+      set best_arrival inf
+      foreach candidate $candidates {
+        lassign $candidate net net_x net_y arrival
+        set arrival [expr {$arrival + 0.5 * (abs($net_x - $x) + abs($net_y - $y))}]
+        if {$loads([$net getName]) < 20 && $arrival < $best_arrival} {
+          set best $net
+          set best_arrival $arrival
+        }
+      }
+      if {$best ne ""} {
+        puts [format "clock balance: %s takes the earliest net %s, %.1f ps after its target" \
+          $name [$best getName] [expr {$best_arrival - $target($name)}]]
+      }
+    }
     if {$best eq ""} {
       error "clock balance: no tree net leads $name to $target($name) ps"
     }

@@ -43,6 +43,10 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 12F  2026-12-25   finish           -17.84     -0.22    -3.7    0         0         161,122 (a)  72,028       30,325
 12V  2026-12-25   sign-off         +5.2       0        +3.9    0         0         161,122 (a)  72,028       30,325
 13   2026-12-26   release sign-off +5.2       0        +3.9    0         0         161,122 (a)  72,028       30,325
+14   2026-12-26   detailed route   n/a        n/a      n/a     0         0         161,122 (a)  72,028       30,325
+14G  2026-12-26   global route     +0.16      0        +15.0   0         n/a       161,122 (a)  72,028       30,325
+15T  2026-12-26   clock tree       -1.55 (f)  n/a      +15.0   n/a       n/a       n/a          not recorded not recorded
+15   2026-12-26   global route     -449.2     -7.92    +11.0   0         n/a       155,444 (a)  72,028       29,467
 ==== ============ ================ ========== ======== ======= ========= ========= ============ ============ ===============
 
 (a) with the 5,922 tap cells; the earlier rows count cells without them.
@@ -99,6 +103,15 @@ signoff`` from a clean checkout (HEAD's RTL, commit 87d0bae, threshold-swap
 ECO of 17abfa0) at global route, 12F its finish on the extraction (hold from
 the flow's chain-head view at FF) and 12V its threshold-swap ECO as signed
 off, the judged layout (run 12's record).
+
+Row 14 is release 1.0 rebuilt by ``make signoff`` of commit ``681ed15`` on
+this machine, for its stage hashes and its power by group and unit; its
+detailed route repeated run 13's iteration by iteration, and 14G is its
+global route run a second time on the same input (the same DEF, guides and
+figures, another database file; run 14's record). Row 15T is the designed
+clock tree's third try on run 14's placement (setup from the SS check after
+the tree's repair, hold after global route; run 15T's record). Row 15 is the
+gated RTL on the stock flow at global route (run 15's record).
 
 ``runs/signoff.csv`` is written by a whole ``signoff run
 signoff/gyula_scu.toml -j 8 --record`` on run 12V (commit 0c452d7,

@@ -29,44 +29,101 @@ resets, scan) and notch (rasterizer) edges.*
 
 ## Status
 
-**Release 1.0, SIGNOFF PASS** for `gyula_scu`, from run 13: `make signoff`
-from a clean checkout of commit `7c26103`, placed beside the specification's
-lock with an empty build folder, ran in 3 h 48 min on this machine
-(2026-12-25 22:05 to 2026-12-26 01:53 UTC) and ended `make signoff: every
-step passed`. Its sign-off run ended SIGNOFF PASS (signoff 1.6d, 30 groups
-passed, lock, rebuilt and record among them; not applicable: frozen,
-antenna, levels, faults), and the project's own checks (fanout, Vt mix,
-floorplan and utilization, scan shift, four-state reset) passed on its
-layout (`runs/r13_release.rst`, `runs/excerpts/run13_make_signoff.txt`).
-`signoff run signoff/gyula_scu.toml -j 8 --release` on run 13's build, in
-the same checkout, then ended **SIGNOFF PASS** (30 groups passed, record 17
-of 17; not applicable: frozen, antenna, levels, faults; 2026-12-26 01:55 to
-02:31 UTC;
-`runs/excerpts/run13_signoff_release.txt`).
+**Release 1.0 is the signed-off release** (SIGNOFF PASS, commit `7713d3a`,
+tag `v1.0` where the tag was kept; its layout is rebuilt by `make signoff`
+from a clean checkout of that commit or of `681ed15`, which adds records
+only). Its figures are in the targets table below, from release run 13.
 
-Release 1.0 is the commit tagged `v1.0` (`7713d3a`). It adds to `7c26103`
-only this README, run records under `runs/` (the recorded figures,
-`runs/signoff.csv`, unchanged) and the integration notes; the flow reads
-none of them. `signoff run --release` in the same checkout at the tagged
-commit itself, on run 13's build, also ended **SIGNOFF PASS** (30 groups,
-the same figures; 2026-12-26 02:32 to 03:09 UTC;
-`runs/excerpts/run13_signoff_release_v1.0.txt`). The commits after the tag
-add records only.
+**Release 1.1 (power recovery at 1.1 GHz) is in progress and not signed
+off.** It must bring the workload's power at TT to at most 100 mW (the
+sign-off configuration's power goal, pending in `tb/pending`) at the same
+clock, outline, limits and function. What stands at the commit of this README:
 
-The released layout is run 12V's (flow variant `ecovt`): commit `7c26103`
-changes nothing that the flow reads since run 12 (`17abfa0`), and run 13
-rebuilt it exactly. Its DEF, netlist and views are byte for byte run 12V's,
-its SPEF differs only in the date line and its GDS only in date records.
-The RTL is as merged in commit `56eacfe`. Run 12 (`runs/r12_signoff.rst`)
-made the layout first and closed the last violations; its own sign-off
-failed on bookkeeping (stale pending rows, views and recorded figures),
-which commit `0c452d7` renewed.
+- Measured first (run 14, a rebuild of release 1.0): power by group of cells
+  and by unit on the sign-off's own workload activity
+  (`runs/r14_rebuild.rst`, `runs/excerpts/run14_power_split.txt`).
+- RTL: clock gates by pipeline stage on every floating-point unit and on the
+  divide, clip, edge, plane and lanes, configuration, expander, output stage
+  and transfer registers, each enabled by the valid of the stage that loads
+  it (specification, section 2.2): 167 gates, 97.6% of the core_clk registers
+  gated against 21.2%, synthesized cells 127,420 against 135,093. The locked
+  release 1.0 testbench passes unchanged (latency 62, interval 4), coverage
+  99.26% of lines and 98.74% of branches, mutants 30 of 30 and 19 of 20 (the
+  survivor is release 1.0's settle_count). The change was reviewed on its own
+  (design review, section 3, rows G1 to G7; G7, twelve enables two gates
+  deep, was fixed), and the gating comparison (`tests/gating/run.sh`) runs
+  the gated RTL beside release 1.0's under the testbench and compares every
+  output port in every cycle: 492 runs without a mismatch.
+- Clock tree: a designed core_clk tree (`SCU_CLOCK_TREE=designed`) halves
+  the clock power of the stock tree on release 1.0's placement (13.9 against
+  26.6 mW, vectorless at TT) with no dummy loads (run 15T). The stock tree
+  stays the flow's default until a run with the designed tree passes
+  sign-off.
+- Layout: run 15 took the gated RTL through the stock flow to global route
+  (no overflow, hold +11.0 ps, setup -449 ps into the record SRAM's write
+  data, because the post-tree hook hangs the SRAM clock pins on an ungated
+  leaf that now arrives about 90 ps after the gated registers that write
+  them; `runs/r15_gated.rst`). Run 16 takes the gated RTL with the designed
+  tree, whose SRAM clock pins are region sinks.Run 16's first clock tree stage stopped in the
+  gate balance (a gate whose subtree outlasts every lead of the tree, which
+  release 1.0's 23 gates never met); such a gate now takes the earliest net
+  with room, and the stage was started again.
 
-The frozen outline: bounding box 268.38 x 268.38 um (72,027.8 um2, the
-locked goal is 72,028), notched die 54,020.9 um2, notched core 51,720.7
-um2.
+Open for release 1.1: a routed gated layout, its power on the workload, the
+SRAM clock attachment on the stock tree, closure, the views and integration
+notes, and one clean `make signoff` with SIGNOFF PASS.
 
-## Targets and results
+## Release 1.0 against release 1.1
+
+Release 1.0's figures are from run 13 (sign-off) unless marked run 14 (its
+rebuild on this machine, the same layout) or run 15T (clock-tree trials on
+its placement). Release 1.1 has no signed-off layout yet; its column gives
+what exists, each with its run.
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Power on the workload at TT | 115.1 mW | not measured (no routed gated layout) |
+| by group: clock tree (buffers and gates) | split not finished (run 14) | |
+| by group: register clock pins | split not finished (run 14) | |
+| by group: register data | split not finished (run 14) | |
+| by group: combinational | split not finished (run 14) | |
+| by group: SRAMs | split not finished (run 14) | |
+| by group: leakage | split not finished (run 14) | |
+| core_clk registers behind a clock gate | 21.2% (4,229 of 19,957), 23 gates | 97.6% (19,483 of 19,967), 167 gates (run 15 synthesis) |
+| Clock buffers and dummy loads (core_clk) | 2,419 and 1,913 (run 15T stock) | 2,679 and 1,896 on the stock tree (run 15); 1,523 and 0 with the designed tree on release 1.0's placement (run 15T) |
+| Mean insertion, placement estimate, SS / FF | 462.7 / 278.2 ps (run 15T stock) | 410.5 / 257.8 ps designed tree on release 1.0's placement (run 15T) |
+| Setup, hold, worst slew at sign-off | +5.2 ps, +3.9 ps, 319.6 of 320 ps | not signed off |
+| Synthesized cells | 135,093 | 127,420 (run 15) |
+| Placed instances after global route | 161,122 | 155,444 (run 15, stock tree) |
+| Die | 72,027.8 um2 | 72,027.8 um2 (same outline) |
+| make signoff run time | 3 h 48 min (run 13) | not run |
+
+## Rebuilding on another machine
+
+`make signoff` from a clean checkout rebuilds the layout exactly on this
+machine: run 14 rebuilt release 1.0 byte for byte through the clock tree and
+repeated run 13's detailed route iteration by iteration (53,142, 8,515,
+6,581, 239, 4, 0 violations). A rebuild of the same commit on a second
+machine of the same kind matched every database through the clock tree and
+reported the same global-route figures, but its detailed route went another
+way from its first iteration (53,549 violations), and it ended with another
+layout: setup +5.44 ps and hold +3.70 ps at sign-off, 29 of 30 groups
+passing. The cause was not found (`runs/r14_rebuild.rst`); the database
+file's own hash changes from run to run from global route on even where the
+layout does not, so `make signoff` now also prints the hash of the DEF
+written from each database from global route on, and of the route guides.
+
+What a rebuild on another machine reproduces is therefore the sign-off, not
+always the layout: the same flow with the same margins and ECO, judged by
+the same checks. The committed views (`views/`) belong to one layout, so on a
+rebuild whose layout differs, sign-off's `rebuilt` group fails (the second
+machine's SS and FF models differed from the committed ones in 513 and 509
+entries, e.g. `rast_valid` clock-to-output 584.6 against 577.8 ps), and that
+rebuild is signed off only with its own views committed (`make
+views-commit`). A release names the layout by the commit of its views and
+the stage hashes printed by its release run.
+
+## Targets and results of release 1.0
 
 Every figure is from release run 13 and the sign-off run of its `make
 signoff` (signoff 1.6d, commit `7c26103`, 2026-12-26;
@@ -117,13 +174,21 @@ Each equals run 12V's figure, since the layout is the same.
   correction is not in the flow (ORFS's global-route stage has no hook for
   it). The rest is in a few repair-buffer nets of 13 to 23 pins. The
   threshold-swap ECO closes what is left on the extraction.
-- Clock tree: the stock H-tree stands, with the flow's fixes after it
-  (registers off branch nets, leaves split over 24 loads). Sink clustering
-  and buffer settings made it later and wider, and a designed tree (region
-  taps, a trunk into both arms, gates balanced against the ungated
-  registers) halved the hold buffers but raised setup and the OCV between
-  arms, so it was not taken (run 10T, `flow/clock_tree.tcl`, not sourced by
-  the flow).
+- Clock tree: release 1.0 has the stock H-tree with the flow's fixes after
+  it (registers off branch nets, leaves split over 24 loads). The designed
+  tree of run 15T (a trunk to a hub short of the notch corner, region taps,
+  own leaves, gates balanced) is in the flow as `SCU_CLOCK_TREE=designed`
+  but has not been routed or signed off; on release 1.0's placement it
+  needed more hold buffers at global route (1,816 against 848), for a cause
+  not found, and its OCV between the arms equals the stock tree's.
+- SRAM clock pins on the stock tree: with the gated RTL the nearest ungated
+  register's leaf arrives about 90 ps after the gated registers that write
+  the record SRAMs (run 15); a rule that attaches each SRAM clock by arrival
+  is being written for the stock tree.
+- The locked testbench cannot see a clock gate that opens more often than
+  its stage's valid (the design then does the same with more power), so a
+  mutant that widens a gate enable would survive if drawn; none was drawn.
+  It gets a test once the testbench is opened again.
 - No lockup latch where a chain crosses between clock groups: the grouped
   scan order cut the crossings' hold buffers, and hold is met at sign-off,
   but the latches were not built.
@@ -153,12 +218,12 @@ Each equals run 12V's figure, since the layout is the same.
 | `rtl/` | SystemVerilog RTL, one module per file; top `gyula_scu` |
 | `model/` | bit-exact reference model (`scu_model_pkg`) |
 | `tb/` | top-level testbench and the SRAM simulation models |
-| `tests/` | model self-test, four-state reset simulation, inputs of the own checks |
+| `tests/` | model self-test, four-state reset simulation, gating comparison against release 1.0, inputs of the own checks |
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | ORFS settings and the Tcl library: floorplan, pins, macros, power grid, layer RC, scan, clock, ECO stages |
 | `scripts/` | own checks and studies: fanout, Vt mix, floorplan and scan targets, reset and scan simulation, views, RC fit, hold margin, layout picture, stage minutes |
 | `views/` | LEF abstract and SS and FF Liberty models of the judged layout, written by `make views-commit` |
-| `signoff/` | sign-off configuration, pending rows and the specification's locked limits |
+| `signoff/` | sign-off configuration and the specification's locked limits (open items are in `tb/pending`) |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -180,24 +245,36 @@ lock,design,bench,coverage,mutants`; the flow through global placement in
 its own work folder (`build/ci/flow`); `signoff run --early` on that
 database; the floorplan and scan check on a legalized copy; the fanout and
 Vt-mix checks, the scan shift simulation's self-test, the four-state reset
-simulation and the stage-minutes script, each also once on a bad input that
-must fail. It prints `N passed, N failed` last. With an empty HOME it took
-15 min 26 s at `NUM_CORES=8` on this machine (14 passed, commit `99765f3`),
-31 minutes at 3 threads, and 16 minutes on the CI machine; the aim is 20.
+simulation, the gating comparison against release 1.0 (`tests/gating/run.sh`,
+which reads release 1.0's RTL from commit `7713d3a` and so needs the
+repository's history) and the stage-minutes script, each also once on a bad
+input that must fail. It prints `N passed, N failed` last. With an empty
+HOME it took 15 min 26 s at `NUM_CORES=8` on this machine (14 passed, commit
+`99765f3`, before the gating comparison). At commit `970be68`, in a fresh
+clone with an empty HOME, it passed 16 of 16 in 33 min 5 s, on a machine
+busy with two flow runs and a detailed route, so that time is no measure of
+CI; the aim is 20 minutes.
 
 `make signoff` rebuilds from a clean checkout: the base flow to GDS
 (`NUM_CORES=8`, detailed route `ROUTE_CORES=12`; each count is pinned since
 the results depend on it), the threshold-swap ECO on its routed database
 (setup, then slew by threshold swap) and the ECO's finish (`make -C flow
-eco_vt`, variant `ecovt`), the views, the whole sign-off on that layout,
-then every own check (fanout, Vt mix, floorplan and utilization, scan shift
-through all 16 chains, the four-state reset simulation) and the minutes of
-each flow stage. It fails at the end if any step failed. Release run 13
-took 3 h 48 min on this machine (15 cores) and run 12 3 h 52 min; detailed
-routing peaked at 48.9 GB, so a 48 GB machine needs a swap file (40 GB
-served). The checkout must sit beside the specification's lock (the
-sign-off's lock check reads it there; run 13's did, run 12's clone did not,
-and there that check was not applicable).
+eco_vt`, variant `ecovt`), the views, then the whole sign-off on that layout
+with every own check beside it (fanout, Vt mix, floorplan and utilization,
+scan shift through all 16 chains, the four-state reset simulation, and the
+stage hashes of `scripts/stage_hashes.sh`), and the minutes of each flow
+stage. It fails at the end if any step failed. Release run 13 took 3 h 48
+min on this machine (15 cores) with the checks after the sign-off; the
+second machine's rebuild took over seven hours, about 1.9 times slower in
+every stage, so the release run must stay near three hours here to fit a
+session on such a machine. Detailed routing peaked at 48.9 GB, so a 48 GB
+machine needs a swap file (40 GB served). The checkout must sit beside the
+specification's lock (the sign-off's lock check reads it there).
+
+To rebuild release 1.0, check out commit `7713d3a` (or `681ed15`) in a clean
+clone beside the lock and run `make signoff`; run 14 did so. The clock tree
+is chosen by `SCU_CLOCK_TREE` (`stock`, the default, or `designed`), e.g.
+`make -C flow grt SCU_CLOCK_TREE=designed WORK=...`.
 
 Other targets: `make bench`, `make mutants`, `make synth`, `make place`,
 `make route`, `make final`, `make eco_vt`, `make early`, `make reset4`,
@@ -209,4 +286,8 @@ layout=NAME` judges another flow variant. `scripts/scan_shift.sh` runs alone
 on any database (`ODB=...`); `scripts/rc_fit.tcl` and `scripts/rc_fit.py`
 fit the layer RC to a routed database's extraction (run 08L),
 `scripts/hold_margin.tcl` and `scripts/hold_margin.py` compare hold under
-the estimate with sign-off's (run 08H).
+the estimate with sign-off's (run 08H). `scripts/gated_share.tcl` counts the
+registers behind a clock gate by unit on any database (`ODB=...`),
+`scripts/power_split.tcl` splits a sign-off power run's power by group and
+unit on the same inputs, and `flow/clock_report.tcl` measures a clock tree
+(insertion by corner, groups, OCV between arms, buffers, clock power).
