@@ -1,63 +1,16 @@
 # ==============================================================================
 # clock_post.tcl
-# SRAM clocks onto the register tree, then timing repair
+# Gate balance, SRAM clocks and timing repair after the tree
 # ==============================================================================
 
 source $::env(SCU_ROOT)/flow/setup.tcl
 
+source $::env(SCU_ROOT)/flow/clock_gates.tcl
+source $::env(SCU_ROOT)/flow/clock_sram.tcl
+
 set block [ord::get_db_block]
-
-# ------------------------------------------------------------------------------
-# SRAM clock pins
-# ------------------------------------------------------------------------------
-# Each SRAM clock pin joins the leaf net of the nearest register on the same
-# clock, so it arrives with the registers that talk to it. A leaf that already
-# drives the fanout limit's 24 pins is passed over: run 08's nearest leaf had
-# 24 registers and reached 25 with the SRAM (clkbuf_7_39__f_core_clk_regs).
-proc ::scu::clock_net_root {net} {
-  while {1} {
-    set driver [scu::driver_of $net]
-    if {$driver eq "NULL"} {
-      return $net
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
-      return $net
-    }
-    set net [$input getNet]
-  }
-}
-
 set max_leaf_loads 24
-foreach entry $::scu_sram_clocks {
-  lassign $entry sram root_name
-  set root [$block findNet $root_name]
-  set box [$sram getBBox]
-  set pin_x [expr {[$sram getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-  set best NULL
-  set best_distance inf
-  foreach flop [scu::instances_of SDFH*] {
-    set clock [[$flop findITerm CLK] getNet]
-    if {[scu::clock_net_root $clock] ne $root} {
-      continue
-    }
-    if {[llength [$clock getITerms]] - 1 >= $max_leaf_loads} {
-      continue
-    }
-    lassign [$flop getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $clock
-      set best_distance $distance
-    }
-  }
-  if {$best eq "NULL"} {
-    set best $root
-  }
-  [$sram findITerm clk] connect $best
-}
+set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
 # Registers on branch nets
@@ -117,6 +70,47 @@ foreach net [$block getNets] {
   }
 }
 puts "clock_post: $moved registers moved from branch nets to leaves"
+
+# ------------------------------------------------------------------------------
+# Gate balance
+# ------------------------------------------------------------------------------
+# The tree builder hangs the clock gates on a macro tree of their own and
+# delays the register tree to match it, which leaves the gated groups' mean
+# arrivals from 50 ps ahead of the ungated registers to 50 ps behind them
+# (run 15). Each gate moves to the ungated net that best leads its subtree,
+# and the buffers and dummy loads that are then left idle on the ungated
+# tree are removed. SCU_GATE_BALANCE = 0 leaves the tree as built.
+set gate_wire_delay 0.3
+set gate_reach      60.0
+set gate_tolerance  5.0
+set gate_net_loads  8
+if {![info exists ::env(SCU_GATE_BALANCE)] || $::env(SCU_GATE_BALANCE)} {
+  puts "clock_post: [scu::remove_ungated_dummies core_clk] dummy loads removed from the ungated tree"
+  scu::balance_clock_gates core_clk 3 $gate_wire_delay $gate_reach $gate_net_loads $gate_tolerance
+  puts "clock_post: [scu::remove_idle_buffers core_clk] idle clock buffers removed"
+}
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+# The SRAM clock pins, taken off the tree before it was built, are driven
+# through buffers of their own from the ungated tree, so that they arrive
+# with the registers on either side of each SRAM. In run 15 the nearest
+# ungated register's leaf clocked the record SRAM 90 ps after its write
+# data's launchers, and hold repair then cost the write data its setup.
+# SCU_SRAM_CLOCK_LEAD (ps) puts the SRAM clocks that much earlier.
+set sram_lead       0.0
+set sram_reach      120.0
+set sram_wire_delay 0.5
+if {[info exists ::env(SCU_SRAM_CLOCK_LEAD)]} {
+  set sram_lead $::env(SCU_SRAM_CLOCK_LEAD)
+}
+set srams {}
+foreach entry $::scu_sram_clocks {
+  lappend srams [lindex $entry 0]
+}
+scu::attach_sram_clocks $srams core_clk $sram_lead $sram_wire_delay $sram_reach $max_leaf_loads \
+  BUFx8_ASAP7_75t_L 25.0
 
 # ------------------------------------------------------------------------------
 # Clock nets over the fanout limit
