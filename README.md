@@ -61,13 +61,17 @@ clock, outline, limits and function. What stands at the commit of this README:
   sign-off.
 - Layout: run 15 took the gated RTL through the stock flow to global route
   (no overflow, hold +11.0 ps, setup -449 ps into the record SRAM's write
-  data, because the post-tree hook hangs the SRAM clock pins on an ungated
-  leaf that now arrives about 90 ps after the gated registers that write
-  them; `runs/r15_gated.rst`). Run 16 takes the gated RTL with the designed
-  tree, whose SRAM clock pins are region sinks.Run 16's first clock tree stage stopped in the
-  gate balance (a gate whose subtree outlasts every lead of the tree, which
-  release 1.0's 23 gates never met); such a gate now takes the earliest net
-  with room, and the stage was started again.
+  data, because the post-tree hook hung the SRAM clock pins on an ungated
+  leaf that arrived about 90 ps after the gated registers that write them;
+  `runs/r15_gated.rst`). On its placement the post-tree hook now drives each
+  SRAM clock from the tree net that matches those registers, and balances
+  the gates (run 16C): setup +0.16 ps and hold +13.0 ps after global route,
+  but 9,051 hold buffers after the tree against 1,986. Run 16, the gated RTL
+  with the designed tree, first stopped in the designed tree's gate balance
+  (a gate whose subtree outlasts every lead); that is fixed and its tree
+  stage was running when this README was written
+  (`runs/r16_gated_tree.rst`). Run 15's detailed route was also still
+  running; no gated layout has been routed, extracted or signed off.
 
 Open for release 1.1: a routed gated layout, its power on the workload, the
 SRAM clock attachment on the stock tree, closure, the views and integration
@@ -181,10 +185,10 @@ Each equals run 12V's figure, since the layout is the same.
   but has not been routed or signed off; on release 1.0's placement it
   needed more hold buffers at global route (1,816 against 848), for a cause
   not found, and its OCV between the arms equals the stock tree's.
-- SRAM clock pins on the stock tree: with the gated RTL the nearest ungated
-  register's leaf arrives about 90 ps after the gated registers that write
-  the record SRAMs (run 15); a rule that attaches each SRAM clock by arrival
-  is being written for the stock tree.
+- SRAM clock pins and gate balance on the stock tree (run 16C): the SRAM
+  attachment by arrival fixes run 15's write-data miss, but the gate balance
+  raised the hold repair after the tree; the attachment alone
+  (`SCU_GATE_BALANCE=0`) was not tried.
 - The locked testbench cannot see a clock gate that opens more often than
   its stage's valid (the design then does the same with more power), so a
   mutant that widens a gate enable would survive if drawn; none was drawn.
