@@ -61,4 +61,11 @@ first tree stage stopped in the designed tree's gate balance::
 With 167 gates some subtrees outlast every lead that the tree offers, which
 release 1.0's 23 gates never met. Such a gate now takes the earliest net
 that has room and arrives late by the difference, and the stage was started
-again. RUN16_RESULT
+again. In the second tree stage (hub at 97.7, 110.1 um) 70 gate moves over the
+balance's three rounds fell back to the earliest net, up to 65 ps after
+their targets, mostly onto the trunk itself, and the setup repair after the
+tree started from -301.7 ps on 965 endpoints (try 3 on release 1.0's
+placement: -55.1 ps on 253). The designed tree's balance is therefore not
+yet fit for 167 gates: the gates' own subtrees are deeper than the lead
+that the regions leave them. The stage was still repairing when this record
+was written; it is not judged.
