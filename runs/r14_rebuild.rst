@@ -75,4 +75,28 @@ Power of release 1.0
 The sign-off's power group was run alone on run 14's judged layout
 (``signoff run --only power``, out folder ``build/sp-r14`` of the release
 clone), and ``scripts/power_split.tcl`` splits its result by group and by
-unit on the same inputs. The split had not finished when this record was written.
+unit on the same inputs. Sign-off's power group alone gave 115.09 mW, as in run 13. The split is
+given in the table below (``runs/excerpts/run14_power_split.txt``, by unit
+there). Sign-off adds the specification's SRAM power (22 mW for the six
+SRAMs) outside its instance table, so the split's instances sum to 92.95 mW.
+
+=============================== ========== =========================================
+Group                           mW         Largest units
+=============================== ========== =========================================
+Clock tree (buffers and gates)  24.9       top-level tree buffers 24.1
+Register clock pins             20.4       divide 7.8, plane 4.4, clip 2.3, edge 1.7
+Register data                   8.7        divide 3.8, plane 2.7
+Combinational                   20.2       divide 6.2, plane 6.2, top 3.6
+SRAMs, Liberty                  17.9       vertex banks 11.9, record buffers 6.0
+SRAMs, specification            22.0       4 mW per vertex bank, 3 mW per record half
+Leakage                         1.0
+Total                           115.0      sign-off: 115.09
+=============================== ========== =========================================
+
+The clock tree and the register clock pins draw 45.3 mW, 39% of the total,
+and every ungated register's clock pin switches every cycle. That is the
+reason for the clock gating of release 1.1. The register clock pins were
+split off by computing each register's power again with every pin but CLK
+made quiet. The table in the excerpt was made before the script took the
+SRAMs out of sign-off's sequential group, so there the SRAMs' Liberty power
+stands under register data; the rows above move it.

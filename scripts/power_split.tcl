@@ -67,14 +67,23 @@ proc plain {object} {
   return [string map {\\ {}} [get_full_name $object]]
 }
 
+# The sign-off run's own grouping of the instances, from its clocks.log
 array set group_of {}
-foreach inst [all_registers -cells] {
-  set group_of([plain $inst]) register
+set clocks_log $::env(SIGNOFF_POWER)/clocks.log
+if {![file exists $clocks_log]} {
+  puts "POWER SPLIT FAIL: $clocks_log is missing"
+  exit 2
 }
-foreach pin [get_pins -hierarchical * -filter {direction == output}] {
-  if {[llength [get_property $pin clocks]]} {
-    set group_of([plain [$pin instance]]) clock
+set in [open $clocks_log]
+foreach line [split [read $in] \n] {
+  if {[regexp {^GROUP (clock|sequential) (\S+)$} $line -> kind name]} {
+    set group_of($name) [expr {$kind eq "clock" ? "clock" : "register"}]
   }
+}
+close $in
+if {[array size group_of] == 0} {
+  puts "POWER SPLIT FAIL: $clocks_log has no GROUP lines"
+  exit 2
 }
 
 proc unit_of {name} {
@@ -98,10 +107,10 @@ set count 0
 foreach inst [sta::network_leaf_instances] {
   set name [plain $inst]
   set cell [get_property $inst ref_name]
-  if {[info exists group_of($name)]} {
-    set group $group_of($name)
-  } elseif {[string match fakeram* $cell]} {
+  if {[string match fakeram* $cell]} {
     set group macro
+  } elseif {[info exists group_of($name)]} {
+    set group $group_of($name)
   } else {
     set group combinational
   }
@@ -128,7 +137,7 @@ foreach inst $registers {
       continue
     }
     if {[get_property $pin lib_pin_name] ne "CLK"} {
-      set_power_activity -pins $pin -activity 0 -duty 0.5
+      set_power_activity -pins $pin -density 0 -duty 0.5
     }
   }
 }

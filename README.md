@@ -41,7 +41,9 @@ clock, outline, limits and function. What stands at the commit of this README:
 
 - Measured first (run 14, a rebuild of release 1.0): power by group of cells
   and by unit on the sign-off's own workload activity
-  (`runs/r14_rebuild.rst`, `runs/excerpts/run14_power_split.txt`).
+  (`runs/r14_rebuild.rst`, `runs/excerpts/run14_power_split.txt`): the clock
+  tree and the register clock pins draw 45.3 of the 115.1 mW, the pipeline
+  units' clock pins alone 18.5 mW, which is what the gating takes aim at.
 - RTL: clock gates by pipeline stage on every floating-point unit and on the
   divide, clip, edge, plane and lanes, configuration, expander, output stage
   and transfer registers, each enabled by the valid of the stage that loads
@@ -87,12 +89,12 @@ what exists, each with its run.
 | Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
 | Power on the workload at TT | 115.1 mW | not measured (no routed gated layout) |
-| by group: clock tree (buffers and gates) | split not finished (run 14) | |
-| by group: register clock pins | split not finished (run 14) | |
-| by group: register data | split not finished (run 14) | |
-| by group: combinational | split not finished (run 14) | |
-| by group: SRAMs | split not finished (run 14) | |
-| by group: leakage | split not finished (run 14) | |
+| by group: clock tree (buffers and gates) | 24.9 mW (run 14) | |
+| by group: register clock pins | 20.4 mW (run 14; divide 7.8, plane 4.4, clip 2.3, edge 1.7, output 1.3) | |
+| by group: register data | 8.7 mW (run 14) | |
+| by group: combinational | 20.2 mW (run 14) | |
+| by group: SRAMs | 17.9 mW Liberty plus 22.0 mW of the specification's SRAM power (run 14) | |
+| by group: leakage | 1.0 mW (run 14) | |
 | core_clk registers behind a clock gate | 21.2% (4,229 of 19,957), 23 gates | 97.6% (19,483 of 19,967), 167 gates (run 15 synthesis) |
 | Clock buffers and dummy loads (core_clk) | 2,419 and 1,913 (run 15T stock) | 2,679 and 1,896 on the stock tree (run 15); 1,523 and 0 with the designed tree on release 1.0's placement (run 15T) |
 | Mean insertion, placement estimate, SS / FF | 462.7 / 278.2 ps (run 15T stock) | 410.5 / 257.8 ps designed tree on release 1.0's placement (run 15T) |
