@@ -43,7 +43,7 @@ clock, outline, limits and function. What stands at the commit of this README:
   and by unit on the sign-off's own workload activity
   (`runs/r14_rebuild.rst`, `runs/excerpts/run14_power_split.txt`): the clock
   tree and the register clock pins draw 45.3 of the 115.1 mW, the pipeline
-  units' clock pins alone 18.5 mW, which is what the gating takes aim at.
+  units' clock pins (divide, plane, clip, edge) 16.2 mW, which is what the gating takes aim at.
 - RTL: clock gates by pipeline stage on every floating-point unit and on the
   divide, clip, edge, plane and lanes, configuration, expander, output stage
   and transfer registers, each enabled by the valid of the stage that loads
