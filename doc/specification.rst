@@ -58,13 +58,13 @@ of its stages, and its caller drives the stage enables from its own valid
 delay line. Registers that hold state or have a reset (valid bits, pointers,
 counters, control) stay on the free clock, except the active configuration,
 whose gate also opens on reset. The core_clk registers are behind the gates in
-the proportions given in the table below (synthesis of run 15).
+the proportions given in the table below (synthesis of run 17).
 
 ================ ======= =========== ========= ========
 Unit             Gates   Registers   Gated     Share
 ================ ======= =========== ========= ========
-divide           68      6,284       6,254     99.5%
-plane and lanes  54      5,990       5,953     99.4%
+divide           68      6,289       6,254     99.4%
+plane and lanes  54      5,999       5,953     99.2%
 clip             13      1,896       1,865     98.4%
 edge             16      1,744       1,738     99.7%
 output           3       1,043       1,026     98.4%
@@ -74,7 +74,7 @@ vertex store     3       543         392       72.2%
 config           2       530         526       99.2%
 expander         3       460         451       98.0%
 reset sync       0       2           0         0%
-total            167     19,967      19,483    97.6%
+total            167     19,981      19,483    97.5%
 ================ ======= =========== ========= ========
 
 The gate is a latch followed by an AND, so it sees its clock earlier than the

@@ -47,6 +47,8 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 14G  2026-12-26   global route     +0.16      0        +15.0   0         n/a       161,122 (a)  72,028       30,325
 15T  2026-12-26   clock tree       -1.55 (f)  n/a      +15.0   n/a       n/a       n/a          not recorded not recorded
 15   2026-12-26   global route     -449.2     -7.92    +11.0   0         n/a       155,444 (a)  72,028       29,467
+16C  2026-12-26   global route     +0.16      0        +13.0   0         n/a       not recorded 72,028       not recorded
+16   2026-12-26   clock tree       -301.7 (f) n/a      n/a     n/a       n/a       n/a          72,028       not recorded
 ==== ============ ================ ========== ======== ======= ========= ========= ============ ============ ===============
 
 (a) with the 5,922 tap cells; the earlier rows count cells without them.
@@ -111,7 +113,11 @@ global route run a second time on the same input (the same DEF, guides and
 figures, another database file; run 14's record). Row 15T is the designed
 clock tree's third try on run 14's placement (setup from the SS check after
 the tree's repair, hold after global route; run 15T's record). Row 15 is the
-gated RTL on the stock flow at global route (run 15's record).
+gated RTL on the stock flow at global route (run 15's record). Row 16C is
+try B of the stock tree's post-tree hook (SRAM clocks by arrival, gate
+balance) on run 15's placement at global route, and row 16 the gated RTL
+with the enable fix of design review row G7 on the designed tree, stopped
+in its tree stage's repair (run 16's record).
 
 ``runs/signoff.csv`` is written by a whole ``signoff run
 signoff/gyula_scu.toml -j 8 --record`` on run 12V (commit 0c452d7,
