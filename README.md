@@ -187,10 +187,13 @@ Each equals run 12V's figure, since the layout is the same.
   but has not been routed or signed off; on release 1.0's placement it
   needed more hold buffers at global route (1,816 against 848), for a cause
   not found, and its OCV between the arms equals the stock tree's.
-- SRAM clock pins and gate balance on the stock tree (run 16C): the SRAM
-  attachment by arrival fixes run 15's write-data miss, but the gate balance
-  raised the hold repair after the tree; the attachment alone
-  (`SCU_GATE_BALANCE=0`) was not tried.
+- SRAM clock pins and gate balance on the stock tree: the SRAM attachment
+  by arrival fixes run 15's write-data miss; without the gate balance (run
+  17V0, on run 17's placement) the group means spread over 128 ps, the
+  output stage's SRAMs were clocked 18 to 20 ps late and global route ended
+  at -107.7 ps setup, so the balance stays on. Both need about 9,000 hold
+  buffers by global route (release 1.0: 6,700), since neighbouring pipeline
+  stages now sit on different gates (`runs/r17_gated_signoff.rst`).
 - The locked testbench cannot see a clock gate that opens more often than
   its stage's valid (the design then does the same with more power), so a
   mutant that widens a gate enable would survive if drawn; none was drawn.
