@@ -27,22 +27,22 @@ The figures of both tries are given in the table below (excerpts
 ``runs/excerpts/run17_tree_and_grt.txt`` and
 ``runs/excerpts/run17V0_tree_and_grt.txt``).
 
-===================================== ==================== ====================
-Figure                                Run 17 (balance on)  Run 17V0 (off)
-===================================== ==================== ====================
-Gated group means at SS (ps)          451.2 to 537.8       409.3 to 536.9
-Groups within 10 / 20 ps of ungated   64 / 114             37 / 59
-Clock buffers, dummy loads            2,740, 1,798         2,770, 1,862
-Hold endpoints before the tree repair 11,114               10,179
-Hold buffers in the tree's database   8,119                7,200
-Worst hold after the tree's repair    -51.8 ps (chain head) -55.9 ps (SRAM)
-Hold buffers after global route       9,445                8,672
-Setup after global route (ps)         -5.48 (TNS -8.76 ns) -107.71 (TNS -2,031 ns)
-Hold after global route (ps)          +13.56               +13.30
-Global route overflow                 0                    0
-Instances after global route          155,388              153,776
-Tree / global route stage (min)       16.7 / 79.8          15.5 / 96.6 (4 threads)
-===================================== ==================== ====================
+===================================== ====================== =========================
+Figure                                Run 17 (balance on)    Run 17V0 (off)
+===================================== ====================== =========================
+Gated group means at SS (ps)          451.2 to 537.8         409.3 to 536.9
+Groups within 10 / 20 ps of ungated   64 / 114               37 / 59
+Clock buffers, dummy loads            2,740, 1,798           2,770, 1,862
+Hold endpoints before the tree repair 11,114                 10,179
+Hold buffers in the tree's database   8,119                  7,200
+Worst hold after the tree's repair    -51.8 ps (chain head)  -55.9 ps (SRAM)
+Hold buffers after global route       9,445                  8,672
+Setup after global route              -5.48 ps (TNS -8.8 ps) -107.71 ps (TNS -2.03 ns)
+Hold after global route               +13.56 ps              +13.30 ps
+Global route overflow                 0                      0
+Instances after global route          155,388                153,776
+Tree / global route stage (min)       16.7 / 79.8            15.5 / 96.6 (4 threads)
+===================================== ====================== =========================
 
 Without the gate balance the gated group means spread over 128 ps against
 87, the output stage's SRAMs were clocked 18 to 20 ps after the registers
