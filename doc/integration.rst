@@ -6,22 +6,21 @@ Gyula-SCU Integration Notes
 =========
 
 Gyula-SCU is delivered as one flat ASAP7 macro, ``gyula_scu``, placed once in
-each graphics cluster beside its rasterizer. The macro hand-off is release
-1.0: the routed and filled layout of release run 13, ``make signoff`` from a
-clean checkout of commit 7c26103, kept in the flow's results as variant
-``ecovt``. That layout is run 12V's rebuilt exactly (RTL and base flow of
-commit 87d0bae, threshold-swap ECO of commit 17abfa0 on the routed
-database; nothing that the flow reads changed after 17abfa0): its DEF,
-netlist and views are byte for byte run 12V's. The figures in these notes
-were read from run 12V's views and sign-off and hold for run 13 unchanged;
-they name run 12V.
+each graphics cluster beside its rasterizer. These notes describe the layout
+of release 1.1, the power recovery release: the routed and filled layout of
+run 17, ``make signoff`` from an empty build folder of commit e54e508 (the
+RTL with clock gates by pipeline stage, the stock clock tree with the
+post-tree hook's SRAM clocks and gate balance, the threshold-swap ECO on the
+routed database), kept in the flow's results as variant ``ecovt``. Its views
+are the committed ones. The figures in these notes were read from run 17's
+views and sign-off and name run 17.
 
-Run 13's sign-off ended SIGNOFF PASS, with every design check passing,
-among them setup and hold in both modes at every corner (setup +5.2 ps at
-SS, hold +3.9 ps at FF), slew, capacitance and fanout with no pin over its
-limit, and routing with no violation; the views that it rebuilt equal the
-committed ones. The views below describe this layout, so a later layout
-brings new views.
+Release 1.1 is not yet signed off: run 17's sign-off is given in its record
+and in the README, with the items that it left open. Release 1.0, the
+signed-off release, is described by these notes at its own commit
+(7713d3a), and its layout is rebuilt by ``make signoff`` of that commit.
+The views below describe run 17's layout, so a later layout brings new
+views.
 
 2. Outline and pins
 ===================
@@ -45,8 +44,8 @@ the notch.
 --------
 
 Every signal pin lies on the die edge of its interface, as a shape 0.024 um
-or 0.032 um wide and 0.24 um deep. The pins of run 12V are given by interface
-in the table below. Positions are measured along the edge from the die's
+or 0.032 um wide and 0.24 um deep. The pins of run 17 are given by interface
+in the table below (its abstract equals release 1.0's). Positions are measured along the edge from the die's
 lower left corner.
 
 =================== ============================================ ===== ============ ================= ============
@@ -73,9 +72,9 @@ The supply pins are described in section 8.
 
 The block has two clocks, asynchronous to each other in functional mode. Each
 enters on the south edge and drives its own tree. The insertion delay of each
-tree at run 12V is given in the table below. It runs from the clock pin,
+tree at run 17 is given in the table below. It runs from the clock pin,
 driven by an ideal edge, to the clock pins of the registers and SRAMs, with
-the extracted parasitics of run 12V (``gyula_scu_ss_clocks.txt`` and
+the extracted parasitics of run 17 (``gyula_scu_ss_clocks.txt`` and
 ``gyula_scu_ff_clocks.txt`` of ``make views``). The earliest arrival carries
 the early derate of 0.95 and the latest the late derate of 1.05. The mean is
 taken midway between early and late, as sign-off counts it.
@@ -83,26 +82,30 @@ taken midway between early and late, as sign-off counts it.
 ========== ========== ======== ===== ============= ========= ==========
 Clock      Period     Corner   Pins  Earliest (ps) Mean (ps) Latest (ps)
 ========== ========== ======== ===== ============= ========= ==========
-core_clk   0.909 ns   SS       19927 304.9         373.9     469.1
-core_clk   0.909 ns   FF       19927 197.4         235.9     314.5
-ring_clk   4.0 ns     SS       853   92.4          106.4     122.2
-ring_clk   4.0 ns     FF       853   56.5          64.6      74.4
+core_clk   0.909 ns   SS       19951 302.5         383.9     485.2
+core_clk   0.909 ns   FF       19951 190.0         233.1     319.8
+ring_clk   4.0 ns     SS       853   90.3          102.1     112.8
+ring_clk   4.0 ns     FF       853   54.5          62.2      69.8
 ========== ========== ======== ===== ============= ========= ==========
 
 Both clocks run at 10 ns in shift mode. Sign-off drives each clock pin with a
 ``BUFx4_ASAP7_75t_R``, which adds its own delay to these figures. The mean
-``core_clk`` arrivals of run 12V's sign-off were 398.7 ps at SS, 299.8 ps at
-TT and 244.6 ps at FF, and its mean ``ring_clk`` arrivals 123.4, 89.9 and
-71.4 ps.
+``core_clk`` arrivals of run 17's sign-off were 404.1 ps at SS, 299.4 ps at
+TT and 240.8 ps at FF, and its mean ``ring_clk`` arrivals 116.7, 85.5 and
+68.1 ps.
 
-The ``core_clk`` tree has 23 clock gates. With the sign-off driver at SS,
-the 15,722 ungated registers arrive between 393.2 and 495.5 ps (late
-arrivals, mean 430.3 ps), and the mean of each gated group lies between 42.9
-and 4.1 ps earlier than theirs. No leaf buffer's registers lie more than
-36.9 ps from their group's mean. The furthest are ungated ``core_clk``
-leaves, which arrive early (``scripts/report_clock_arrivals.tcl`` on run
-12V's ``6_final.odb`` with its SPEF, as summarized in
-``runs/r12_signoff.rst``; its output is not committed).
+The ``core_clk`` tree has 167 clock gates, one for each pipeline stage
+(specification, section 2.2), and 19,448 of its register clock pins lie
+behind them. With the sign-off driver at SS (late arrivals), the 497
+ungated registers and 6 SRAM clock pins arrive between 370.4 and 506.8 ps
+(mean 422.6 ps), and the mean of each gated group lies between 50.4 ps
+earlier and 45.6 ps later than theirs; 114 of the 167 group means lie within
+20 ps of it. The furthest single sinks are the SRAM clock pins, each driven
+by a buffer of its own: vertex store bank 3 at 84.3 ps after the ungated
+mean, banks 2, 1 and 0 at 52.2, 32.4 and 21.4 ps before it
+(``scripts/report_clock_arrivals.tcl`` on run 17's ``6_final.odb`` with its
+SPEF; its output is not committed). None of these arrivals reaches a port
+directly: no arc of the timing models passes through an SRAM (section 10).
 
 The port budgets of section 6 count from the mean arrival at the block's
 registers. The top must therefore clock the neighbor's registers at the
@@ -141,8 +144,8 @@ section 2.2.
 
 The constraints bound each reset pin to one period of its clock up to the
 synchronizer's first stage and check no hold there. The timing models carry
-the matching setup arc alone, -309.6 ps at SS and -200.1 ps at FF for
-``core_rst_n``, and -49.6 ps and -34.6 ps for ``ring_rst_n`` (run 12V).
+the matching setup arc alone, -327.4 ps at SS and -208.0 ps at FF for
+``core_rst_n``, and -47.1 ps and -32.7 ps for ``ring_rst_n`` (run 17).
 
 5. Scan
 =======
@@ -151,15 +154,19 @@ The block is full scan with 16 chains. Chains 0 to 14 hold the ``core_clk``
 registers and chain 15 the ``ring_clk`` registers, so no chain crosses
 clocks. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The ASAP7 scan
 flop has only an inverted output, so whether a chain returns its pattern
-inverted depends on the inversions along it. The chains of run 12V are given
+inverted depends on the inversions along it. The chains of run 17 are given
 in the table below, as traced and shifted by ``scripts/scan_shift.sh`` on
-run 12V's final database (``runs/excerpts/run12_make_signoff.txt``).
+run 17's final database (``runs/excerpts/run17_make_signoff.txt``).
 
 ========= ========= ================ ============
 Chains    Clock     Length (flops)   Output
 ========= ========= ================ ============
-0 to 13   core_clk  1,328 each       not inverted
-14        core_clk  1,329            inverted
+0, 3, 6,  core_clk  1,329 each       inverted
+9, 12
+1, 2, 4,  core_clk  1,330 each       not inverted
+5, 7, 8,
+10, 11,
+13, 14
 15        ring_clk  853              inverted
 ========= ========= ================ ============
 
@@ -168,9 +175,9 @@ held high and the functional inputs low. ``scan_en`` also opens every clock
 gate through its test enable. Scan inputs and outputs have 3 ns of external
 delay on the shift clock of their chain. The shift simulation was zero-delay,
 so it shows the stitching and not the shift timing. Shift-mode hold is met
-at run 12V. Its worst endpoint, +23.5 ps at SS and +3.9 ps at FF, is a scan
-hop inside the clip unit (``clip/u_recip/remainder[2]`` to
-``clip/u_fma/sum_3[1]``), so the chain heads behind ``scan_in`` hold with
+at run 17. Its worst endpoint, +21.2 ps at SS and +4.2 ps at FF, is the
+same path as in functional mode (``vertex_store/rd_data[101]`` to
+``assembler/out_prim[357]``), so every scan hop and chain head holds with
 more margin than that. In functional mode ``scan_in`` and
 ``scan_en`` are held at 0, and ``scan_out`` carries no data.
 
@@ -203,8 +210,8 @@ Ports                               Clock      Input delay Output delay
 
 The timing models give each port its arcs against the rising edge at the
 block's own clock pin, with the insertion delay inside the block included.
-The worst figures of each interface in the models of run 12V are given in the
-table below. Setup and hold are the largest over the interface's bits and
+The worst figures of each interface in the models of run 17 are given in the
+table below (``scripts/model_summary.py`` on the two models). Setup and hold are the largest over the interface's bits and
 both data edges. A negative setup lets the data arrive after the clock edge
 at the pin. Clock to output is read at a load of 5 fF, as the range over the
 interface's bits.
@@ -213,16 +220,16 @@ interface's bits.
 Ports                       Setup   Hold    Setup   Hold    Clock to output     Clock to output
                             SS (ps) SS (ps) FF (ps) FF (ps) SS (ps)             FF (ps)
 =========================== ======= ======= ======= ======= =================== ===================
-vertex write inputs         -151.8  260.2   -142.0  184.8
-``vtx_ready``                                               699.8 to 716.5      400.0 to 402.5
-index stream inputs         -183.5  284.7   -147.9  193.5
-``idx_ready``,                                              614.8 to 632.2      350.3 to 361.9
+vertex write inputs         -159.8  254.1   -136.7  180.2
+``vtx_ready``                                               642.8 to 646.4      364.3 to 366.9
+index stream inputs         -205.0  278.3   -147.6  183.9
+``idx_ready``,                                              501.1 to 536.9      298.8 to 311.4
 ``idx_release``
-``rast_credit``             -179.3  225.1   -142.7  169.1
-``rast_valid``,                                             501.4 to 703.7      299.7 to 402.7
+``rast_credit``             -188.0  229.2   -142.4  166.6
+``rast_valid``,                                             516.7 to 678.2      303.4 to 385.4
 ``rast_data``
-ring inputs                 22.2    35.9    -0.9    33.0
-ring outputs                                                223.3 to 285.3      125.8 to 153.5
+ring inputs                 22.7    38.6    -1.7    36.3
+ring outputs                                                225.8 to 274.9      125.6 to 148.1
 =========================== ======= ======= ======= ======= =================== ===================
 
 The hold figures of the ``core_clk`` inputs are large because the block's
@@ -232,7 +239,7 @@ its registers are clocked at the block's mean, as section 3 requires.
 Some ports carry no arc in the functional models. ``scan_en`` and
 ``scan_in`` are held by case analysis, the 49 index bits 61:13 are not read,
 and ``rast_data[159:130]`` are tied to 0 (interface specification, sections
-5.1 and 6.1). ``scan_out`` carries clock-to-output arcs, 273.3 to 747.1 ps
+5.1 and 6.1). ``scan_out`` carries clock-to-output arcs, 291.2 to 744.3 ps
 at SS, which no functional budget uses.
 
 7. Rasterizer link
@@ -274,22 +281,24 @@ between straps of one net and ``VDD`` 3.2 um east of ``VSS``. There are 12
 to 266.23 um, and east of it they end at y = 133.19 um, below the notch. M8
 carries the block's own mesh and is obstructed in the abstract.
 
-The power and static IR drop of run 12V, as its sign-off measured them, are
+The power and static IR drop of run 17, as its sign-off measured them, are
 given in the table below. The IR analysis fed each rail at every one of its
 M9 pins and counted each 256x128 SRAM at 4 mW and each 64x256 SRAM at 3 mW.
 
 =============================== =============================================
-Figure                          Run 12V
+Figure                          Run 17
 =============================== =============================================
-power, TT, workload test        115.1 mW (macros 40.6 mW, leakage 0.96 mW)
-static drop on VDD              1.52 % (10.6 mV), limit 3 %
-static drop on VSS              1.46 % (10.2 mV), limit 3 %
+power, TT, workload test        85.1 mW (macros 40.6 mW, leakage 0.96 mW)
+static drop on VDD              1.14 % (8.0 mV), limit 3 %
+static drop on VSS              1.09 % (7.6 mV), limit 3 %
 =============================== =============================================
 
 Drops at successive levels add. The specification's limit is 3% per rail, and
-the block's own grid takes 1.52% of it on ``VDD`` and 1.46% on ``VSS`` from
+the block's own grid takes 1.14% of it on ``VDD`` and 1.09% on ``VSS`` from
 ideal supplies at its pins. The top's grid from the bumps to the block's M9
-pins must therefore stay within 1.48% on ``VDD`` and 1.54% on ``VSS``.
+pins must therefore stay within 1.86% on ``VDD`` and 1.91% on ``VSS``.
+Release 1.0 drew 115.1 mW (1.52% and 1.46%); a top sized for it has margin
+for release 1.1.
 
 9. Views
 ========
@@ -301,7 +310,7 @@ pins must therefore stay within 1.48% on ``VDD`` and 1.54% on ``VSS``.
 configuration names (``layout`` in its ``[vars]``, ``ecovt`` as committed)
 into ``build/views``. ``make views-commit`` also copies the checked abstract
 and timing models into ``views/``, where they are committed. The views of
-run 12V are listed in the table below.
+run 17 are listed in the table below.
 
 ======================== ========================================== ==========================================
 File                     View                                       Made by
@@ -312,10 +321,10 @@ File                     View                                       Made by
                                                                     rewritten from the die polygon
 ``gyula_scu_ss.lib``     timing model, SS, 0.63 V, 100 C            ``write_timing_model``, SS session
 ``gyula_scu_ff.lib``     timing model, FF, 0.77 V, 0 C              ``write_timing_model``, FF session
-``gyula_scu.v``          netlist, 155,200 cells with the 6 SRAMs,   ``write_verilog -remove_cells`` with every
+``gyula_scu.v``          netlist, 149,466 cells with the 6 SRAMs,   ``write_verilog -remove_cells`` with every
                          no fill, decap or tap cells                master that has only supply pins
-``gyula_scu_physical.v`` netlist, 352,258 cells with 91,770 fill,   ``write_verilog -include_pwr_gnd``
-                         99,366 decap and 5,922 tap cells, supply
+``gyula_scu_physical.v`` netlist, 339,505 cells with 85,058 fill,   ``write_verilog -include_pwr_gnd``
+                         99,059 decap and 5,922 tap cells, supply
                          connections included
 ``gyula_scu_ss.spef``,   extracted parasitics for each corner       copies of the flow's ``6_final.spef``
 ``gyula_scu_ff.spef``
@@ -339,7 +348,7 @@ extracted parasitics, sets ``::clock_tree_built`` so that the clocks
 propagate, and reads the functional constraints without their
 ``set_driving_cell`` line. ``write_timing_model`` would otherwise fold the
 driving cell into every arc and the clock pin's driver into the insertion
-delay (about 25 ps at SS in run 12V, the difference between the sign-off
+delay (about 20 ps at SS in run 17, the difference between the sign-off
 mean of section 3 and the model's), and a top adds its own drivers.
 
 The models come out of ``write_timing_model`` with the following properties,
@@ -358,7 +367,7 @@ which a top must allow for:
 standard cells' name (``PVT_0P63V_100C``, ``PVT_0P77V_0C``) with a voltage
 map, writes ``VDD`` and ``VSS`` as supply pins where the tool wrote them as
 inputs, and sets the area to the notched die's 54,020.9 um2 in place of the
-cells' 29,959.8 um2 (run 12V).
+cells' 29,032.3 um2 (run 17).
 
 9.3 Checks
 ----------
@@ -386,11 +395,11 @@ seen to fail on a bad input.
   compares their pin counts. It is first run on a good case, which passes,
   and on an abstract without a pin, which fails.
 
-The last build of the views from run 12V (``scripts/views.sh`` with
-``VIEWS_COMMIT=1``) took 151 s: 16 s for the layout session, then the SS and
-FF sessions side by side (130 s and 133 s, one thread and 2.7 GB each). It
-wrote the abstract and both models byte for byte as the build in run 12's
-``make signoff``, whose checksums that run's sign-off report lists.
+The build of the views in run 17's ``make signoff`` took 200 s: the layout
+session, then the SS and FF sessions side by side (180 s and 175 s, one
+thread and 2.6 GB each). Its abstract and both models, which passed every
+check above, are the committed ones (copied from ``build/views`` after the
+run); sign-off's ``rebuilt`` group compares them with the next build.
 
 10. Estimates
 =============
@@ -406,7 +415,7 @@ models only through the load of their 6 clock pins on the ``core_clk`` tree,
 taken from the typical view at both corners, so the insertion delays of
 section 3 carry that estimate.
 
-Among the run 12V figures in these notes, the IR drop and the power rest on
+Among the run 17 figures in these notes, the IR drop and the power rest on
 the SRAM powers of the specification, and the block's internal slack at the
 SRAM pins on their typical arcs, so all three are estimates.
 
@@ -419,10 +428,10 @@ The following were not made or not run for these notes:
 * The views were not used in a top, and the models were not compared with
   flat timing of the block. A top that times the block flat may read hold
   inside it a few picoseconds worse than the block alone, against the
-  block's +3.9 ps at FF; the top should leave that margin or check it.
+  block's +4.2 ps at FF; the top should leave that margin or check it.
 * The abstract has no antenna figures. ``write_abstract_lef`` writes none,
   and the kit has no antenna rules.
-* The GDS, the netlists and the SPEF are copies or direct writes of run 12V's
-  database. They were not checked again beyond run 12V's sign-off (LVS and
+* The GDS, the netlists and the SPEF are copies or direct writes of run 17's
+  database. They were not checked again beyond run 17's sign-off (LVS and
   equivalence passed there), and the netlist with physical cells was read by
   no other tool.

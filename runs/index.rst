@@ -49,6 +49,8 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 15   2026-12-26   global route     -449.2     -7.92    +11.0   0         n/a       155,444 (a)  72,028       29,467
 16C  2026-12-26   global route     +0.16      0        +13.0   0         n/a       not recorded 72,028       not recorded
 16   2026-12-26   clock tree       -301.7 (f) n/a      n/a     n/a       n/a       n/a          72,028       not recorded
+17V0 2026-12-26   global route     -107.71    -2.03    +13.3   0         n/a       153,776 (a)  72,028       not recorded
+17   2026-12-26   sign-off         +5.95      0        +4.21   0         0         155,388 (a)  72,028       29,405
 ==== ============ ================ ========== ======== ======= ========= ========= ============ ============ ===============
 
 (a) with the 5,922 tap cells; the earlier rows count cells without them.
@@ -117,7 +119,10 @@ gated RTL on the stock flow at global route (run 15's record). Row 16C is
 try B of the stock tree's post-tree hook (SRAM clocks by arrival, gate
 balance) on run 15's placement at global route, and row 16 the gated RTL
 with the enable fix of design review row G7 on the designed tree, stopped
-in its tree stage's repair (run 16's record).
+in its tree stage's repair (run 16's record). Row 17 is ``make signoff`` of the
+gated RTL (commit ``e54e508``) as judged by its sign-off (SIGNOFF FAIL on
+clocks, rebuilt, goals and record; power 85.1 mW), and row 17V0 its placement
+with the gate balance off at global route (run 17's record).
 
 ``runs/signoff.csv`` is written by a whole ``signoff run
 signoff/gyula_scu.toml -j 8 --record`` on run 12V (commit 0c452d7,

@@ -66,7 +66,78 @@ the global route's hold repair (``scan_in[12]`` into
 the mean arrival that the flow's chain-head budget counts from); the
 repair ended with every endpoint at the margin.
 
-Detailed route, ECO and sign-off
-================================
+Detailed route and ECO
+======================
 
-Still running when this part was written.
+Detailed routing (12 threads) ended clean after nine iterations: 43,277,
+6,272, 4,711, 369, 124, 61, 1, 1 and 0 violations (release 1.0: 53,142,
+8,515, 6,581, 239, 4, 0), in 97.5 minutes at a peak of 46.6 GB (release
+1.0: 69.2 minutes, 48.9 GB). The finish report on the extraction read setup
+-11.91 ps (TNS -18.0 ps, five endpoints, ``output_stage/stage_full`` into the
+high half's write data) and hold +2.76 ps at FF; its slew check read 21.7 ps
+over a limit. The threshold-swap ECO made 4 swaps (release 1.0: 42) and
+reached setup +5.95 ps and hold +4.21 ps in its own view, with no pin over
+the slew limit.
+
+Stage minutes (``scripts/stage_minutes.py``): synthesis 5.8, floorplan 4.7,
+placement 19.7, tree 16.7, global route 79.8, detailed route 97.5, finish
+13.0; base flow 238.0 minutes against release 1.0's 172 (run 13). Global
+route and detailed route take 47 minutes more than release 1.0's, for the
+hold repair across gated groups and the 9,445 hold buffers it leaves.
+
+Stage hashes (``scripts/stage_hashes.sh``, first 20 hex digits of each
+database's sha1, and of the DEF written from it from global route on)::
+
+    1_synth              895cb7de723167eb7f85
+    2_1_floorplan        251951f2dd3968ce8d8b
+    2_4_floorplan_pdn    32568fb3271b3a0fb359
+    3_3_place_gp         3f0f6f1d6adf621c104e
+    3_4_place_resized    f24e4ff2e647c0f4785c
+    3_5_place_dp         6ce31b79d9c6c9eb66a9
+    4_1_cts              1283a8df9b3679f8f770
+    5_1_grt              9715692a92f568d59f4e  def 87b3c26709ca174feae8
+    5_2_route            6c94fede5dc90e0688b4  def 5346a6789d393ed3f083
+    5_1_grt guides       f39da585a3fcde072c01
+    ecovt 6_1_fill       b12bcdac5ebee7ad2da3  def eb108bd3ea04199946e4
+
+Sign-off
+========
+
+The make signoff ran 5 h 12 min and ended ``make signoff: failed: signoff``
+(excerpt ``runs/excerpts/run17_make_signoff.txt``). The sign-off read
+SIGNOFF FAIL with 26 groups passing and four failing:
+
+- ``clocks``: one register clock pin, ``edge_stage/s1_y0[0]``, sees 70.1 ps
+  of slew at TT against 60, in both modes (1 of 20,798). Its leaf was not
+  read for the cause in this session; it is listed in ``tb/pending``.
+- ``rebuilt``: the committed models were release 1.0's (the LEF equals run
+  17's). The views of run 17 are committed after it.
+- ``goals``: the power goal passed (85.064 mW against at most 100), so its
+  pending row had to go; that is the group's only failure.
+- ``record``: ``runs/signoff.csv`` held release 1.0's figures (power 115.09
+  mW, synthesized cells 135,093, cell area 21,422 um2, wire length 1,436,800
+  um).
+
+Its main figures: setup +5.95 ps at SS (func), hold +4.21 ps at FF, worst
+slew 317.1 ps against 320 (a scan input in the plane's slot store), power
+85.064 mW at TT on the workload (clock 12.6, sequential 15.2, combinational
+16.6 and macros 40.6 in sign-off's grouping, leakage 0.96 of it), IR drop 1.14%,
+mean core_clk arrival 404.1 ps at SS and 240.8 ps at FF, port skew 43.4 ps,
+no routing or DRC violation, mutants 100% and 95%, coverage 99.26% and
+98.74%. The own checks passed on its layout: fanout 21 at most, SLVT 0.5%
+(721 cells), floorplan (utilization 56.9%), scan shift on all 16 chains,
+four-state reset.
+
+The power split on sign-off's own power inputs
+(``runs/excerpts/run17_power_split.txt``) gives clock tree 11.5 mW,
+register clock pins 9.1, register data 6.1, combinational 16.5, SRAMs 17.9
+(Liberty) and leakage 1.0 mW, 61.97 mW, plus the specification's 22.0 mW of
+SRAM power: 83.97 mW, 1.1 mW under sign-off's figure; the difference was not
+traced. Against release 1.0 (run 14's split) the clock tree and the
+register clock pins fall from 45.3 to 20.6 mW, and register data and
+combinational power from 28.9 to 22.6 mW (no hold multiplexers, fewer
+placement buffers).
+
+A record run (``signoff run ... -D layout=ecovt -j 4 --record``) on the
+same layout ran beside the make's own sign-off, from a second work tree
+of the same commit, to renew ``runs/signoff.csv``.

@@ -34,75 +34,93 @@ tag `v1.0` where the tag was kept; its layout is rebuilt by `make signoff`
 from a clean checkout of that commit or of `681ed15`, which adds records
 only). Its figures are in the targets table below, from release run 13.
 
-**Release 1.1 (power recovery at 1.1 GHz) is in progress and not signed
-off.** It must bring the workload's power at TT to at most 100 mW (the
-sign-off configuration's power goal, pending in `tb/pending`) at the same
-clock, outline, limits and function. What stands at the commit of this README:
+**Release 1.1 (power recovery at 1.1 GHz) is built but not signed off.**
+Run 17 is its first whole run: `make signoff` of commit `e54e508` from an
+empty build folder (`runs/r17_gated_signoff.rst`). Its sign-off ended
+SIGNOFF FAIL on three groups; every other group passed, the power goal
+among them:
+
+- power on the workload at TT: about 85 mW against the goal of at most 100
+  (release 1.0: 115.1 mW), the sign-off's power group passing; the goal's
+  figure and the whole verdict are in the run's record;
+- `clocks` failed on one register clock pin: `edge_stage/s1_y0[0]` sees
+  70.1 ps of clock slew at TT against 60 (1 of 20,798 pins), in both modes;
+- `rebuilt` failed because the committed views were release 1.0's when
+  the run started (the LEF equals run 17's; both models differ). This
+  commit holds run 17's views;
+- `record` failed because `runs/signoff.csv` held release 1.0's figures.
+
+What stands at the commit of this README:
 
 - Measured first (run 14, a rebuild of release 1.0): power by group of cells
   and by unit on the sign-off's own workload activity
   (`runs/r14_rebuild.rst`, `runs/excerpts/run14_power_split.txt`): the clock
   tree and the register clock pins draw 45.3 of the 115.1 mW, the pipeline
-  units' clock pins (divide, plane, clip, edge) 16.2 mW, which is what the gating takes aim at.
+  units' clock pins (divide, plane, clip, edge) 16.2 mW, which is what the
+  gating takes aim at.
 - RTL: clock gates by pipeline stage on every floating-point unit and on the
   divide, clip, edge, plane and lanes, configuration, expander, output stage
   and transfer registers, each enabled by the valid of the stage that loads
-  it (specification, section 2.2): 167 gates, 97.6% of the core_clk registers
-  gated against 21.2%, synthesized cells 127,420 against 135,093. The locked
-  release 1.0 testbench passes unchanged (latency 62, interval 4), coverage
-  99.26% of lines and 98.74% of branches, mutants 30 of 30 and 19 of 20 (the
-  survivor is release 1.0's settle_count). The change was reviewed on its own
-  (design review, section 3, rows G1 to G7; G7, twelve enables two gates
-  deep, was fixed), and the gating comparison (`tests/gating/run.sh`) runs
-  the gated RTL beside release 1.0's under the testbench and compares every
-  output port in every cycle: 492 runs without a mismatch.
-- Clock tree: a designed core_clk tree (`SCU_CLOCK_TREE=designed`) halves
-  the clock power of the stock tree on release 1.0's placement (13.9 against
-  26.6 mW, vectorless at TT) with no dummy loads (run 15T). The stock tree
-  stays the flow's default until a run with the designed tree passes
-  sign-off.
-- Layout: run 15 took the gated RTL through the stock flow to global route
-  (no overflow, hold +11.0 ps, setup -449 ps into the record SRAM's write
-  data, because the post-tree hook hung the SRAM clock pins on an ungated
-  leaf that arrived about 90 ps after the gated registers that write them;
-  `runs/r15_gated.rst`). On its placement the post-tree hook now drives each
-  SRAM clock from the tree net that matches those registers, and balances
-  the gates (run 16C): setup +0.16 ps and hold +13.0 ps after global route,
-  but 9,051 hold buffers after the tree against 1,986. Run 16, the gated RTL
-  with the designed tree, first stopped in the designed tree's gate balance
-  (a gate whose subtree outlasts every lead); that is fixed and its tree
-  stage was running when this README was written
-  (`runs/r16_gated_tree.rst`). Run 15's detailed route was also still
-  running; no gated layout has been routed, extracted or signed off.
+  it (specification, section 2.2): 167 gates, 97.5% of the core_clk registers
+  gated against 21.2%, synthesized cells 127,180 against 135,093 (run 17).
+  The locked release 1.0 testbench passes unchanged (latency 62, interval
+  4), coverage 99.26% of lines and 98.74% of branches, mutants 30 of 30 and
+  19 of 20 (the survivor is release 1.0's settle_count). The change was
+  reviewed on its own (design review, section 3, rows G1 to G7; G7, twelve
+  enables two gates deep, was fixed), and the gating comparison
+  (`tests/gating/run.sh`) runs the gated RTL beside release 1.0's under the
+  testbench and compares every output port in every cycle: 492 runs without
+  a mismatch.
+- Clock tree: release 1.1 keeps the stock tree, with a post-tree hook that
+  drives each SRAM clock from the tree net that matches its registers and
+  moves each clock gate to the ungated net that best leads its subtree
+  (runs 16C and 17). The designed tree (`SCU_CLOCK_TREE=designed`) halved
+  the vectorless clock power on release 1.0's placement (run 15T) but, with
+  167 gates, its gate balance left gates up to 65 ps late and the setup
+  repair after the tree started from -301.7 ps (run 16); it was not routed.
+  Without the stock tree's gate balance, global route ended at -107.7 ps
+  (run 17V0).
+- Layout: run 17 routed clean (0 violations after nine iterations); the
+  threshold-swap ECO made 4 swaps. The views of run 17 are committed and
+  the integration notes describe them.
 
-Open for release 1.1: a routed gated layout, its power on the workload, the
-SRAM clock attachment on the stock tree, closure, the views and integration
-notes, and one clean `make signoff` with SIGNOFF PASS.
+Open for release 1.1: the clock slew of one register pin, the renewed record
+(`runs/signoff.csv`), and one clean `make signoff` with SIGNOFF PASS; the
+base flow took 238 minutes (release 1.0: 172), so `make signoff` does not
+yet fit a session on a machine twice as slow.
 
 ## Release 1.0 against release 1.1
 
 Release 1.0's figures are from run 13 (sign-off) unless marked run 14 (its
-rebuild on this machine, the same layout) or run 15T (clock-tree trials on
-its placement). Release 1.1 has no signed-off layout yet; its column gives
-what exists, each with its run.
+rebuild on this machine, the same layout, whose power split is on
+sign-off's own inputs). Release 1.1's are from run 17 (`make signoff` of
+`e54e508`, SIGNOFF FAIL on clocks, rebuilt, goals and record, see Status),
+which is not signed off; its power split is `scripts/power_split.tcl` on
+run 17's own sign-off power inputs (`runs/excerpts/run17_power_split.txt`),
+whose groups sum to 84.0 mW against sign-off's 85.1 mW; the difference of
+1.1 mW was not traced (release 1.0's split equalled its sign-off figure).
 
-| Figure | Release 1.0 | Release 1.1 |
+| Figure | Release 1.0 | Release 1.1 (run 17) |
 |---|---|---|
-| Power on the workload at TT | 115.1 mW | not measured (no routed gated layout) |
-| by group: clock tree (buffers and gates) | 24.9 mW (run 14) | |
-| by group: register clock pins | 20.4 mW (run 14; divide 7.8, plane 4.4, clip 2.3, edge 1.7, output 1.3) | |
-| by group: register data | 8.7 mW (run 14) | |
-| by group: combinational | 20.2 mW (run 14) | |
-| by group: SRAMs | 17.9 mW Liberty plus 22.0 mW of the specification's SRAM power (run 14) | |
-| by group: leakage | 1.0 mW (run 14) | |
-| core_clk registers behind a clock gate | 21.2% (4,229 of 19,957), 23 gates | 97.6% (19,483 of 19,967), 167 gates (run 15 synthesis) |
-| Clock buffers and dummy loads (core_clk) | 2,419 and 1,913 (run 15T stock) | 2,679 and 1,896 on the stock tree (run 15); 1,523 and 0 with the designed tree on release 1.0's placement (run 15T) |
-| Mean insertion, placement estimate, SS / FF | 462.7 / 278.2 ps (run 15T stock) | 410.5 / 257.8 ps designed tree on release 1.0's placement (run 15T) |
-| Setup, hold, worst slew at sign-off | +5.2 ps, +3.9 ps, 319.6 of 320 ps | not signed off |
-| Synthesized cells | 135,093 | 127,420 (run 15) |
-| Placed instances after global route | 161,122 | 155,444 (run 15, stock tree) |
+| Power on the workload at TT (sign-off) | 115.1 mW | 85.1 mW (goal: at most 100) |
+| by group: clock tree (buffers and gates) | 24.9 mW (run 14) | 11.5 mW |
+| by group: register clock pins | 20.4 mW (run 14; divide 7.8, plane 4.4, clip 2.3, edge 1.7, output 1.3) | 9.1 mW (divide 4.4, plane 2.4, edge 0.4, assembler 0.4, output 0.4, clip 0.2) |
+| by group: register data | 8.7 mW (run 14) | 6.1 mW |
+| by group: combinational | 20.2 mW (run 14) | 16.5 mW |
+| by group: SRAMs | 17.9 mW Liberty plus 22.0 mW of the specification's SRAM power (run 14) | 17.9 mW plus 22.0 mW |
+| by group: leakage | 1.0 mW (run 14) | 1.0 mW |
+| core_clk registers behind a clock gate | 21.2% (4,229 of 19,957), 23 gates | 97.5% (19,483 of 19,981), 167 gates |
+| Clock buffers and dummy loads (core_clk and ring_clk) | about 2,490 and 1,984 (run 14) | 2,740 and 1,798 |
+| Hold buffers | 6,717 (5,869 at the tree, 848 at global route) | 9,445 |
+| Mean core_clk insertion, extracted, SS / FF (views) | 373.9 / 235.9 ps | 383.9 / 233.1 ps |
+| Mean core_clk arrival at sign-off, SS / TT / FF | 398.7 / 299.8 / 244.6 ps | 404.1 / 299.4 / 240.8 ps |
+| Setup, hold, worst slew at sign-off | +5.2 ps, +3.9 ps, 319.6 of 320 ps | +5.95 ps, +4.21 ps, 317.1 of 320 ps |
+| Worst register clock pin slew at TT | 54.2 ps (limit 60) | 70.1 ps, one pin (open) |
+| Synthesized cells | 135,093 | 127,174 (sign-off's count; 127,180 in the flow's report) |
+| Placed cells without taps, fill and decap | 155,194 | 149,460 |
+| Cell area, wire length | 21,422 um2, 1,436,800 um | 20,502 um2, 806,267 um |
 | Die | 72,027.8 um2 | 72,027.8 um2 (same outline) |
-| make signoff run time | 3 h 48 min (run 13) | not run |
+| Base flow / make signoff run time | 2 h 52 min / 3 h 48 min (run 13) | 3 h 58 min / 5 h 12 min |
 
 ## Rebuilding on another machine
 
@@ -127,7 +145,8 @@ machine's SS and FF models differed from the committed ones in 513 and 509
 entries, e.g. `rast_valid` clock-to-output 584.6 against 577.8 ps), and that
 rebuild is signed off only with its own views committed (`make
 views-commit`). A release names the layout by the commit of its views and
-the stage hashes printed by its release run.
+the stage hashes printed by its release run. Run 17's stage hashes (release 1.1's first whole
+run) are in its record, for a rebuild to compare stage by stage.
 
 ## Targets and results of release 1.0
 
@@ -164,6 +183,27 @@ Each equals run 12V's figure, since the layout is the same.
 | make signoff run time | within 6 hours | 3 h 48 min (base flow 2 h 52 min, detailed route 69.2 min at 48.9 GB peak); run 12: 3 h 52 min | run 13 |
 
 ## Open items
+
+Release 1.1 (run 17):
+
+- One register clock pin over the clock slew limit at TT
+  (`edge_stage/s1_y0[0]`, 70.1 ps against 60), listed in `tb/pending`; its
+  leaf was not yet read for the cause.
+- Hold repair across gated groups: 9,445 hold buffers against release 1.0's
+  6,717, and global route plus detailed route 47 minutes longer. `make
+  signoff` took 5 h 12 min here, so on a machine twice as slow it would not
+  fit a session; the hold margin of the flow (15 ps) and the gate balance
+  are where to look.
+- The power split by group sums to 84.0 mW against sign-off's 85.1 mW; the
+  1.1 mW were not traced. The split also names the gated subtrees' clock
+  buffers by their own names, not by unit.
+- The vertex store's bank 3 SRAM clock arrives 84 ps after the ungated
+  registers' mean (its buffer took the nearest net with room); timing is
+  met, but the attachment did not find a matching net.
+- The designed clock tree was not carried to a routed layout with the gated
+  RTL (run 16); the stock tree is release 1.1's.
+
+Release 1.0:
 
 - Margins are thin: setup +5.2 ps at SS, hold +3.9 ps at FF, worst slew 0.4
   ps under its limit. The threshold-swap ECO's setup margin (5 ps) and hold
