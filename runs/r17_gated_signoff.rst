@@ -108,8 +108,10 @@ The make signoff ran 5 h 12 min and ended ``make signoff: failed: signoff``
 SIGNOFF FAIL with 26 groups passing and four failing:
 
 - ``clocks``: one register clock pin, ``edge_stage/s1_y0[0]``, sees 70.1 ps
-  of slew at TT against 60, in both modes (1 of 20,798). Its leaf was not
-  read for the cause in this session; it is listed in ``tb/pending``.
+  of slew at TT against 60, in both modes (1 of 20,798). The tree hung it on the leaf
+  ``clknet_leaf_20_edge_stage/input_clk``, whose buffer and nine other
+  registers lie about 72 um south of it (read on the final database); it is
+  listed in ``tb/pending``.
 - ``rebuilt``: the committed models were release 1.0's (the LEF equals run
   17's). The views of run 17 are committed after it.
 - ``goals``: the power goal passed (85.064 mW against at most 100), so its

@@ -36,13 +36,16 @@ only). Its figures are in the targets table below, from release run 13.
 
 **Release 1.1 (power recovery at 1.1 GHz) is built but not signed off.**
 Run 17 is its first whole run: `make signoff` of commit `e54e508` from an
-empty build folder (`runs/r17_gated_signoff.rst`). Its sign-off ended
-SIGNOFF FAIL on three groups; every other group passed, the power goal
-among them:
+empty build folder (`runs/r17_gated_signoff.rst`), 5 h 12 min. Its sign-off
+ended SIGNOFF FAIL on four groups, 26 passed (setup +5.95 ps, hold +4.21 ps,
+worst slew 317.1 of 320 ps, IR drop 1.14%, no routing or DRC violation, LVS
+and equivalence passing), and the own checks passed on its layout (fanout,
+Vt mix, floorplan, scan shift on 16 chains, four-state reset). The goal and
+the four failures:
 
-- power on the workload at TT: about 85 mW against the goal of at most 100
-  (release 1.0: 115.1 mW), the sign-off's power group passing; the goal's
-  figure and the whole verdict are in the run's record;
+- power on the workload at TT: 85.1 mW against the goal of at most 100
+  (release 1.0: 115.1 mW); the goal itself passed, and `goals` failed only
+  because its row still stood in `tb/pending` (removed in this commit);
 - `clocks` failed on one register clock pin: `edge_stage/s1_y0[0]` sees
   70.1 ps of clock slew at TT against 60 (1 of 20,798 pins), in both modes;
 - `rebuilt` failed because the committed views were release 1.0's when
@@ -187,8 +190,10 @@ Each equals run 12V's figure, since the layout is the same.
 Release 1.1 (run 17):
 
 - One register clock pin over the clock slew limit at TT
-  (`edge_stage/s1_y0[0]`, 70.1 ps against 60), listed in `tb/pending`; its
-  leaf was not yet read for the cause.
+  (`edge_stage/s1_y0[0]`, 70.1 ps against 60), listed in `tb/pending`: the
+  tree hung it on a leaf whose buffer and nine other registers lie about
+  72 um away. A post-tree step that moves such outliers to a near leaf, as
+  the flow already does for registers on branch nets, is the fix to try.
 - Hold repair across gated groups: 9,445 hold buffers against release 1.0's
   6,717, and global route plus detailed route 47 minutes longer. `make
   signoff` took 5 h 12 min here, so on a machine twice as slow it would not
