@@ -141,5 +141,7 @@ combinational power from 28.9 to 22.6 mW (no hold multiplexers, fewer
 placement buffers).
 
 A record run (``signoff run ... -D layout=ecovt -j 4 --record``) on the
-same layout ran beside the make's own sign-off, from a second work tree
-of the same commit, to renew ``runs/signoff.csv``.
+same layout was started beside the make's own sign-off, from a second work
+tree of the same commit, to renew ``runs/signoff.csv``. It was still running
+(drc and mutants left) when this record was written, so ``runs/signoff.csv``
+still holds release 1.0's figures and ``record`` fails until it is renewed.

@@ -51,7 +51,9 @@ the four failures:
 - `rebuilt` failed because the committed views were release 1.0's when
   the run started (the LEF equals run 17's; both models differ). This
   commit holds run 17's views;
-- `record` failed because `runs/signoff.csv` held release 1.0's figures.
+- `record` failed because `runs/signoff.csv` held release 1.0's figures;
+  it still does (the record run on run 17's layout had not ended at this
+  commit).
 
 What stands at the commit of this README:
 
