@@ -142,6 +142,7 @@ placement buffers).
 
 A record run (``signoff run ... -D layout=ecovt -j 4 --record``) on the
 same layout was started beside the make's own sign-off, from a second work
-tree of the same commit, to renew ``runs/signoff.csv``. It was still running
-(drc and mutants left) when this record was written, so ``runs/signoff.csv``
-still holds release 1.0's figures and ``record`` fails until it is renewed.
+tree of the same commit, to renew ``runs/signoff.csv``. It ended with the
+same verdict (26 passed; clocks, rebuilt and goals failed) and wrote its 15
+figures to ``runs/signoff.csv`` (excerpt
+``runs/excerpts/run17_signoff_record.txt``), which is committed.

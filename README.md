@@ -52,8 +52,8 @@ the four failures:
   the run started (the LEF equals run 17's; both models differ). This
   commit holds run 17's views;
 - `record` failed because `runs/signoff.csv` held release 1.0's figures;
-  it still does (the record run on run 17's layout had not ended at this
-  commit).
+  a record run on run 17's layout (`--record`) renewed it (same verdict,
+  `runs/excerpts/run17_signoff_record.txt`).
 
 What stands at the commit of this README:
 
