@@ -125,7 +125,10 @@ clocks, rebuilt, goals and record; power 85.1 mW), and row 17V0 its placement
 with the gate balance off at global route (run 17's record).
 
 ``runs/signoff.csv`` is written by a whole ``signoff run
-signoff/gyula_scu.toml -j 8 --record`` on run 12V (commit 0c452d7,
+signoff/gyula_scu.toml -D layout=ecovt -j 4 --record`` on run 17's layout
+(2026-12-26, SIGNOFF FAIL on clocks, rebuilt and goals; excerpt
+``runs/excerpts/run17_signoff_record.txt``). Before it, the file was written
+by a whole ``signoff run signoff/gyula_scu.toml -j 8 --record`` on run 12V (commit 0c452d7,
 2026-12-25, SIGNOFF PASS; excerpt ``runs/excerpts/run12v_signoff_record.txt``);
 signoff's record check compares later runs with its 15 figures. Before it,
 the file held run 08V3's figures.
