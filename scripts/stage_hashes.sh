@@ -3,9 +3,10 @@
 # stage_hashes.sh
 # Content hash of every flow stage's database
 # ============================================================================
-# Usage: scripts/stage_hashes.sh RESULTS_DIR [VARIANT]
-# RESULTS_DIR holds the variants (base, ecovt); VARIANT's 6_1_fill.odb is
-# hashed after the base stages. Prints the first 20 hex digits of each sha1.
+# Usage: scripts/stage_hashes.sh RESULTS_DIR [VARIANT...]
+# RESULTS_DIR holds the variants (base, ecovt, ecoclk); each VARIANT's
+# 6_1_fill.odb is hashed after the base stages, in the order given (ecovt
+# alone by default). Prints the first 20 hex digits of each sha1.
 #
 # From global route on, the database file also changes from run to run with
 # the layout unchanged (run 14), so those stages get a second hash, of the
@@ -13,7 +14,9 @@
 set -uo pipefail
 
 results=${1:?results folder}
-variant=${2:-ecovt}
+shift
+variants=("$@")
+[ ${#variants[@]} -gt 0 ] || variants=(ecovt)
 
 stages=(1_synth 2_1_floorplan 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized
         3_5_place_dp 4_1_cts 5_1_grt 5_2_route)
@@ -71,7 +74,9 @@ else
   echo "STAGE HASHES FAIL: $results/base/route.guide is missing"
   status=1
 fi
-print_hash "$variant 6_1_fill" "$results/$variant/6_1_fill.odb" yes
+for variant in "${variants[@]}"; do
+  print_hash "$variant 6_1_fill" "$results/$variant/6_1_fill.odb" yes
+done
 
 if [ $status -ne 0 ]; then
   exit 1
