@@ -8,7 +8,7 @@ NUM_CORES ?= 8
 ROUTE_CORES ?= 12
 CONFIG    := signoff/gyula_scu.toml
 
-.PHONY: ci model-test bench mutants synth place route final eco eco_final eco_vt eco_clock early checks signoff reset4 clean
+.PHONY: ci model-test bench mutants synth place route final eco eco_final eco_vt early checks signoff reset4 clean
 
 # Landing checks, as CI runs them
 ci:
@@ -23,7 +23,7 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff-mutants
 
-synth place route final eco eco_final eco_vt eco_clock:
+synth place route final eco eco_final eco_vt:
 	$(MAKE) -C flow $@ NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES) WORK=$(CURDIR)/build/flow
 
 early: place
@@ -33,10 +33,10 @@ reset4:
 	scripts/reset4.sh
 
 # Whole sign-off from a clean checkout: the base flow to GDS, then the
-# threshold-swap ECO on its routed database and its finish (variant ecovt),
-# then the clock-pin slew ECO on that layout and its finish (variant ecoclk),
-# which is the layout judged here.
-SIGNOFF_LAYOUT := ecoclk
+# threshold-swap ECO on its routed database and the ECO's finish (variant
+# ecovt), which is the layout judged here. The base variant's own finish is
+# left out: its extraction alone feeds the ECO (flow/extract.tcl).
+SIGNOFF_LAYOUT := ecovt
 FINAL_ODB      := build/flow/results/asap7/gyula_scu/$(SIGNOFF_LAYOUT)/6_final.odb
 STAGE_LOGS     := build/flow/logs/asap7/gyula_scu/base
 
@@ -47,7 +47,7 @@ STAGE_LOGS     := build/flow/logs/asap7/gyula_scu/base
 OWN_LOG    := build/own-checks.log
 OWN_FAILED := build/own-checks.failed
 
-signoff: eco_clock
+signoff: eco_vt
 	@failed=""; \
 	VIEWS_LAYOUT=$(SIGNOFF_LAYOUT) VIEWS_FLOW=build/flow scripts/views.sh || failed="$$failed views"; \
 	rm -f $(OWN_FAILED); \
@@ -58,7 +58,7 @@ signoff: eco_clock
 	    openroad -no_init -exit scripts/check_floorplan.tcl || own="$$own floorplan"; \
 	  ODB=$(FINAL_ODB) scripts/scan_shift.sh || own="$$own scan-shift"; \
 	  scripts/reset4.sh || own="$$own reset4"; \
-	  scripts/stage_hashes.sh build/flow/results/asap7/gyula_scu ecovt $(SIGNOFF_LAYOUT) || own="$$own stage-hashes"; \
+	  scripts/stage_hashes.sh build/flow/results/asap7/gyula_scu $(SIGNOFF_LAYOUT) || own="$$own stage-hashes"; \
 	  echo "$$own" > $(OWN_FAILED) ) > $(OWN_LOG) 2>&1 & \
 	own_pid=$$!; \
 	signoff run $(CONFIG) -D layout=$(SIGNOFF_LAYOUT) -j $(NUM_CORES) --out build/signoff-full || failed="$$failed signoff"; \

@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
        WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan global_place place cts grt route final eco eco_final eco2 eco2_final eco_vt eco_clock check clean
+.PHONY: synth floorplan global_place place cts grt route final extract eco eco_final eco2 eco2_final eco_vt check clean
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -78,33 +78,18 @@ define eco_round
 	test -f $(VARIANTS)/$(3)/5_route.odb
 endef
 
-# $(1): input variant, $(2): output variant. Threshold swaps only, so the
-# input's wires and fill stand and nothing is routed.
+# $(1): input variant, $(2): output variant, $(3): the input's extraction.
+# Threshold swaps only, so the input's wires and fill stand and nothing is
+# routed.
 define eco_vt_round
 	mkdir -p $(VARIANTS)/$(2)
 	cp $(VARIANTS)/$(1)/5_route.odb $(VARIANTS)/$(2)/5_route_in.odb
 	cp $(VARIANTS)/$(1)/5_route.sdc $(VARIANTS)/$(2)/5_route_in.sdc
-	cp $(VARIANTS)/$(1)/6_final.spef $(VARIANTS)/$(2)/5_route_in.spef
+	cp $(3) $(VARIANTS)/$(2)/5_route_in.spef
 	cp $(VARIANTS)/$(1)/1_2_yosys.v $(VARIANTS)/$(2)/1_2_yosys.v
 	cp $(PROJECT_ROOT)/flow/eco_vt.tcl $(VARIANTS)/$(2)/eco_vt.tcl
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(2) \
 	  RUN_SCRIPT=$(VARIANTS)/$(2)/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt run
-	test -f $(VARIANTS)/$(2)/5_route.odb
-endef
-
-# $(1): input variant, $(2): output variant. Clock-pin slew ECO: registers
-# over the slew threshold move to a nearer leaf of their own gated subtree,
-# and only the nets whose pins changed are routed again (flow/eco_clock.tcl).
-# The detailed router runs with the main route's thread count.
-define eco_clock_round
-	mkdir -p $(VARIANTS)/$(2)
-	cp $(VARIANTS)/$(1)/5_route.odb $(VARIANTS)/$(2)/5_route_in.odb
-	cp $(VARIANTS)/$(1)/5_route.sdc $(VARIANTS)/$(2)/5_route_in.sdc
-	cp $(VARIANTS)/$(1)/6_final.spef $(VARIANTS)/$(2)/5_route_in.spef
-	cp $(VARIANTS)/$(1)/1_2_yosys.v $(VARIANTS)/$(2)/1_2_yosys.v
-	cp $(PROJECT_ROOT)/flow/eco_clock.tcl $(VARIANTS)/$(2)/eco_clock.tcl
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(2) NUM_CORES=$(ROUTE_CORES) \
-	  RUN_SCRIPT=$(VARIANTS)/$(2)/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock run
 	test -f $(VARIANTS)/$(2)/5_route.odb
 endef
 
@@ -127,24 +112,28 @@ $(VARIANTS)/eco2/5_route.odb: $(VARIANTS)/eco/6_final.gds
 $(VARIANTS)/eco2/6_final.gds: $(VARIANTS)/eco2/5_route.odb
 	$(call eco_finish,eco2)
 
-$(VARIANTS)/ecovt/5_route.odb: $(VARIANTS)/base/6_final.odb
-	$(call eco_vt_round,base,ecovt)
+# The base variant's extraction alone (flow/extract.tcl), in place of the
+# stock finish, whose final database, GDS and reports the judged layout does
+# not use.
+BASE_SPEF = $(VARIANTS)/base/5_route.spef
+
+$(BASE_SPEF): $(VARIANTS)/base/5_route.odb
+	cp $(PROJECT_ROOT)/flow/extract.tcl $(VARIANTS)/base/extract.tcl
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=base \
+	  RUN_SCRIPT=$(VARIANTS)/base/extract.tcl RUN_LOG_NAME_STEM=extract run
+	test -s $@
+
+extract: route
+	$(MAKE) $(BASE_SPEF)
+
+$(VARIANTS)/ecovt/5_route.odb: $(BASE_SPEF)
+	$(call eco_vt_round,base,ecovt,$(BASE_SPEF))
 
 $(VARIANTS)/ecovt/6_final.gds: $(VARIANTS)/ecovt/5_route.odb
 	$(call eco_finish,ecovt)
 
-eco_vt: final
+eco_vt: extract
 	$(MAKE) $(VARIANTS)/ecovt/6_final.gds
-
-# The clock-pin slew ECO on the threshold-swap ECO's layout (variant ecoclk)
-$(VARIANTS)/ecoclk/5_route.odb: $(VARIANTS)/ecovt/6_final.gds
-	$(call eco_clock_round,ecovt,ecoclk)
-
-$(VARIANTS)/ecoclk/6_final.gds: $(VARIANTS)/ecoclk/5_route.odb
-	$(call eco_finish,ecoclk)
-
-eco_clock: eco_vt
-	$(MAKE) $(VARIANTS)/ecoclk/6_final.gds
 
 eco: final
 	$(MAKE) $(VARIANTS)/eco/5_route.odb

@@ -121,6 +121,9 @@ export TNS_END_PERCENT        = 100
 # Layer adjustments are read before each global route, since FASTROUTE_TCL is
 # only sourced at the floorplan.
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route.tcl
+# A register far from its leaf buffer moves to a near leaf of its own gated
+# subtree before the detailed route (clock pin slew at TT, run 17).
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/clock_far.tcl
 
 # Layer capacitances fitted to run 08's extraction (run 08L); every stage that
 # loads the design reads them, and the global-route estimate is the one that

@@ -10,12 +10,11 @@ design  = "design.json"
 patience = 4
 
 # The judged layout is the one make signoff builds: the base flow with the
-# threshold-swap ECO on it (variant 'ecovt') and the clock-pin slew ECO on
-# that (variant 'ecoclk'). -D layout=NAME judges another variant and
-# -D flow=DIR another flow work folder.
+# threshold-swap ECO on it (variant 'ecovt', run 12V). -D layout=NAME judges
+# another variant and -D flow=DIR another flow work folder.
 [vars]
 flow   = "build/flow"
-layout = "ecoclk"
+layout = "ecovt"
 
 [files]
 synth = "$flow/results/asap7/gyula_scu/$layout/1_2_yosys.v"
