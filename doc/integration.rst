@@ -8,18 +8,21 @@ Gyula-SCU Integration Notes
 Gyula-SCU is delivered as one flat ASAP7 macro, ``gyula_scu``, placed once in
 each graphics cluster beside its rasterizer. These notes describe the layout
 of release 1.1, the power recovery release: the routed and filled layout of
-run 17, ``make signoff`` from an empty build folder of commit e54e508 (the
-RTL with clock gates by pipeline stage, the stock clock tree with the
-post-tree hook's SRAM clocks and gate balance, the threshold-swap ECO on the
-routed database), kept in the flow's results as variant ``ecovt``. Its views
-are the committed ones. The figures in these notes were read from run 17's
-views and sign-off and name run 17.
+run 18, kept in the flow's results as variant ``ecovt``. Run 18 is run 17
+(``make signoff`` of commit e54e508: the RTL with clock gates by pipeline
+stage, the stock clock tree with the post-tree hook's SRAM clocks and gate
+balance) through global route, then the flow of commit ef5bc27 from the
+detailed route on: two registers far from their leaf buffer moved to a near
+leaf of their own subtree, the detailed route, the base extraction and the
+threshold-swap ECO on the routed database. Its views are the committed
+ones. The figures in these notes were read from run 18's views and sign-off
+and name run 18.
 
-Release 1.1 is not yet signed off: run 17's sign-off is given in its record
-and in the README, with the items that it left open. Release 1.0, the
+Release 1.1 is not yet signed off by a clean ``make signoff``: run 18's
+sign-off is given in its record and in the README. Release 1.0, the
 signed-off release, is described by these notes at its own commit
 (7713d3a), and its layout is rebuilt by ``make signoff`` of that commit.
-The views below describe run 17's layout, so a later layout brings new
+The views below describe run 18's layout, so a later layout brings new
 views.
 
 2. Outline and pins
@@ -44,8 +47,8 @@ the notch.
 --------
 
 Every signal pin lies on the die edge of its interface, as a shape 0.024 um
-or 0.032 um wide and 0.24 um deep. The pins of run 17 are given by interface
-in the table below (its abstract equals release 1.0's). Positions are measured along the edge from the die's
+or 0.032 um wide and 0.24 um deep. The pins of run 18 are given by interface
+in the table below (its abstract equals run 17's and release 1.0's). Positions are measured along the edge from the die's
 lower left corner.
 
 =================== ============================================ ===== ============ ================= ============
@@ -72,9 +75,9 @@ The supply pins are described in section 8.
 
 The block has two clocks, asynchronous to each other in functional mode. Each
 enters on the south edge and drives its own tree. The insertion delay of each
-tree at run 17 is given in the table below. It runs from the clock pin,
+tree at run 18 is given in the table below. It runs from the clock pin,
 driven by an ideal edge, to the clock pins of the registers and SRAMs, with
-the extracted parasitics of run 17 (``gyula_scu_ss_clocks.txt`` and
+the extracted parasitics of run 18 (``gyula_scu_ss_clocks.txt`` and
 ``gyula_scu_ff_clocks.txt`` of ``make views``). The earliest arrival carries
 the early derate of 0.95 and the latest the late derate of 1.05. The mean is
 taken midway between early and late, as sign-off counts it.
@@ -82,28 +85,28 @@ taken midway between early and late, as sign-off counts it.
 ========== ========== ======== ===== ============= ========= ==========
 Clock      Period     Corner   Pins  Earliest (ps) Mean (ps) Latest (ps)
 ========== ========== ======== ===== ============= ========= ==========
-core_clk   0.909 ns   SS       19951 302.5         383.9     485.2
-core_clk   0.909 ns   FF       19951 190.0         233.1     319.8
-ring_clk   4.0 ns     SS       853   90.3          102.1     112.8
-ring_clk   4.0 ns     FF       853   54.5          62.2      69.8
+core_clk   0.909 ns   SS       19951 302.2         383.5     485.7
+core_clk   0.909 ns   FF       19951 189.9         232.9     320.1
+ring_clk   4.0 ns     SS       853   90.4          102.0     113.0
+ring_clk   4.0 ns     FF       853   54.5          62.1      69.1
 ========== ========== ======== ===== ============= ========= ==========
 
 Both clocks run at 10 ns in shift mode. Sign-off drives each clock pin with a
 ``BUFx4_ASAP7_75t_R``, which adds its own delay to these figures. The mean
-``core_clk`` arrivals of run 17's sign-off were 404.1 ps at SS, 299.4 ps at
-TT and 240.8 ps at FF, and its mean ``ring_clk`` arrivals 116.7, 85.5 and
-68.1 ps.
+``core_clk`` arrivals of run 18's sign-off were 403.9 ps at SS, 299.2 ps at
+TT and 240.6 ps at FF, and its mean ``ring_clk`` arrivals 116.6, 85.4 and
+68.0 ps.
 
 The ``core_clk`` tree has 167 clock gates, one for each pipeline stage
 (specification, section 2.2), and 19,448 of its register clock pins lie
 behind them. With the sign-off driver at SS (late arrivals), the 497
-ungated registers and 6 SRAM clock pins arrive between 370.4 and 506.8 ps
-(mean 422.6 ps), and the mean of each gated group lies between 50.4 ps
-earlier and 45.6 ps later than theirs; 114 of the 167 group means lie within
+ungated registers and 6 SRAM clock pins arrive between 370.2 and 507.3 ps
+(mean 423.1 ps), and the mean of each gated group lies between 51.1 ps
+earlier and 44.3 ps later than theirs; 119 of the 167 group means lie within
 20 ps of it. The furthest single sinks are the SRAM clock pins, each driven
-by a buffer of its own: vertex store bank 3 at 84.3 ps after the ungated
-mean, banks 2, 1 and 0 at 52.2, 32.4 and 21.4 ps before it
-(``scripts/report_clock_arrivals.tcl`` on run 17's ``6_final.odb`` with its
+by a buffer of its own: vertex store bank 3 at 84.2 ps after the ungated
+mean, banks 2, 1 and 0 at 52.9, 33.2 and 22.1 ps before it
+(``scripts/report_clock_arrivals.tcl`` on run 18's ``6_final.odb`` with its
 SPEF; its output is not committed). None of these arrivals reaches a port
 directly: no arc of the timing models passes through an SRAM (section 10).
 
@@ -144,8 +147,8 @@ section 2.2.
 
 The constraints bound each reset pin to one period of its clock up to the
 synchronizer's first stage and check no hold there. The timing models carry
-the matching setup arc alone, -327.4 ps at SS and -208.0 ps at FF for
-``core_rst_n``, and -47.1 ps and -32.7 ps for ``ring_rst_n`` (run 17).
+the matching setup arc alone, -327.7 ps at SS and -208.1 ps at FF for
+``core_rst_n``, and -46.1 ps and -31.8 ps for ``ring_rst_n`` (run 18).
 
 5. Scan
 =======
@@ -154,9 +157,10 @@ The block is full scan with 16 chains. Chains 0 to 14 hold the ``core_clk``
 registers and chain 15 the ``ring_clk`` registers, so no chain crosses
 clocks. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The ASAP7 scan
 flop has only an inverted output, so whether a chain returns its pattern
-inverted depends on the inversions along it. The chains of run 17 are given
+inverted depends on the inversions along it. The chains of run 18 are given
 in the table below, as traced and shifted by ``scripts/scan_shift.sh`` on
-run 17's final database (``runs/excerpts/run17_make_signoff.txt``).
+run 18's final database (``runs/excerpts/run18_signoff_record.txt``); they
+equal run 17's.
 
 ========= ========= ================ ============
 Chains    Clock     Length (flops)   Output
@@ -175,10 +179,9 @@ held high and the functional inputs low. ``scan_en`` also opens every clock
 gate through its test enable. Scan inputs and outputs have 3 ns of external
 delay on the shift clock of their chain. The shift simulation was zero-delay,
 so it shows the stitching and not the shift timing. Shift-mode hold is met
-at run 17. Its worst endpoint, +21.2 ps at SS and +4.2 ps at FF, is the
-same path as in functional mode (``vertex_store/rd_data[101]`` to
-``assembler/out_prim[357]``), so every scan hop and chain head holds with
-more margin than that. In functional mode ``scan_in`` and
+at run 18. Its worst endpoint, +21.1 ps at SS and +4.5 ps at FF, is the
+same figure as in functional mode, so every scan hop and chain head holds
+with at least that margin. In functional mode ``scan_in`` and
 ``scan_en`` are held at 0, and ``scan_out`` carries no data.
 
 6. Port timing
@@ -210,7 +213,7 @@ Ports                               Clock      Input delay Output delay
 
 The timing models give each port its arcs against the rising edge at the
 block's own clock pin, with the insertion delay inside the block included.
-The worst figures of each interface in the models of run 17 are given in the
+The worst figures of each interface in the models of run 18 are given in the
 table below (``scripts/model_summary.py`` on the two models). Setup and hold are the largest over the interface's bits and
 both data edges. A negative setup lets the data arrive after the clock edge
 at the pin. Clock to output is read at a load of 5 fF, as the range over the
@@ -220,16 +223,16 @@ interface's bits.
 Ports                       Setup   Hold    Setup   Hold    Clock to output     Clock to output
                             SS (ps) SS (ps) FF (ps) FF (ps) SS (ps)             FF (ps)
 =========================== ======= ======= ======= ======= =================== ===================
-vertex write inputs         -159.8  254.1   -136.7  180.2
-``vtx_ready``                                               642.8 to 646.4      364.3 to 366.9
-index stream inputs         -205.0  278.3   -147.6  183.9
-``idx_ready``,                                              501.1 to 536.9      298.8 to 311.4
+vertex write inputs         -160.3  254.5   -137.0  180.4
+``vtx_ready``                                               642.9 to 646.4      364.4 to 367.0
+index stream inputs         -205.5  278.9   -147.9  184.2
+``idx_ready``,                                              501.3 to 537.8      299.1 to 311.9
 ``idx_release``
-``rast_credit``             -188.0  229.2   -142.4  166.6
-``rast_valid``,                                             516.7 to 678.2      303.4 to 385.4
+``rast_credit``             -188.4  229.6   -142.7  167.0
+``rast_valid``,                                             518.8 to 675.7      303.0 to 384.0
 ``rast_data``
-ring inputs                 22.7    38.6    -1.7    36.3
-ring outputs                                                225.8 to 274.9      125.6 to 148.1
+ring inputs                 23.7    37.4    -1.3    35.2
+ring outputs                                                225.7 to 273.8      125.7 to 147.2
 =========================== ======= ======= ======= ======= =================== ===================
 
 The hold figures of the ``core_clk`` inputs are large because the block's
@@ -239,7 +242,7 @@ its registers are clocked at the block's mean, as section 3 requires.
 Some ports carry no arc in the functional models. ``scan_en`` and
 ``scan_in`` are held by case analysis, the 49 index bits 61:13 are not read,
 and ``rast_data[159:130]`` are tied to 0 (interface specification, sections
-5.1 and 6.1). ``scan_out`` carries clock-to-output arcs, 291.2 to 744.3 ps
+5.1 and 6.1). ``scan_out`` carries clock-to-output arcs, 291.3 to 743.1 ps
 at SS, which no functional budget uses.
 
 7. Rasterizer link
@@ -281,22 +284,23 @@ between straps of one net and ``VDD`` 3.2 um east of ``VSS``. There are 12
 to 266.23 um, and east of it they end at y = 133.19 um, below the notch. M8
 carries the block's own mesh and is obstructed in the abstract.
 
-The power and static IR drop of run 17, as its sign-off measured them, are
+The power and static IR drop of run 18, as its sign-off measured them, are
 given in the table below. The IR analysis fed each rail at every one of its
 M9 pins and counted each 256x128 SRAM at 4 mW and each 64x256 SRAM at 3 mW.
 
 =============================== =============================================
-Figure                          Run 17
+Figure                          Run 18
 =============================== =============================================
-power, TT, workload test        85.1 mW (macros 40.6 mW, leakage 0.96 mW)
+power, TT, workload test        85.1 mW (macros 40.6 mW, clock 12.6 mW,
+                                leakage 0.96 mW)
 static drop on VDD              1.14 % (8.0 mV), limit 3 %
-static drop on VSS              1.09 % (7.6 mV), limit 3 %
+static drop on VSS              1.08 % (7.6 mV), limit 3 %
 =============================== =============================================
 
 Drops at successive levels add. The specification's limit is 3% per rail, and
-the block's own grid takes 1.14% of it on ``VDD`` and 1.09% on ``VSS`` from
+the block's own grid takes 1.14% of it on ``VDD`` and 1.08% on ``VSS`` from
 ideal supplies at its pins. The top's grid from the bumps to the block's M9
-pins must therefore stay within 1.86% on ``VDD`` and 1.91% on ``VSS``.
+pins must therefore stay within 1.86% on ``VDD`` and 1.92% on ``VSS``.
 Release 1.0 drew 115.1 mW (1.52% and 1.46%); a top sized for it has margin
 for release 1.1.
 
@@ -310,7 +314,7 @@ for release 1.1.
 configuration names (``layout`` in its ``[vars]``, ``ecovt`` as committed)
 into ``build/views``. ``make views-commit`` also copies the checked abstract
 and timing models into ``views/``, where they are committed. The views of
-run 17 are listed in the table below.
+run 18 are listed in the table below.
 
 ======================== ========================================== ==========================================
 File                     View                                       Made by
@@ -348,7 +352,7 @@ extracted parasitics, sets ``::clock_tree_built`` so that the clocks
 propagate, and reads the functional constraints without their
 ``set_driving_cell`` line. ``write_timing_model`` would otherwise fold the
 driving cell into every arc and the clock pin's driver into the insertion
-delay (about 20 ps at SS in run 17, the difference between the sign-off
+delay (about 20 ps at SS in run 18, the difference between the sign-off
 mean of section 3 and the model's), and a top adds its own drivers.
 
 The models come out of ``write_timing_model`` with the following properties,
@@ -395,11 +399,12 @@ seen to fail on a bad input.
   compares their pin counts. It is first run on a good case, which passes,
   and on an abstract without a pin, which fails.
 
-The build of the views in run 17's ``make signoff`` took 200 s: the layout
-session, then the SS and FF sessions side by side (180 s and 175 s, one
-thread and 2.6 GB each). Its abstract and both models, which passed every
-check above, are the committed ones (copied from ``build/views`` after the
-run); sign-off's ``rebuilt`` group compares them with the next build.
+The build of the views of run 18 (``make views-commit`` on its layout,
+before its sign-off) took 248 s: the layout session, then the SS and FF
+sessions side by side (209 s and 217 s, one thread and 2.6 GB each). Its
+abstract and both models, which passed every check above, are the committed
+ones; the abstract equals run 17's, and sign-off's ``rebuilt`` group compares
+them with the next build.
 
 10. Estimates
 =============
@@ -415,7 +420,7 @@ models only through the load of their 6 clock pins on the ``core_clk`` tree,
 taken from the typical view at both corners, so the insertion delays of
 section 3 carry that estimate.
 
-Among the run 17 figures in these notes, the IR drop and the power rest on
+Among the run 18 figures in these notes, the IR drop and the power rest on
 the SRAM powers of the specification, and the block's internal slack at the
 SRAM pins on their typical arcs, so all three are estimates.
 
@@ -428,10 +433,10 @@ The following were not made or not run for these notes:
 * The views were not used in a top, and the models were not compared with
   flat timing of the block. A top that times the block flat may read hold
   inside it a few picoseconds worse than the block alone, against the
-  block's +4.2 ps at FF; the top should leave that margin or check it.
+  block's +4.5 ps at FF; the top should leave that margin or check it.
 * The abstract has no antenna figures. ``write_abstract_lef`` writes none,
   and the kit has no antenna rules.
-* The GDS, the netlists and the SPEF are copies or direct writes of run 17's
-  database. They were not checked again beyond run 17's sign-off (LVS and
+* The GDS, the netlists and the SPEF are copies or direct writes of run 18's
+  database. They were not checked again beyond run 18's sign-off (LVS and
   equivalence passed there), and the netlist with physical cells was read by
   no other tool.

@@ -51,6 +51,8 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 16   2026-12-26   clock tree       -301.7 (f) n/a      n/a     n/a       n/a       n/a          72,028       not recorded
 17V0 2026-12-26   global route     -107.71    -2.03    +13.3   0         n/a       153,776 (a)  72,028       not recorded
 17   2026-12-26   sign-off         +5.95      0        +4.21   0         0         155,388 (a)  72,028       29,405
+17E  2026-12-27   ECO route        n/a        n/a      n/a     n/a       1,427 (h) n/a          72,028       not recorded
+18   2026-12-27   sign-off         +5.19      0        +4.47   0         0         155,388 (a)  72,028       29,405
 ==== ============ ================ ========== ======== ======= ========= ========= ============ ============ ===============
 
 (a) with the 5,922 tap cells; the earlier rows count cells without them.
@@ -122,12 +124,20 @@ with the enable fix of design review row G7 on the designed tree, stopped
 in its tree stage's repair (run 16's record). Row 17 is ``make signoff`` of the
 gated RTL (commit ``e54e508``) as judged by its sign-off (SIGNOFF FAIL on
 clocks, rebuilt, goals and record; power 85.1 mW), and row 17V0 its placement
-with the gate balance off at global route (run 17's record).
+with the gate balance off at global route (run 17's record). Row 17E is the
+clock ECO on run 17's routed database, stopped in its detailed route's
+second pass; (h) is the router's count after its first pass over the whole
+die. Row 18 is run 17 through global route with commit ef5bc27's detailed
+route (two far clock sinks moved before it), extraction and threshold-swap
+ECO, as judged by its sign-off (SIGNOFF PASS, 29 groups; power 85.1 mW);
+study 18G timed run 17's global-route stage step by step (run 18's record).
 
 ``runs/signoff.csv`` is written by a whole ``signoff run
-signoff/gyula_scu.toml -D layout=ecovt -j 4 --record`` on run 17's layout
+signoff/gyula_scu.toml -D layout=ecovt -j 8 --record`` on run 18's layout
+(2026-12-27, SIGNOFF PASS; excerpt ``runs/excerpts/run18_signoff_record.txt``).
+Before it, the file was written by such a run (``-j 4``) on run 17's layout
 (2026-12-26, SIGNOFF FAIL on clocks, rebuilt and goals; excerpt
-``runs/excerpts/run17_signoff_record.txt``). Before it, the file was written
+``runs/excerpts/run17_signoff_record.txt``), and before that
 by a whole ``signoff run signoff/gyula_scu.toml -j 8 --record`` on run 12V (commit 0c452d7,
 2026-12-25, SIGNOFF PASS; excerpt ``runs/excerpts/run12v_signoff_record.txt``);
 signoff's record check compares later runs with its 15 figures. Before it,

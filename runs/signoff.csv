@@ -6,11 +6,11 @@ gyula_scu,core_area_um2,69727.7
 gyula_scu,die_area_um2,72027.8
 gyula_scu,excepted_endpoints,1243
 gyula_scu,exceptions,22
-gyula_scu,hold_slack_ns,0.004212
+gyula_scu,hold_slack_ns,0.004468
 gyula_scu,max_delays_ns,21.909
 gyula_scu,period_ns,0.909
-gyula_scu,power_mw,85.0637
-gyula_scu,setup_slack_ns,0.005951
+gyula_scu,power_mw,85.0562
+gyula_scu,setup_slack_ns,0.005185
 gyula_scu,synth_cells,127174
 gyula_scu,timed_endpoints,85651
-gyula_scu,wire_length_um,806267
+gyula_scu,wire_length_um,806115
