@@ -34,26 +34,22 @@ tag `v1.0` where the tag was kept; its layout is rebuilt by `make signoff`
 from a clean checkout of that commit or of `681ed15`, which adds records
 only). Its figures are in the targets table below, from release run 13.
 
-**Release 1.1 (power recovery at 1.1 GHz) is built but not signed off.**
-Run 17 is its first whole run: `make signoff` of commit `e54e508` from an
-empty build folder (`runs/r17_gated_signoff.rst`), 5 h 12 min. Its sign-off
-ended SIGNOFF FAIL on four groups, 26 passed (setup +5.95 ps, hold +4.21 ps,
-worst slew 317.1 of 320 ps, IR drop 1.14%, no routing or DRC violation, LVS
-and equivalence passing), and the own checks passed on its layout (fanout,
-Vt mix, floorplan, scan shift on 16 chains, four-state reset). The goal and
-the four failures:
-
-- power on the workload at TT: 85.1 mW against the goal of at most 100
-  (release 1.0: 115.1 mW); the goal itself passed, and `goals` failed only
-  because its row still stood in `tb/pending` (removed in this commit);
-- `clocks` failed on one register clock pin: `edge_stage/s1_y0[0]` sees
-  70.1 ps of clock slew at TT against 60 (1 of 20,798 pins), in both modes;
-- `rebuilt` failed because the committed views were release 1.0's when
-  the run started (the LEF equals run 17's; both models differ). This
-  commit holds run 17's views;
-- `record` failed because `runs/signoff.csv` held release 1.0's figures;
-  a record run on run 17's layout (`--record`) renewed it (same verdict,
-  `runs/excerpts/run17_signoff_record.txt`).
+**Release 1.1 (power recovery at 1.1 GHz): its layout passes sign-off, but
+the clean `make signoff` that names the release has not been run yet.**
+Run 18's layout (`runs/r18_far_sinks.rst`) is run 17's (`make signoff` of
+`e54e508`, `runs/r17_gated_signoff.rst`) through global route, then the
+flow of commit `ef5bc27` from the detailed route on: two registers that lay
+far from their leaf clock buffer move to a near leaf of their own gated
+subtree before the detailed route (`flow/clock_far.tcl`), which mends run
+17's one clock-slew miss. Its whole sign-off (`--record`, commit `f1abed6`
+holds its views and `runs/signoff.csv`) ended **SIGNOFF PASS**, 29 groups,
+with every own check passing: power on the workload 85.1 mW against the goal
+of at most 100 (release 1.0: 115.1), setup +5.19 ps, hold +4.47 ps, worst
+slew 317.0 of 320 ps, worst register clock-pin slew 47.4 ps at TT (limit
+60). Release 1.1 is named only when a clean `make signoff` of a commit from
+`f1abed6` on, from an empty build folder, passes; from the stage minutes of
+runs 17 and 18 that run takes about 5 h 17 min here, and it was not started
+after run 18.
 
 What stands at the commit of this README:
 
@@ -85,29 +81,38 @@ What stands at the commit of this README:
   repair after the tree started from -301.7 ps (run 16); it was not routed.
   Without the stock tree's gate balance, global route ended at -107.7 ps
   (run 17V0).
-- Layout: run 17 routed clean (0 violations after nine iterations); the
-  threshold-swap ECO made 4 swaps. The views of run 17 are committed and
-  the integration notes describe them.
+- Layout: run 17 routed clean but one register clock pin saw 70.1 ps of
+  slew at TT (its leaf buffer 77 um away). A scripted ECO on the routed
+  database (run 17E) re-routed the whole die in every router pass and was
+  stopped; the move now happens just before the detailed route (run 18:
+  two registers moved, routed clean after ten iterations, threshold-swap
+  ECO 3 swaps). The base variant's stock finish is replaced by its
+  extraction alone, which wrote the same SPEF in 1.5 minutes instead of 13.
+  Run 18's views are committed and the integration notes describe them.
 
-Open for release 1.1: the clock slew of one register pin, the renewed record
-(`runs/signoff.csv`), and one clean `make signoff` with SIGNOFF PASS; the
-base flow took 238 minutes (release 1.0: 172), so `make signoff` does not
-yet fit a session on a machine twice as slow.
+Open for release 1.1: the clean `make signoff` (about 5 h 17 min expected;
+its DEF hashes should equal run 18's from detailed route on). The base flow
+takes about 4 h 15 min here, so `make signoff` does not fit a session on a
+machine twice as slow (study 18G: hold repair at global route is two thirds
+of that stage).
 
 ## Release 1.0 against release 1.1
 
 Release 1.0's figures are from run 13 (sign-off) unless marked run 14 (its
 rebuild on this machine, the same layout, whose power split is on
-sign-off's own inputs). Release 1.1's are from run 17 (`make signoff` of
-`e54e508`, SIGNOFF FAIL on clocks, rebuilt, goals and record, see Status),
-which is not signed off; its power split is `scripts/power_split.tcl` on
-run 17's own sign-off power inputs (`runs/excerpts/run17_power_split.txt`),
-whose groups sum to 84.0 mW against sign-off's 85.1 mW; the difference of
-1.1 mW was not traced (release 1.0's split equalled its sign-off figure).
+sign-off's own inputs). Release 1.1's are from run 18's sign-off (SIGNOFF
+PASS, not yet a clean `make signoff`, see Status) where marked run 18, and
+otherwise from run 17, whose layout is run 18's through global route; the
+two differ only from the detailed route on. The power split is
+`scripts/power_split.tcl` on run 17's own sign-off power inputs
+(`runs/excerpts/run17_power_split.txt`), whose groups sum to 84.0 mW against
+sign-off's 85.1 mW; the difference of 1.1 mW was not traced (release 1.0's
+split equalled its sign-off figure). It was not run again on run 18, whose
+total differs from run 17's by 0.008 mW.
 
-| Figure | Release 1.0 | Release 1.1 (run 17) |
+| Figure | Release 1.0 | Release 1.1 (runs 17 and 18) |
 |---|---|---|
-| Power on the workload at TT (sign-off) | 115.1 mW | 85.1 mW (goal: at most 100) |
+| Power on the workload at TT (sign-off) | 115.1 mW | 85.1 mW (run 18: 85.056; goal: at most 100) |
 | by group: clock tree (buffers and gates) | 24.9 mW (run 14) | 11.5 mW |
 | by group: register clock pins | 20.4 mW (run 14; divide 7.8, plane 4.4, clip 2.3, edge 1.7, output 1.3) | 9.1 mW (divide 4.4, plane 2.4, edge 0.4, assembler 0.4, output 0.4, clip 0.2) |
 | by group: register data | 8.7 mW (run 14) | 6.1 mW |
@@ -116,16 +121,16 @@ whose groups sum to 84.0 mW against sign-off's 85.1 mW; the difference of
 | by group: leakage | 1.0 mW (run 14) | 1.0 mW |
 | core_clk registers behind a clock gate | 21.2% (4,229 of 19,957), 23 gates | 97.5% (19,483 of 19,981), 167 gates |
 | Clock buffers and dummy loads (core_clk and ring_clk) | about 2,490 and 1,984 (run 14) | 2,740 and 1,798 |
-| Hold buffers | 6,717 (5,869 at the tree, 848 at global route) | 9,445 |
-| Mean core_clk insertion, extracted, SS / FF (views) | 373.9 / 235.9 ps | 383.9 / 233.1 ps |
-| Mean core_clk arrival at sign-off, SS / TT / FF | 398.7 / 299.8 / 244.6 ps | 404.1 / 299.4 / 240.8 ps |
-| Setup, hold, worst slew at sign-off | +5.2 ps, +3.9 ps, 319.6 of 320 ps | +5.95 ps, +4.21 ps, 317.1 of 320 ps |
-| Worst register clock pin slew at TT | 54.2 ps (limit 60) | 70.1 ps, one pin (open) |
+| Hold buffers | 6,717 (5,869 at the tree, 848 at global route) | 9,445 (run 17, through global route) |
+| Mean core_clk insertion, extracted, SS / FF (views) | 373.9 / 235.9 ps | 383.5 / 232.9 ps (run 18) |
+| Mean core_clk arrival at sign-off, SS / TT / FF | 398.7 / 299.8 / 244.6 ps | 403.9 / 299.2 / 240.6 ps (run 18) |
+| Setup, hold, worst slew at sign-off | +5.16 ps, +3.94 ps, 319.6 of 320 ps | +5.19 ps, +4.47 ps, 317.0 of 320 ps (run 18) |
+| Worst register clock pin slew at TT | 54.2 ps (limit 60) | 47.4 ps (run 18; run 17: 70.1 ps on one pin) |
 | Synthesized cells | 135,093 | 127,174 (sign-off's count; 127,180 in the flow's report) |
 | Placed cells without taps, fill and decap | 155,194 | 149,460 |
-| Cell area, wire length | 21,422 um2, 1,436,800 um | 20,502 um2, 806,267 um |
+| Cell area, wire length | 21,422 um2, 1,436,800 um | 20,502 um2, 806,115 um (run 18) |
 | Die | 72,027.8 um2 | 72,027.8 um2 (same outline) |
-| Base flow / make signoff run time | 2 h 52 min / 3 h 48 min (run 13) | 3 h 58 min / 5 h 12 min |
+| Base flow / make signoff run time | 2 h 52 min / 3 h 48 min (run 13) | 3 h 58 min / 5 h 12 min (run 17); about 4 h 15 min / 5 h 17 min expected for run 18's flow from its stage minutes, not yet run whole |
 
 ## Rebuilding on another machine
 
@@ -150,8 +155,9 @@ machine's SS and FF models differed from the committed ones in 513 and 509
 entries, e.g. `rast_valid` clock-to-output 584.6 against 577.8 ps), and that
 rebuild is signed off only with its own views committed (`make
 views-commit`). A release names the layout by the commit of its views and
-the stage hashes printed by its release run. Run 17's stage hashes (release 1.1's first whole
-run) are in its record, for a rebuild to compare stage by stage.
+the stage hashes printed by its release run. Run 17's and run 18's stage
+hashes are in their records (run 18's layout is the one that release 1.1's
+`make signoff` should rebuild), for a rebuild to compare stage by stage.
 
 ## Targets and results of release 1.0
 
@@ -189,18 +195,22 @@ Each equals run 12V's figure, since the layout is the same.
 
 ## Open items
 
-Release 1.1 (run 17):
+Release 1.1 (runs 17 and 18):
 
-- One register clock pin over the clock slew limit at TT
-  (`edge_stage/s1_y0[0]`, 70.1 ps against 60), listed in `tb/pending`: the
-  tree hung it on a leaf whose buffer and nine other registers lie about
-  72 um away. A post-tree step that moves such outliers to a near leaf, as
-  the flow already does for registers on branch nets, is the fix to try.
+- The clean `make signoff` that names release 1.1 has not been run (see
+  Status). Until it passes, release 1.0 stays the signed-off release.
+- The routed-database ECO of run 17E was stopped: its detailed router found
+  1,427 violations in wires that the main route had left clean and went
+  over the whole die in every pass; the cause was not found. Far clock sinks
+  are now moved before the detailed route instead.
 - Hold repair across gated groups: 9,445 hold buffers against release 1.0's
   6,717, and global route plus detailed route 47 minutes longer. `make
-  signoff` took 5 h 12 min here, so on a machine twice as slow it would not
-  fit a session; the hold margin of the flow (15 ps) and the gate balance
-  are where to look.
+  signoff` took 5 h 12 min here (run 17), so on a machine twice as slow it
+  would not fit a session. Study 18G timed global route: hold repair at the
+  flow's 15 ps margin took 3,337 of its 3,553 s of timing repair, its worst
+  endpoint (a chain head) standing at -29.4 ps for about 2,000 of 2,140
+  iterations; the margin, the chain heads and the gate balance are where to
+  cut. Run 18's detailed route took 113.8 minutes against run 17's 97.5.
 - The power split by group sums to 84.0 mW against sign-off's 85.1 mW; the
   1.1 mW were not traced. The split also names the gated subtrees' clock
   buffers by their own names, not by unit.
@@ -311,11 +321,13 @@ clone with an empty HOME, it passed 16 of 16 in 33 min 5 s, on a machine
 busy with two flow runs and a detailed route, so that time is no measure of
 CI; the aim is 20 minutes.
 
-`make signoff` rebuilds from a clean checkout: the base flow to GDS
-(`NUM_CORES=8`, detailed route `ROUTE_CORES=12`; each count is pinned since
-the results depend on it), the threshold-swap ECO on its routed database
-(setup, then slew by threshold swap) and the ECO's finish (`make -C flow
-eco_vt`, variant `ecovt`), the views, then the whole sign-off on that layout
+`make signoff` rebuilds from a clean checkout: the base flow through
+detailed route and fill (`NUM_CORES=8`, detailed route `ROUTE_CORES=12`,
+far clock sinks moved just before it by `flow/clock_far.tcl`; each count is pinned since
+the results depend on it), the base variant's extraction (`flow/extract.tcl`, in place of its stock
+finish), the threshold-swap ECO on its routed database (setup, then slew by
+threshold swap) and the ECO's finish (`make -C flow eco_vt`, variant
+`ecovt`), the views, then the whole sign-off on that layout
 with every own check beside it (fanout, Vt mix, floorplan and utilization,
 scan shift through all 16 chains, the four-state reset simulation, and the
 stage hashes of `scripts/stage_hashes.sh`), and the minutes of each flow
