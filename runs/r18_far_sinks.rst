@@ -174,7 +174,8 @@ database in a work folder of its own, with every log line time-stamped, to
 find which step takes the time (2026-12-27 02:55 to 03:58, beside run 18's
 finish and sign-off, so somewhat slower). It repeated run 17's figures (497
 setup endpoints, WNS +0.560 ps after setup repair, 2,057 hold endpoints, 802
-hold buffers). Pin access took 583 s, the global route 40 s, slew repair
+hold buffers) and its layout: the DEF written from its database hashes to
+run 17's ``87b3c26709ca174feae8`` and its guides to ``f39da585a3fcde072c01``. Pin access took 583 s, the global route 40 s, slew repair
 340 s, setup repair 216 s and hold repair 3,337 s: the hold repair at the
 flow's 15 ps margin is 94% of the timing repair and about two thirds of the
 stage. Its worst endpoint stayed at -29.4 ps (the chain head
