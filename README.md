@@ -319,7 +319,9 @@ HOME it took 15 min 26 s at `NUM_CORES=8` on this machine (14 passed, commit
 `99765f3`, before the gating comparison). At commit `970be68`, in a fresh
 clone with an empty HOME, it passed 16 of 16 in 33 min 5 s, on a machine
 busy with two flow runs and a detailed route, so that time is no measure of
-CI; the aim is 20 minutes.
+CI; the aim is 20 minutes. At commit `0145d11`, in a fresh clone beside the lock with
+an empty HOME, it passed 16 of 16 in 25 min 28 s on an otherwise idle
+machine.
 
 `make signoff` rebuilds from a clean checkout: the base flow through
 detailed route and fill (`NUM_CORES=8`, detailed route `ROUTE_CORES=12`,
