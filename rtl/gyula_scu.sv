@@ -53,6 +53,19 @@ module gyula_scu
     .rst   (ring_rst)
   );
 
+  // The core's own view of the ring reset. The ring pin enters a second
+  // reset synchronizer on core_clk, so that the core sees the ring reset
+  // without relying on any ring-domain register, which may still hold its
+  // power-up value. While it is high the configuration takes no commit
+  // request and empties its pending set.
+  logic ring_rst_core;
+
+  scu_reset_sync ring_reset_core_sync (
+    .clk   (core_clk),
+    .rst_n (ring_rst_n),
+    .rst   (ring_rst_core)
+  );
+
   // Chains are stitched by the flow, which reconnects these pins
   assign scan_out = '0;
 
@@ -324,6 +337,7 @@ module gyula_scu
   scu_config config_regs (
     .clk          (core_clk),
     .rst          (core_rst),
+    .ring_rst     (ring_rst_core),
     .scan_en      (scan_en),
     .hold_cfg     (hold_cfg),
     .hold_tag     (hold_tag),

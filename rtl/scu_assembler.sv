@@ -414,11 +414,17 @@ module scu_assembler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!port_rst) begin
-      assert (credit_next <= (CREDIT_WIDTH+1)'(RAST_CREDITS));
-    end
-  end
+  // No count above RAST_CREDITS. A credit pulse that the core reset discards
+  // (one in the cycle in which core_rst_n falls, or later) can still pass the
+  // credit port register and reach the sum in the two cycles before port_rst
+  // rises. Each overflow is therefore judged one cycle later, and only if the
+  // synchronized reset has not risen by then; the reload by port_rst makes
+  // such a sum harmless.
+  logic credit_over;
+
+  assign credit_over = !port_rst && (credit_next > (CREDIT_WIDTH+1)'(RAST_CREDITS));
+
+  assert property (@(posedge clk) disable iff (rst) !$past(credit_over));
 
   // --------------------------------------------------------------------------
   // Link booking

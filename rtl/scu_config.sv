@@ -8,6 +8,7 @@ module scu_config
 (
   input  logic       clk,
   input  logic       rst,
+  input  logic       ring_rst,
   input  logic       scan_en,
   input  config_t    hold_cfg,
   input  logic [3:0] hold_tag,
@@ -37,13 +38,17 @@ module scu_config
   logic take;
   logic release_pending;
 
-  // A high request seen out of reset is taken as new. The hold set cannot
-  // change while the request is high, so a repeated copy is the same set.
-  assign take            = req_sync && !ack && !pending_full;
+  // A high request seen out of both resets is taken as new. The hold set
+  // cannot change while the request is high, so a repeated copy is the same
+  // set. ring_rst is the core's own view of the ring reset: until the ring
+  // reset has acted, the request and the hold set may hold power-up values,
+  // so while it is high no request is taken and the pending set is emptied.
+  // It stays high until after the ring domain has cleared the request.
+  assign take            = req_sync && !ack && !pending_full && !ring_rst;
   assign release_pending = pending_full && (apply || discard);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || ring_rst) begin
       ack <= 1'b0;
     end else if (take) begin
       ack <= 1'b1;
@@ -58,7 +63,7 @@ module scu_config
   config_t pending_cfg;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || ring_rst) begin
       pending_full <= 1'b0;
     end else if (take) begin
       pending_full <= 1'b1;
