@@ -95,8 +95,9 @@ set_max_delay -ignore_clock_latency $shift_period -from [get_ports core_rst_n]
 # Hold is not checked on an asynchronous reset pin.
 set_false_path -hold -from [get_ports core_rst_n]
 
-# The ring reset pin reaches only its own reset synchronizer, within one shift
-# period.
+# The ring reset pin reaches only the first stages of its two reset
+# synchronizers, the ring's own and the core's view of the ring reset, within
+# one shift period.
 set_max_delay -ignore_clock_latency $shift_period -from [get_ports ring_rst_n]
 # Hold is not checked on an asynchronous reset pin.
 set_false_path -hold -from [get_ports ring_rst_n]
