@@ -94,8 +94,10 @@ module scu_config
   logic active_load;
   logic active_clk;
 
-  // Reset opens the gate so that the defaults load
-  assign active_load = rst || (pending_full && apply);
+  // Reset opens the gate so that the defaults load. The assembler raises
+  // apply only the cycle after it has seen the pending set full, so the set
+  // loads even when the ring reset empties the pending set at that edge.
+  assign active_load = rst || apply;
 
   scu_clock_gate active_gate (
     .clk     (clk),
