@@ -123,9 +123,10 @@ the block with them sees this directly.
 Each clock domain has an active-low reset pin, which enters a two-flop reset
 synchronizer (``scu_reset_sync``) with no asynchronous reset of its own. The
 synchronized reset acts synchronously, so assertion and release both wait for
-the domain's clock, which must run while the pin is low. The pin itself may
-change at any time. The minimum lengths are given in the table below, from
-the specification, section 2.3.
+the domain's clock, which must run while the pin is low. ``ring_rst_n`` also
+enters a synchronizer on ``core_clk``, so ``core_clk`` must run during a ring
+reset too. Each pin may change at any time. The minimum lengths are given in
+the table below, from the specification, section 2.3.
 
 ============ ========== =================== =========== ===================================
 Reset        Domain     Minimum length      At 1.1 GHz  Covers
@@ -146,9 +147,10 @@ of each reset, alone and together, is given in the interface specification,
 section 2.2.
 
 The constraints bound each reset pin to one period of its clock up to the
-synchronizer's first stage and check no hold there. The timing models carry
-the matching setup arc alone, -327.7 ps at SS and -208.1 ps at FF for
-``core_rst_n``, and -46.1 ps and -31.8 ps for ``ring_rst_n`` (run 18).
+first stage of each synchronizer that it reaches, two for ``ring_rst_n``, and
+check no hold there. The timing models carry the matching setup arc alone,
+-327.7 ps at SS and -208.1 ps at FF for ``core_rst_n``, and -46.1 ps and
+-31.8 ps for ``ring_rst_n`` (run 18).
 
 5. Scan
 =======
@@ -261,6 +263,8 @@ receive buffer                         at least ``RAST_CREDITS`` = 24 records
 credit return                          one ``rast_credit`` pulse of one cycle for each
                                        record freed, in consecutive cycles if need be
 credits returned                       never more than the records received
+credit return time                     from the cycle of the record's last beat, not
+                                       waiting for a later record
 return time for the full fill rate     within 20 ``core_clk`` cycles after the record's
                                        last beat
 receiver reset                         by ``core_rst_n``, which must last at least 8 cycles

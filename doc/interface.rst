@@ -12,10 +12,12 @@ clocks, the resets and the scan ports sit on the south edge. The vertex, index
 and rasterizer ports are timed on ``core_clk`` and the ring ports on
 ``ring_clk``, which is asynchronous to it.
 
-Every input is captured in a register before any logic, and every output is
-driven straight from a register, so there is no combinational path from one
-port to another. The ready outputs are registered too, so the block must take
-any beat that is offered while its ready is high.
+Every input is captured in a register before any logic, except ``rast_credit``
+and ``ring_in_valid``, which first pass the AND2 gate of their port register's
+synchronous reset. Every output is driven straight from a register, so there is
+no combinational path from one port to another. The ready outputs are
+registered too, so the block must take any beat that is offered while its ready
+is high.
 
 The parameters that set the timing at the ports are repeated from the
 specification in the table below.
@@ -48,6 +50,9 @@ ring_clk    4.0 ns     10 ns     ``ring_in_*``, ``ring_out_*``,
                                  ``scan_in[15]``, ``scan_out[15]``
 =========== ========== ========= ==============================================
 
+The minimum reset lengths, the reset outcomes of section 2.2 and the COMMIT
+busy time of section 7.4 hold at the functional periods only.
+
 A cycle of a clock runs from one rising edge to the next. An input is said to
 be in cycle c when the block samples it at the rising edge that ends cycle c,
 and an output is in cycle c when it changes after the edge that starts cycle
@@ -59,8 +64,10 @@ c. All cycle numbers in this document follow that rule.
 Each clock domain has an active-low reset pin. The pin may change at any time.
 It enters a two-flop reset synchronizer, and the synchronized reset then acts
 synchronously on the registers that hold state, so the domain's clock must run
-while its reset is asserted. The minimum lengths and the effect of each reset
-are given in the table below.
+while its reset is asserted. ``ring_rst_n`` also enters a synchronizer of its
+own on ``core_clk``, through which it acts on the core's commit logic, so
+``core_clk`` must run during a ring reset as well. The minimum lengths and the
+effect of each reset are given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +90,9 @@ are given in the table below.
      - 8 ``ring_clk`` cycles
      - The ring node (idle, waiting for an idle input cycle),
        ``ring_out_valid``, the shadow registers (defaults of section 7.3), the
-       commit request (low) and the tag field of COMMIT (0).
-     - Hold set, active and pending configuration, and the whole core.
+       commit request (low), the tag field of COMMIT (0), the core's pending
+       set (empty) and the commit acknowledge (low).
+     - Hold set, active configuration and the rest of the core.
 
 The core minimum covers the synchronizer, the synchronous clear and the
 rasterizer's link receiver, which is reset by the same pin and needs at least 8
@@ -95,10 +103,13 @@ acknowledge.
 ``vtx_ready`` and ``idx_ready`` fall within four ``core_clk`` cycles after
 ``core_rst_n`` falls and rise within four cycles after it rises. A beat offered
 while ready is low is not taken. A beat offered in the first cycle in which
-ready is high again is taken. ``ring_out_valid`` falls within four
+ready is high again is taken. If ``core_rst_n`` is first low in cycle f,
+``rast_valid`` is low from cycle f+3 and ``idx_release`` from cycle f+4, and
+both stay low until the reset ends. ``ring_out_valid`` falls within four
 ``ring_clk`` cycles after ``ring_rst_n`` falls and stays low until the node
 forwards again. A packet is performed when its header follows at least four
-idle input cycles after ``ring_rst_n`` rises.
+idle input cycles after ``ring_rst_n`` rises. A packet whose header comes
+earlier is performed or dropped whole.
 
 The two resets may be asserted and released in any order and with any
 overlap. The outcome of each reset, alone and together, is given in the table
@@ -115,20 +126,26 @@ Case                                  Outcome
 handshake                             when the core leaves reset, the core takes the hold set
                                       again, so one commit may be taken twice. A commit that the
                                       core had acknowledged before the reset is lost with the
-                                      pending set. Software repeats each commit whose draw had
-                                      not started, with the same tag.
+                                      pending set. Software repeats, with the same tag, the
+                                      commit of every flagged header that it sends again after
+                                      the reset.
 ``ring_rst_n`` alone                  The ring node and shadow registers clear as listed above.
                                       The core goes on drawing with its active configuration and
-                                      keeps its pending set.
-``ring_rst_n`` during a commit        The request falls. The core may or may not have taken the
-handshake                             hold set. ``COMMIT`` reads busy until the acknowledge has
-                                      fallen, within the minimum reset length. Software repeats
-                                      the commit with the same tag.
+                                      empties its pending set, so a commit that it had taken but
+                                      not yet applied is lost, and a header with the flag that
+                                      has not found it waits for a new commit. If ``ring_rst_n``
+                                      is first low in ``core_clk`` cycle p, a header with the
+                                      flag that finds the set by cycle p+2 applies it.
+``ring_rst_n`` during a commit        The request falls, and a hold set that the core had taken
+handshake                             is emptied from the pending set with the rest. ``COMMIT``
+                                      reads busy until the acknowledge has fallen, within the
+                                      minimum reset length. Software writes the registers again
+                                      and repeats the commit with the same tag.
 Both resets                           Both domains clear as listed above, and the hold set keeps
                                       its contents. Once both have ended, the request is low and
-                                      the pending set empty, unless the core took the hold set
-                                      while the request was falling. The tag check handles such
-                                      a copy.
+                                      the pending set empty, unless software has written
+                                      ``COMMIT`` after the ring reset ended. That commit is taken
+                                      as in the row ``core_rst_n`` alone.
 Vertex write in the cycles before     Written. The write path has no reset, so a write taken in
 ``vtx_ready`` falls                   the last cycle in which ``vtx_ready`` is high still lands.
 Index beat taken before the reset     A beat whose ``idx_release`` pulse has not appeared is
@@ -136,7 +153,9 @@ Index beat taken before the reset     A beat whose ``idx_release`` pulse has not
                                       after the reset.
 Record on the link at the reset       The beats stop. The rasterizer's receiver, reset by the
                                       same pin, discards the partial record.
-``rast_credit`` during core reset     Ignored. The count restarts at ``RAST_CREDITS``.
+``rast_credit`` during core reset     Ignored while ``core_rst_n`` is low, from the cycle in
+                                      which the pin falls. The count restarts at
+                                      ``RAST_CREDITS``.
 Ring flit during ring reset           Neither decoded nor forwarded (section 7.2).
 ===================================== ===========================================================
 
@@ -313,7 +332,8 @@ primitive does not wait between its last read and its launch.
 * No vertex write claims the bank in that cycle.
 
 A read that does not complete a primitive issues as soon as its bank is free
-and the reads ahead of it have issued.
+and the reads ahead of it have issued. A beat taken in cycle c issues its read
+in cycle c+3 at the earliest.
 
 5.3 Latency and launch spacing
 ------------------------------
@@ -349,9 +369,11 @@ order. A split primitive has no fixed latency.
 A header with the new-configuration flag first waits until each primitive
 launched earlier has left the expander, so records of the previous draw all
 reach the link before any record of the new draw. No read of a later beat
-issues during the wait, and ``idx_ready`` falls when the index buffer is
-full. The outcome at the header depends on the pending set, as given in the
-table below.
+issues during the wait. The index buffer holds four beats, the header
+included, so ``idx_ready`` is low from the cycle after the fourth of them is
+taken until the wait ends. While the buffer holds three beats and takes none,
+``idx_ready`` is high in every other cycle. The outcome at the header depends
+on the pending set, as given in the table below.
 
 ========= ==================== ================================================
 Flag      Pending set          Outcome
@@ -367,8 +389,25 @@ Flag      Pending set          Outcome
                                from the next cycle.
 ========= ==================== ================================================
 
-Two commits with the same tag must carry the same register values, because a
-copy taken twice across a core reset cannot be told apart from the original.
+The wait of a header that finds its tag ends in cycle e, the latest of the
+cycles given in the table below. The read of a later beat taken by cycle e+3
+issues in cycle e+6 if its bank is free and, for a last read, the launch
+conditions of section 5.2 hold.
+
+============================================= =============================
+Event                                         Cycle
+============================================= =============================
+header taken in cycle c                       c+3
+last primitive before it launched in cycle L  L + ``LATENCY`` + 1 for an
+                                              unsplit primitive
+commit with its tag taken in cycle t          t, or t+1 after a discard in
+                                              cycle t-1
+============================================= =============================
+
+Commits must be made in the order of the headers that name them. A tag may
+carry new values once a header with the flag and another tag has been applied
+after the header that applied its last commit, because a copy taken twice
+across a core reset (section 2.2) cannot be told apart from the original.
 
 6. Rasterizer link
 ==================
@@ -407,7 +446,9 @@ Bits      Field    Width Meaning
 147:123   b1       25    X2 - X1
 172:148   a2       25    Y2 - Y0
 197:173   b2       25    X0 - X2
-248:198   area     51    signed area in units of 2^-16 square pixels
+248:198   area     51    twice the signed area, dx1 x dy2 - dx2 x dy1
+                         (specification, section 7.2), in units of 2^-16
+                         square pixels
 250:249   kind     2     0 triangle, 1 line, 2 point
 252:251   element  2     edge or vertex that the record draws
 253       back     1     the triangle is back-facing
@@ -481,13 +522,14 @@ point             1        1
 ================= ======== ==================
 
 The block returns the surplus of an unsplit primitive at the clip, the whole
-reservation of a primitive that is rejected or culled, and each reserved
-record that the expander does not write. The rasterizer returns one credit,
-as a one-cycle pulse on ``rast_credit``, for each record that it frees. It
-may return credits in consecutive cycles. A pulse in cycle c is counted in
-cycle c+1 and can first be used by a launch in cycle c+2. Returns that meet a
-launch in one cycle are all counted, and the launch sees the count before
-them.
+reservation of a primitive that is rejected or culled, and each reserved record
+that the expander does not write. The rasterizer returns one credit, as a
+one-cycle pulse on ``rast_credit``, for each record that it frees. It may
+return credits in consecutive cycles. A record's credit may be returned from
+the cycle of its last beat, and must not wait for a later record. A pulse in
+cycle c is counted in cycle c+1 and can first be used by a launch in cycle c+2.
+Returns that meet a launch in one cycle are all counted, and the launch sees
+the count before them.
 
 The number of records sent and not yet returned does not exceed
 ``RAST_CREDITS``. The rasterizer must not return more credits than records it
@@ -591,11 +633,16 @@ COMMIT    7:4    read, tag of the last commit that was started
 
 A write to COMMIT while it is not busy copies all shadow registers and the tag
 into the hold set in that ring cycle and raises the request. COMMIT then reads
-busy until the core has acknowledged and the acknowledge has fallen again. The
-core takes the hold set into its pending set when the pending set is empty, so
-a commit made while the pending set is full stays busy until a header with the
-new-configuration flag empties it. Ring writes go to the shadow registers at
-all times, and the hold set changes only at the start of a commit.
+busy until the core has acknowledged and the acknowledge has fallen again. With
+the pending set empty and both clocks at their functional periods, COMMIT reads
+idle again at most 6 ``ring_clk`` cycles after the write, counted from the
+write's header to the header of the packet that reads COMMIT or writes it
+again. Such a packet whose header comes 4 or 5 cycles after the write's still
+sees COMMIT busy. The core takes the hold set into its pending set when the
+pending set is empty, so a commit made while the pending set is full stays busy
+until a header with the new-configuration flag empties it. Ring writes go to
+the shadow registers at all times, and the hold set changes only at the start
+of a commit.
 
 8. Scan
 =======

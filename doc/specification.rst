@@ -95,6 +95,13 @@ release are both synchronous to the domain's clock, so the clock must run
 during reset. Stage registers that hold no state have no reset. Both
 synchronizer chains of the commit handshake are reset-free.
 
+The ring pin also enters a second synchronizer, on ``core_clk``
+(``ring_reset_core_sync``). While the core sees the ring reset through it, the
+configuration takes no commit request and holds its pending set empty and its
+acknowledge low. The ring domain clears the request within three ``ring_clk``
+cycles after the pin falls, and the core's view ends two ``core_clk`` cycles
+after the pin rises, so a request or hold set left from power-up is not taken.
+
 The minimum lengths and the effect of each reset are given in the table below.
 
 ============ ================== ===================================================
@@ -109,7 +116,8 @@ core_rst_n   16 core_clk cycles every valid bit of the pipeline cleared,
 ring_rst_n   8 ring_clk cycles  ring node idle and waiting for an idle input cycle,
                                 shadow registers back to the defaults of section
                                 9, commit request low, hold set kept. The core
-                                keeps its active and pending configuration.
+                                empties its pending set, lowers its acknowledge
+                                and keeps its active configuration.
 ============ ================== ===================================================
 
 The core minimum covers two synchronizer cycles, one cycle for the synchronous
@@ -128,9 +136,10 @@ forwarded.
 3. Ports
 ========
 
-Every input is captured in a register before any logic, and every output is
-driven straight from a register. The ports are listed by interface in the
-table below.
+Every input is captured in a register before any logic, except ``rast_credit``
+and ``ring_in_valid``, which first pass the AND2 gate of their port register's
+synchronous reset. Every output is driven straight from a register. The ports
+are listed by interface in the table below.
 
 =================== ===== ====== ======================================================
 Port                Width Dir    Function
@@ -214,8 +223,9 @@ the rounded result is below 2^-126).
 
 Window coordinates are 16.8 two's-complement values of 24 bits (range -32768
 to 32767.996 pixels, step 1/256). Differences of two coordinates are 25-bit
-two's-complement values. The signed area is a 51-bit two's-complement value in
-units of 2^-16 square pixels.
+two's-complement values. The area field holds twice the signed area,
+dx1 x dy2 - dx2 x dy1 (section 7.2), in units of 2^-16 square pixels, as a
+51-bit two's-complement value.
 
 5. Vertex storage and assembly
 ==============================
@@ -505,7 +515,8 @@ Bits       Field    Meaning
 147:123    b1       X2 - X1
 172:148    a2       Y2 - Y0
 197:173    b2       X0 - X2
-248:198    area     signed area, units of 2^-16
+248:198    area     twice the signed area, dx1 x dy2 - dx2 x dy1 (section
+                    7.2), in units of 2^-16 square pixels
 250:249    kind     0 triangle, 1 line, 2 point
 252:251    element  edge or vertex that the record draws
 253        back     back-facing triangle

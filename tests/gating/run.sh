@@ -5,7 +5,8 @@
 # ============================================================================
 # Usage: tests/gating/run.sh [seeds]; exits non-zero unless every run passes.
 # GATING_RTL names another RTL folder, GATING_BASE the release 1.0 commit and
-# GATING_TESTS the bench tests. GATING_JOBS sets the threads (3).
+# GATING_TESTS the bench tests, GATING_BASE_PATCH the patch on the base.
+# GATING_JOBS sets the threads (3).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -22,8 +23,14 @@ command -v verilator >/dev/null || fail "verilator not found"
 rm -rf "$out"
 mkdir -p "$out/base" "$out/gated"
 
-# Release 1.0 with every module and the package renamed
+# Release 1.0 with the reset repairs of the configuration's commit logic
+# (tests/cases/gating_base_reset_repair.patch), so that only the gating
+# differs, then every module and the package renamed. Without the repairs the
+# ring reset in the commit handshake of reset_min leaves idx_ready apart.
 git -C "$root" archive "$base" rtl | tar -x -C "$out/base" || fail "cannot read $base"
+command -v patch >/dev/null || fail "patch not found"
+patch -s -d "$out/base" -p1 < "${GATING_BASE_PATCH:-$root/tests/cases/gating_base_reset_repair.patch}" \
+  || fail "reset repair patch does not apply to $base"
 names=$(grep -hoE '^\s*(module|package)\s+\w+' "$out"/base/rtl/*.sv | awk '{print $2}' | sort -u)
 [ -n "$names" ] || fail "no modules in $base"
 pattern=$(echo $names | tr ' ' '|')
