@@ -60,7 +60,7 @@ max    = 100
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
-reason = "asynchronous reset pins, each into its own two-flop reset synchronizer"
+reason = "asynchronous reset pins into two-flop reset synchronizers: core_rst_n into the core's, ring_rst_n into the ring's and into the core's own view of the ring reset"
 
 [[crossing]]
 scheme = "synchroniser"
