@@ -47,6 +47,10 @@ STAGE_LOGS     := build/flow/logs/asap7/gyula_scu/base
 OWN_LOG    := build/own-checks.log
 OWN_FAILED := build/own-checks.failed
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a new layout's figures,
+# against which the record check compares every later run.
+SIGNOFF_ARGS ?=
+
 signoff: eco_vt
 	@failed=""; \
 	VIEWS_LAYOUT=$(SIGNOFF_LAYOUT) VIEWS_FLOW=build/flow scripts/views.sh || failed="$$failed views"; \
@@ -61,7 +65,7 @@ signoff: eco_vt
 	  scripts/stage_hashes.sh build/flow/results/asap7/gyula_scu $(SIGNOFF_LAYOUT) || own="$$own stage-hashes"; \
 	  echo "$$own" > $(OWN_FAILED) ) > $(OWN_LOG) 2>&1 & \
 	own_pid=$$!; \
-	signoff run $(CONFIG) -D layout=$(SIGNOFF_LAYOUT) -j $(NUM_CORES) --out build/signoff-full || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -D layout=$(SIGNOFF_LAYOUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff-full || failed="$$failed signoff"; \
 	wait $$own_pid; \
 	cat $(OWN_LOG); \
 	if [ -f $(OWN_FAILED) ]; then failed="$$failed$$(cat $(OWN_FAILED))"; else failed="$$failed own-checks"; fi; \
