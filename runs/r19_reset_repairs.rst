@@ -1,0 +1,118 @@
+=========================================================
+Run 19: reset repairs, laid out from an empty build folder
+=========================================================
+
+Two reset defects of the design at commit ``f53ebf7`` were repaired in the
+RTL, and the repaired design was laid out again from synthesis, since the
+first repair changes synthesized logic and the machine held no earlier
+build.
+
+The defects and their repair
+============================
+
+* A power-up that releases the core reset first could commit the random
+  power-up hold set. ``scu_config`` took any high synchronized request once
+  the core was out of reset, and the request and hold set of the ring domain
+  hold power-up values until the ring reset has acted. The core now sees the
+  ring reset through a ``core_clk`` reset synchronizer of its own
+  (``ring_reset_core_sync``, two flops on the ``ring_rst_n`` pin) and, while
+  it sees it, takes no request and empties its pending set and acknowledge
+  (commit ``61be46d``). No ring-domain register is relied on. The view rises
+  two core cycles after the pin falls and falls two core cycles after it
+  rises; the ring domain clears the request within three ring cycles of the
+  fall, so the view covers every stale request.
+* That repair opened a race, found by the probe bench that measured the
+  interface figures: when the core first saw the ring reset in the cycle
+  after a waiting flagged header had found the pending set, the set was
+  emptied before the apply took effect, and the header drew with the old
+  active set. The active set now loads on ``apply`` alone (commit
+  ``101a25a``); the assembler raises ``apply`` only in the cycle after it saw
+  the pending set full, so nothing else changes. The probe, rebuilt on the
+  repaired RTL, applied the set at the pin offset that had failed.
+* A ``rast_credit`` pulse in the cycle in which ``core_rst_n`` falls, or the
+  next, stopped simulation on the assembler's credit assertion, which saw 25
+  credits before ``port_rst`` held it off. The check now judges an overflow
+  one cycle later and only if the synchronized reset has not risen by then
+  (a concurrent assertion with ``disable iff (rst)`` on ``$past``); the
+  count itself was right. No other assertion that ``rst`` or ``port_rst``
+  holds off reads a port register in that window: the vertex store's write
+  priority check reads ``write_bank``, from the vertex port register, but
+  ``rd_en`` excludes a claimed bank by construction.
+
+Yosys with ``read_slang`` and ``chformal -remove`` counts 1,354 flip-flop
+cells in the repaired RTL against 1,352 before: the two synchronizer flops.
+
+Testbench and documents
+=======================
+
+Two directed tests run with ``reset_min`` in one bench run (sign-off's
+design check allows 12 runs): ``reset_order`` leaves the request high with a
+set under a known tag across a minimum core reset, then applies a minimum
+ring reset 12 or 40 core cycles after the core reset or from its cycle 13 to
+16, and checks that a first commit goes idle and is applied at its header
+and that a flagged header with the stale tag waits; ``reset_credit`` sends
+one credit pulse in each of cycles 0 to 4 after the fall, each with its own
+minimum reset, and checks 24 records without a return and a 25th after one.
+On the RTL before the repair, ``reset_order`` ended ``BENCH FAIL (64
+errors)`` (COMMIT read ``0x51`` for good; the stale header drew at once) and
+``reset_credit`` stopped on the assertion at its first reset. The bench
+cannot reach inside the design (sign-off's ``bench/inside``, and the flat
+netlist of the gate-level runs), so the stale state is built at the ports
+with a commit that waits behind a full pending set, not forced as a random
+power-up would leave it; the ring node's own power-up registers are not
+emulated.
+
+``signoff run --only lock,design,bench,coverage,mutants -D layout=base -j 4``
+on commit ``624d396``: bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (the
+survivor is release 1.0's ``settle_count``), about 24 minutes beside the
+flow. The gating comparison now gives release 1.0's RTL the same reset
+repairs (``tests/cases/gating_base_reset_repair.patch``); without it
+``reset_min`` failed (``idx_ready`` apart at core cycle 49,302, where a ring
+reset now empties a pending set that release 1.0 kept), with it 12 of 12
+runs passed. The four-state reset simulation passed.
+
+Run 19
+======
+
+``make eco_vt NUM_CORES=8 ROUTE_CORES=12`` of commit ``101a25a`` from an
+empty build folder, started 2026-12-27 11:05; ``make signoff`` with
+``--record`` follows on the same build folder once the views are committed.
+The machine is new to the project and slower: every stage so far took 1.2
+to 1.8 times run 17's minutes.
+
+=================== ============ ============
+Stage (minutes)     Run 17       Run 19
+=================== ============ ============
+Synthesis           5.8          10.5
+Floorplan           4.7          7.3
+Placement           19.7         29.9
+Clock tree          16.7         23.8
+Global route        79.8         66.7
+=================== ============ ============
+
+Global route
+============
+
+Global route took 66.7 minutes (run 17: 79.8 on the faster machine): 0
+overflow, setup +0.10 ps and hold at the flow's 15 ps margin after repair,
+1,045 hold buffers (run 17: 802), repair 1,849 s of it.
+
+Hold repair at global route
+===========================
+
+The hold repair started from 1,489 endpoints at -90.1 ps and reached
+-55.2 ps after 10 iterations; from about iteration 700 only one endpoint was
+left, at -55.2 ps, and then -9.4 ps at iteration 1,580, while the repair
+inserted about one buffer an iteration. That endpoint is a chain head,
+``plane/area_reciprocal/g_stage[7].plus_next[16]$_DFF_P_/SI``, fed from
+``scan_in[2]``; after the repair 10 buffers stand between the port and it
+(the other 15 heads have 2 to 7). A timing session on run 19's tree
+database with placement parasitics (FF) shows why it needs so much delay:
+the flow's SDC times ``scan_in`` against the mean ``core_clk`` arrival less
+35 ps (reference register at 287.9 ps), while this head is clocked through
+two gated subtrees at 351.4 ps, so its path must grow by about 90 ps. Its
+setup has 766 ps to spare. Where the other buffers of those iterations went
+was not traced. Run 17's stuck endpoint was a chain head too
+(``plane/g_slot[3].entry[3]/SI``). Stitching each chain's head on a
+register near the mean arrival is the change to try; no setting was changed
+in this run.

@@ -34,22 +34,20 @@ tag `v1.0` where the tag was kept; its layout is rebuilt by `make signoff`
 from a clean checkout of that commit or of `681ed15`, which adds records
 only). Its figures are in the targets table below, from release run 13.
 
-**Release 1.1 (power recovery at 1.1 GHz): its layout passes sign-off, but
-the clean `make signoff` that names the release has not been run yet.**
-Run 18's layout (`runs/r18_far_sinks.rst`) is run 17's (`make signoff` of
-`e54e508`, `runs/r17_gated_signoff.rst`) through global route, then the
-flow of commit `ef5bc27` from the detailed route on: two registers that lay
-far from their leaf clock buffer move to a near leaf of their own gated
-subtree before the detailed route (`flow/clock_far.tcl`), which mends run
-17's one clock-slew miss. Its whole sign-off (`--record`, commit `f1abed6`
-holds its views and `runs/signoff.csv`) ended **SIGNOFF PASS**, 29 groups,
-with every own check passing: power on the workload 85.1 mW against the goal
-of at most 100 (release 1.0: 115.1), setup +5.19 ps, hold +4.47 ps, worst
-slew 317.0 of 320 ps, worst register clock-pin slew 47.4 ps at TT (limit
-60). Release 1.1 is named only when a clean `make signoff` of a commit from
-`f1abed6` on, from an empty build folder, passes; from the stage minutes of
-runs 17 and 18 that run takes about 5 h 17 min here, and it was not started
-after run 18.
+**Release 1.1 (power recovery at 1.1 GHz, with the reset repairs): not yet
+signed off.** Its design is the gated RTL of the power-recovery job with two
+reset repairs (commits `61be46d` and `101a25a`, `runs/r19_reset_repairs.rst`):
+the core sees the ring reset through a `core_clk` reset synchronizer of its
+own and, while it sees it, takes no commit request and empties its pending
+set, so a power-up request and hold set are never committed; and the credit
+assertion tolerates a pulse that the core reset discards. Run 18's layout,
+which passed sign-off, is of the RTL before the repairs and is not the
+release. Run 19 lays out the repaired RTL from an empty build folder (`make
+eco_vt NUM_CORES=8 ROUTE_CORES=12` of `101a25a`, started 2026-12-27 11:05),
+then its views are committed and `make signoff` with `SIGNOFF_ARGS=--record`
+judges it. At the commit of this README run 19 is in its detailed route; no
+figure of its layout is given here yet, and the views in `views/`, the
+integration notes' layout figures and `runs/signoff.csv` are still run 18's.
 
 What stands at the commit of this README:
 
@@ -81,20 +79,33 @@ What stands at the commit of this README:
   repair after the tree started from -301.7 ps (run 16); it was not routed.
   Without the stock tree's gate balance, global route ended at -107.7 ps
   (run 17V0).
-- Layout: run 17 routed clean but one register clock pin saw 70.1 ps of
-  slew at TT (its leaf buffer 77 um away). A scripted ECO on the routed
-  database (run 17E) re-routed the whole die in every router pass and was
-  stopped; the move now happens just before the detailed route (run 18:
-  two registers moved, routed clean after ten iterations, threshold-swap
-  ECO 3 swaps). The base variant's stock finish is replaced by its
-  extraction alone, which wrote the same SPEF in 1.5 minutes instead of 13.
-  Run 18's views are committed and the integration notes describe them.
+- Reset repairs (run 19's record): the two directed tests `reset_order`
+  and `reset_credit` fail on the RTL before the repairs and pass after them;
+  bench 16 of 16, coverage 3 of 3 and mutants 2 of 2 on commit `624d396`
+  (the survivor is still `settle_count`); the gating comparison gives
+  release 1.0's RTL the same repairs (`tests/cases/gating_base_reset_repair.patch`)
+  and passes 12 of 12 runs; the four-state reset simulation passes. The
+  interface specification, the specification and the integration notes
+  state the repaired behaviour and the rules and figures that were missing
+  (area field, registered inputs, outputs after a core reset, ring release,
+  commit order and tag reuse, read issue, index buffer depth, first read
+  after a header's wait, credit return, COMMIT busy time).
+- Layout before the repairs: run 17 routed clean but one register clock pin
+  saw 70.1 ps of slew at TT (its leaf buffer 77 um away). A scripted ECO on
+  the routed database (run 17E) re-routed the whole die in every router
+  pass and was stopped; the move now happens just before the detailed
+  route (run 18: two registers moved, routed clean after ten iterations,
+  threshold-swap ECO 3 swaps, SIGNOFF PASS). The base variant's stock
+  finish is replaced by its extraction alone, which wrote the same SPEF in
+  1.5 minutes instead of 13. `flow/eco_clock.tcl`, run 17E's stage, stays in
+  the tree outside the flow and CI; it runs at commit `3d56baa`, whose
+  `make signoff` judged its variant `ecoclk`.
 
-Open for release 1.1: the clean `make signoff` (about 5 h 17 min expected;
-its DEF hashes should equal run 18's from detailed route on). The base flow
-takes about 4 h 15 min here, so `make signoff` does not fit a session on a
-machine twice as slow (study 18G: hold repair at global route is two thirds
-of that stage).
+Open for release 1.1: run 19's layout and its sign-off. This machine is
+slower than the one of runs 17 and 18 (each stage through the clock tree
+took 1.2 to 1.8 times as long), so `make signoff` from an empty build folder
+takes about eight hours here, longer than a session; a session that finds
+run 19's build folder continues from its last finished stage.
 
 ## Release 1.0 against release 1.1
 
