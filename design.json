@@ -78,7 +78,7 @@
       "+test=config +seed=1",
       "+test=credit_hold +seed=1",
       "+test=reset_mid +seed=1",
-      "+test=reset_min,reset_order,reset_credit +seed=1",
+      "+test=reset_min,reset_order,reset_credit,reset_apply +seed=1",
       "+test=ring +seed=1"
     ]
   },
