@@ -48,8 +48,10 @@ OWN_LOG    := build/own-checks.log
 OWN_FAILED := build/own-checks.failed
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a new layout's figures,
-# against which the record check compares every later run.
+# against which the record check compares every later run. SIGNOFF_JOBS sets
+# the sign-off's own parallel jobs; it changes no result.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= $(NUM_CORES)
 
 signoff: eco_vt
 	@failed=""; \
@@ -65,11 +67,11 @@ signoff: eco_vt
 	  scripts/stage_hashes.sh build/flow/results/asap7/gyula_scu $(SIGNOFF_LAYOUT) || own="$$own stage-hashes"; \
 	  echo "$$own" > $(OWN_FAILED) ) > $(OWN_LOG) 2>&1 & \
 	own_pid=$$!; \
-	signoff run $(CONFIG) -D layout=$(SIGNOFF_LAYOUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff-full || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -D layout=$(SIGNOFF_LAYOUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff-full || failed="$$failed signoff"; \
 	wait $$own_pid; \
 	cat $(OWN_LOG); \
 	if [ -f $(OWN_FAILED) ]; then failed="$$failed$$(cat $(OWN_FAILED))"; else failed="$$failed own-checks"; fi; \
-	echo "flow threads: NUM_CORES=$(NUM_CORES), ROUTE_CORES=$(ROUTE_CORES) (detailed routing)"; \
+	echo "flow threads: NUM_CORES=$(NUM_CORES), ROUTE_CORES=$(ROUTE_CORES) (detailed routing); sign-off jobs $(SIGNOFF_JOBS)"; \
 	scripts/stage_minutes.py $(STAGE_LOGS) || failed="$$failed stage-minutes"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
