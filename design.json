@@ -75,7 +75,7 @@
       "+test=clip +seed=1",
       "+test=stalls +seed=1",
       "+test=spacing +seed=1",
-      "+test=config +seed=1",
+      "+test=config,header_timing +seed=1",
       "+test=credit_hold +seed=1",
       "+test=reset_mid +seed=1",
       "+test=reset_min,reset_order,reset_credit,reset_apply +seed=1",
