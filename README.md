@@ -81,8 +81,12 @@ What stands at the commit of this README:
   (run 17V0).
 - Reset repairs (run 19's record): the two directed tests `reset_order`
   and `reset_credit` fail on the RTL before the repairs and pass after them;
-  bench 16 of 16, coverage 3 of 3 and mutants 2 of 2 on commit `624d396`
-  (the survivor is still `settle_count`); the gating comparison gives
+  bench 16 of 16, coverage 3 of 3 and mutants 2 of 2 on commit `624d396`.
+  The interface specification now gives the cycle of the first read after a
+  header's wait, so `header_timing` times it exactly and the `settle_count`
+  mutant, the one survivor since release 1.0, is caught: mutants 30 of 30
+  and 20 of 20 on commit `4431df8` (`signoff run --only mutants`). The
+  gating comparison gives
   release 1.0's RTL the same repairs (`tests/cases/gating_base_reset_repair.patch`)
   and passes 12 of 12 runs; the four-state reset simulation passes. The
   interface specification, the specification and the integration notes
@@ -278,13 +282,10 @@ Release 1.0:
   N = SETTLE_CYCLES + 1, derived from the assembler) must reach inside the
   design, which sign-off's design check forbids in the bench, and the mutant
   run strips RTL assertions. Setup is met without it.
-- Two mutants survive the default draw, as before. The clock-gate assertion
-  that would see the inverted test enable of plane tap 9 (a checker bound to
-  every clock gate, which killed that mutant in a scratch run) also reaches
-  inside the design and was not landed. The settle_count mutant moves the
-  first read after a new configuration one cycle earlier; the interface
-  specification gives no exact cycle for it, so no port-level test can see
-  it until one is specified.
+- The clock-gate assertion that would see an inverted test enable (a
+  checker bound to every clock gate, which killed the plane tap 9 mutant of
+  release 1.0's draw in a scratch run) reaches inside the design and was not
+  landed; the present draw has no such survivor.
 - Scan shift simulation is zero-delay; shift timing is left to sign-off's
   shift mode.
 
