@@ -79,8 +79,10 @@ What stands at the commit of this README:
   repair after the tree started from -301.7 ps (run 16); it was not routed.
   Without the stock tree's gate balance, global route ended at -107.7 ps
   (run 17V0).
-- Reset repairs (run 19's record): the two directed tests `reset_order`
-  and `reset_credit` fail on the RTL before the repairs and pass after them;
+- Reset repairs (run 19's record): the directed tests `reset_order`,
+  `reset_credit` and `reset_apply` (a ring reset swept across a commit that
+  a waiting header applies) fail on the RTL before the repairs and pass
+  after them;
   bench 16 of 16, coverage 3 of 3 and mutants 2 of 2 on commit `624d396`.
   The interface specification now gives the cycle of the first read after a
   header's wait, so `header_timing` times it exactly and the `settle_count`
