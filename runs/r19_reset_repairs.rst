@@ -45,7 +45,7 @@ cells in the repaired RTL against 1,352 before: the two synchronizer flops.
 Testbench and documents
 =======================
 
-Two directed tests run with ``reset_min`` in one bench run (sign-off's
+Three directed tests run with ``reset_min`` in one bench run (sign-off's
 design check allows 12 runs): ``reset_order`` leaves the request high with a
 set under a known tag across a minimum core reset, then applies a minimum
 ring reset 12 or 40 core cycles after the core reset or from its cycle 13 to
@@ -61,6 +61,21 @@ netlist of the gate-level runs), so the stale state is built at the ports
 with a commit that waits behind a full pending set, not forced as a random
 power-up would leave it; the ring node's own power-up registers are not
 emulated.
+
+``reset_apply`` sweeps the ring reset pin across a commit that a waiting
+flagged header applies (0 to 31 core cycles after the COMMIT write, in two
+passes): each delay must either apply the committed set, checked record by
+record, or wait and be released by the repeated commit. Seed 1 gave 20
+waits and 44 applies; with the apply race put back in the RTL it failed
+with 8 record mismatches at delay 10 in both passes (the old viewport
+offsets), on each of seeds 1 to 12. ``header_timing`` times the first
+``idx_release`` after a flagged header's wait against the cycle that the
+interface specification now gives (section 5.4): 16 waits ended by the
+header and 58 by the drain, all on time. The one surviving mutant since
+release 1.0, ``settle_count`` (bit 0 of its decrement inverted), applied by
+hand, failed it with 74 errors, every pulse one cycle early, and
+``signoff run --only mutants`` on commit ``4431df8`` caught 30 of 30 and 20
+of 20 (one more proved equivalent).
 
 ``signoff run --only lock,design,bench,coverage,mutants -D layout=base -j 4``
 on commit ``624d396``: bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (the
