@@ -335,7 +335,10 @@ clone with an empty HOME, it passed 16 of 16 in 33 min 5 s, on a machine
 busy with two flow runs and a detailed route, so that time is no measure of
 CI; the aim is 20 minutes. At commit `0145d11`, in a fresh clone beside the lock with
 an empty HOME, it passed 16 of 16 in 25 min 28 s on an otherwise idle
-machine.
+machine. At commit `7e6b53a` (the reset repairs and their tests), in a
+fresh clone beside the lock with an empty HOME, `.ci/run` at `NUM_CORES=4`,
+niced, beside run 19's detailed route on the slower machine, passed 16 of 16
+in 34 min 44 s.
 
 `make signoff` rebuilds from a clean checkout: the base flow through
 detailed route and fill (`NUM_CORES=8`, detailed route `ROUTE_CORES=12`,
