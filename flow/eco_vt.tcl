@@ -221,6 +221,106 @@ puts "eco_vt: [llength [::scu::slew_violators]] pins over the slew limit after t
 ::scu::vt_report "after slew repair"
 
 # ------------------------------------------------------------------------------
+# Hold repair by threshold swap
+# ------------------------------------------------------------------------------
+# Run 19's extraction left two or three hold endpoints below zero at FF
+# (worst -3.73 ps), which a buffer would fix only with a new detailed route.
+# A slower flavor of a cell on the path adds its delay in place: each round
+# walks the worst hold path of every endpoint under the hold margin back from
+# its endpoint and swaps the first data cell that has a slower flavor (SLVT
+# to LVT, LVT to RVT), the launching flop included, since a scan hop has no
+# cell between its flops. A swap that leaves a setup path through the cell
+# under the setup margin is put back, and the cell is not tried again.
+proc ::scu::to_slower {inst} {
+  set old [$inst getMaster]
+  set name [$old getName]
+  if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] &&
+      ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
+    return NULL
+  }
+  set new [[ord::get_db] findMaster $slower]
+  if {$new eq "NULL" || [$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight]} {
+    return NULL
+  }
+  $inst swapMaster $new
+  return $old
+}
+
+proc ::scu::setup_slack {inst} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set hold_swaps 0
+set hold_tried {}
+for {set round 1} {$round <= 8} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max [expr {$hold_margin - 1e-3}] \
+               -group_path_count 200 -endpoint_path_count 1]
+  puts "eco_vt: hold round $round, [llength $paths] endpoints under $hold_margin ps"
+  if {[llength $paths] == 0} {
+    break
+  }
+  # A swap changes the timing graph under the path objects, so every path is
+  # read to pin names before the first swap.
+  set path_pins {}
+  foreach path $paths {
+    set names {}
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend names [get_full_name $pin]
+      }
+    }
+    lappend path_pins $names
+  }
+
+  set changed 0
+  foreach names $path_pins {
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {[lsearch -exact $hold_tried $inst] >= 0} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        continue
+      }
+      lappend hold_tried $inst
+      set old [::scu::to_slower $inst]
+      if {$old eq "NULL"} {
+        continue
+      }
+      if {[::scu::setup_slack $inst] < $setup_margin} {
+        $inst swapMaster $old
+        continue
+      }
+      incr hold_swaps
+      incr changed
+      break
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+puts "eco_vt: $hold_swaps hold swaps to a slower flavor"
+::scu::vt_report "after hold repair"
+
+# ------------------------------------------------------------------------------
 # Footprint check
 # ------------------------------------------------------------------------------
 set swapped 0

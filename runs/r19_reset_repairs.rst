@@ -103,7 +103,15 @@ Floorplan           4.7          7.3
 Placement           19.7         29.9
 Clock tree          16.7         23.8
 Global route        79.8         66.7
+Detailed route      97.5         167.1
 =================== ============ ============
+
+The detailed route moved no register (``clock_far``: 20,800 registers, none
+farther than 60 um from its leaf buffer) and ended clean after six
+iterations (43,050, 5,429, 3,707, 137, 9, 0 violations; run 18: ten), at
+47.7 GB peak. The base flow took about 5 h 10 min, so ``make signoff`` from
+an empty build folder takes about 6 h 40 min on this machine with the
+sign-off, more than a session leaves after the RTL and bench work.
 
 Global route
 ============
@@ -131,3 +139,46 @@ was not traced. Run 17's stuck endpoint was a chain head too
 (``plane/g_slot[3].entry[3]/SI``). Stitching each chain's head on a
 register near the mean arrival is the change to try; no setting was changed
 in this run.
+
+Threshold-swap ECO and hold
+===========================
+
+On the base extraction the flow's view (both corners, the flow's SDC) read
+setup -2.70 ps and hold -3.73 ps (TNS -4.95 ps). The stage's setup rounds
+swapped 18 cells to SLVT (setup +7.34 ps) and left hold as it was, since the
+stage had no hold repair. A hold round was added (``flow/eco_vt.tcl``, hold
+repair by threshold swap): each endpoint under the 3 ps hold margin has the
+first data cell on its worst path, counted back from the endpoint, swapped
+to the next slower flavor where its setup stays over the 5 ps margin. On
+run 19 it swapped six ``BUFx2`` hold buffers from LVT to RVT, which took the
+endpoints under 3 ps from 8 to 3, but the worst hold stayed at -3.73 ps.
+Its first version read the paths after the first swap and crashed OpenROAD
+in ``sta::Path::prevArc`` (stale path objects); the committed one reads
+every path to pin names first.
+
+The worst hold paths (a timing session on the ECO's input, FF, flow's SDC):
+
+======================================= ============================================= ========
+Path                                    Cells between port and flop                   Slack
+======================================= ============================================= ========
+``scan_in[8]`` to chain head            three RVT hold buffers                        -3.73 ps
+``config_regs/pending_cfg[164]/SI``
+``scan_in[9]`` to chain head            two RVT ``BUFx16f`` wire buffers              -1.22 ps
+``assembler/out_prim[312]/SI``
+``vtx_data[33]`` to                     RVT hold buffer, LVT input buffer, RVT hold   +0.51 ps
+``vertex_store/port_data[33]/D``        buffer
+======================================= ============================================= ========
+
+The two negative paths are chain heads, timed by the flow's own
+``scan_in`` constraint, which sets the hold reference 35 ps below the mean
+arrival of the sign-off's shift constraint, so they are not sign-off's
+figures; the first functional path holds by 0.51 ps in this view. Every
+cell on them is already RVT (ASAP7 has no slower flavor in the flow's
+list), which is why the round could not move them. Whether sign-off passes
+this layout was not known when this record was written: its views and
+``make signoff`` with ``--record`` were started on the finished layout at
+about 17:25, too late to land their result in this session.
+
+Not done in this run: the hold paths of the chain heads need a buffer (a
+new detailed route) or a chain head closer to the mean arrival; the
+integration notes still give run 18's figures.
