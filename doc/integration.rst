@@ -22,8 +22,11 @@ Release 1.1 is not yet signed off by a clean ``make signoff``: run 18's
 sign-off is given in its record and in the README. Release 1.0, the
 signed-off release, is described by these notes at its own commit
 (7713d3a), and its layout is rebuilt by ``make signoff`` of that commit.
-The views below describe run 18's layout, so a later layout brings new
-views.
+The views below describe run 18's layout, which is of the design before
+its reset repairs (interface specification, section 2.2): it lacks the
+core's own synchronizer of ``ring_rst_n``. The function and the reset rules
+in these notes are those of the repaired design, and the layout figures,
+views and arcs are renewed from its layout once that is signed off.
 
 2. Outline and pins
 ===================

@@ -53,7 +53,7 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 17   2026-12-26   sign-off         +5.95      0        +4.21   0         0         155,388 (a)  72,028       29,405
 17E  2026-12-27   ECO route        n/a        n/a      n/a     n/a       1,427 (h) n/a          72,028       not recorded
 18   2026-12-27   sign-off         +5.19      0        +4.47   0         0         155,388 (a)  72,028       29,405
-19   2026-12-27   global route     +0.10      0        +15.0   0         n/a       not recorded 72,028       not recorded
+19   2026-12-27   ECO finish       +7.34      0        -3.73   0         0         not recorded 72,028       not recorded
 ==== ============ ================ ========== ======== ======= ========= ========= ============ ============ ===============
 
 (a) with the 5,922 tap cells; the earlier rows count cells without them.
@@ -133,8 +133,10 @@ route (two far clock sinks moved before it), extraction and threshold-swap
 ECO, as judged by its sign-off (SIGNOFF PASS, 29 groups; power 85.1 mW);
 study 18G timed run 17's global-route stage step by step (run 18's record).
 Row 19 is the reset-repaired RTL (commit ``101a25a``) from an empty build
-folder on a slower machine, at global route (the flow's figures after its
-repair; run 19's record).
+folder on a slower machine, through the threshold-swap ECO with its hold
+round (commit ``54e3050``); setup and hold are the ECO's own view on the
+extraction with the flow's SDC, whose worst hold endpoints are two chain
+heads (run 19's record). Its sign-off was not finished in the session.
 
 ``runs/signoff.csv`` is written by a whole ``signoff run
 signoff/gyula_scu.toml -D layout=ecovt -j 8 --record`` on run 18's layout

@@ -109,9 +109,10 @@ Detailed route      97.5         167.1
 The detailed route moved no register (``clock_far``: 20,800 registers, none
 farther than 60 um from its leaf buffer) and ended clean after six
 iterations (43,050, 5,429, 3,707, 137, 9, 0 violations; run 18: ten), at
-47.7 GB peak. The base flow took about 5 h 10 min, so ``make signoff`` from
-an empty build folder takes about 6 h 40 min on this machine with the
-sign-off, more than a session leaves after the RTL and bench work.
+47.7 GB peak. Synthesis to the end of the detailed route took 305 minutes
+and the extraction, ECO and finish about 27 more, so ``make signoff`` from
+an empty build folder takes about 6 h 45 min on this machine with the views
+and the sign-off, more than a session leaves after the RTL and bench work.
 
 Global route
 ============

@@ -42,12 +42,19 @@ own and, while it sees it, takes no commit request and empties its pending
 set, so a power-up request and hold set are never committed; and the credit
 assertion tolerates a pulse that the core reset discards. Run 18's layout,
 which passed sign-off, is of the RTL before the repairs and is not the
-release. Run 19 lays out the repaired RTL from an empty build folder (`make
-eco_vt NUM_CORES=8 ROUTE_CORES=12` of `101a25a`, started 2026-12-27 11:05),
-then its views are committed and `make signoff` with `SIGNOFF_ARGS=--record`
-judges it. At the commit of this README run 19 is in its detailed route; no
-figure of its layout is given here yet, and the views in `views/`, the
-integration notes' layout figures and `runs/signoff.csv` are still run 18's.
+release. Run 19 laid out the repaired RTL from an empty build folder (`make
+eco_vt NUM_CORES=8 ROUTE_CORES=12` of `101a25a`, 2026-12-27 11:05 to 16:38
+on a slower machine): placement, tree and global route with 0 overflow,
+detailed route clean after six iterations. The threshold-swap ECO met
+setup (+7.34 ps in its own view on the extraction) but left hold at
+-3.73 ps in that view, on two chain heads under the flow's `scan_in`
+constraint, so a hold round was added to the ECO (commit `54e3050`); it
+swapped six hold buffers to RVT and left those two heads, whose cells are
+all RVT already. Run 19's views and its sign-off (`make signoff` with
+`SIGNOFF_ARGS=--record`) were started on the finished layout too late to
+land in the session: release 1.1 has no sign-off result yet. The views in
+`views/`, the integration notes' layout figures and `runs/signoff.csv` are
+still run 18's.
 
 What stands at the commit of this README:
 
@@ -107,11 +114,16 @@ What stands at the commit of this README:
   the tree outside the flow and CI; it runs at commit `3d56baa`, whose
   `make signoff` judged its variant `ecoclk`.
 
-Open for release 1.1: run 19's layout and its sign-off. This machine is
-slower than the one of runs 17 and 18 (each stage through the clock tree
-took 1.2 to 1.8 times as long), so `make signoff` from an empty build folder
-takes about eight hours here, longer than a session; a session that finds
-run 19's build folder continues from its last finished stage.
+Open for release 1.1: run 19's sign-off, and with it the chain heads' hold
+if sign-off reads it as the flow does, then the views, the integration
+notes and `runs/signoff.csv` of the signed-off layout. This machine is
+slower than the one of runs 17 and 18 (synthesis to placement 1.5 to 1.8
+times as long, detailed route 1.5 times), so `make signoff` from an empty
+build folder takes about 6 h 45 min here, more than a session leaves after
+other work; a session that finds run 19's build folder
+(`/var/cache/gyula_scu/build`, linked as `build/`) continues from its last
+finished stage with `make views-commit` and `make signoff
+SIGNOFF_ARGS=--record`.
 
 ## Release 1.0 against release 1.1
 
