@@ -157,6 +157,10 @@ Its first version read the paths after the first swap and crashed OpenROAD
 in ``sta::Path::prevArc`` (stale path objects); the committed one reads
 every path to pin names first.
 
+Placement by unit of the finished layout (``scripts/layout_shapes.tcl`` and
+``scripts/layout_picture.py`` on ``ecovt/6_final.odb``, which now counts
+``ring_reset_core_sync`` as top level): ``runs/images/run19_units.png``.
+
 The worst hold paths (a timing session on the ECO's input, FF, flow's SDC):
 
 ======================================= ============================================= ========

@@ -23,7 +23,7 @@ unit_colors = {
     "ring":         0x16305e,
     "top":          0xb4b4b4,
 }
-top_level = {"top", "core_reset_sync", "ring_reset_sync", "xfer_gate", "xfer_pair_gate"}
+top_level = {"top", "core_reset_sync", "ring_reset_sync", "ring_reset_core_sync", "xfer_gate", "xfer_pair_gate"}
 
 # Pin colours by interface
 interfaces = [
