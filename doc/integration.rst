@@ -394,7 +394,8 @@ seen to fail on a bad input.
 * ``scripts/check_views.py`` on each model: the corner's nominal and
   operating conditions, the supply pins and their voltage map, the area, and
   for every port the arcs that its interface calls for against its own clock
-  (setup and hold for an input, setup alone for a reset, clock to output for
+  (setup and hold for an input, setup alone for a reset on the clock of each
+  synchronizer that it reaches, clock to output for
   an output, insertion for a clock, none for the ports of section 6.2 that
   carry none). The tool's own models fail it.
 * Its self-test runs eleven cases in ``tests/cases``: a good abstract and

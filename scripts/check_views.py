@@ -47,8 +47,10 @@ CORE_PREFIXES = ("vtx_", "idx_", "rast_")
 RING_PREFIXES = ("ring_in_", "ring_out_")
 # Held by case analysis in mode func
 HELD = re.compile(r"^(scan_en|scan_in\[\d+\])$")
-# Asynchronous resets carry no hold check (func.sdc: set_false_path -hold)
-RESETS = {"core_rst_n": "core_clk", "ring_rst_n": "ring_clk"}
+# Asynchronous resets carry no hold check (func.sdc: set_false_path -hold).
+# Each has a setup arc on the clock of every synchronizer that it reaches:
+# ring_rst_n enters the ring's own and the core's view of the ring reset.
+RESETS = {"core_rst_n": ("core_clk",), "ring_rst_n": ("ring_clk", "core_clk")}
 
 
 class CheckError(Exception):
@@ -408,10 +410,11 @@ def check_lib(lib_path, netlist_path, corner):
             if clock is None:
                 failures.append(f"{name} has no clock in the port map")
                 continue
-            if direction == "input":
-                wanted = {(clock, "setup_rising")}
-                if name not in RESETS:
-                    wanted.add((clock, "hold_rising"))
+            if name in RESETS:
+                wanted = {(reset_clock, "setup_rising") for reset_clock in RESETS[name]}
+                kind = "input"
+            elif direction == "input":
+                wanted = {(clock, "setup_rising"), (clock, "hold_rising")}
                 kind = "input"
             else:
                 wanted = {(clock, "rising_edge")}
@@ -439,7 +442,7 @@ def expand_pin(name, bus_name, bus_types, bus):
 
 def port_clock(name):
     if name in RESETS:
-        return RESETS[name]
+        return RESETS[name][0]
     if name.startswith(CORE_PREFIXES):
         return "core_clk"
     if name.startswith(RING_PREFIXES):
