@@ -180,10 +180,43 @@ arrival of the sign-off's shift constraint, so they are not sign-off's
 figures; the first functional path holds by 0.51 ps in this view. Every
 cell on them is already RVT (ASAP7 has no slower flavor in the flow's
 list), which is why the round could not move them. Whether sign-off passes
-this layout was not known when this record was written: its views and
-``make signoff`` with ``--record`` were started on the finished layout at
-about 17:25, too late to land their result in this session.
+this layout was not known when this record was written.
 
-Not done in this run: the hold paths of the chain heads need a buffer (a
-new detailed route) or a chain head closer to the mean arrival; the
-integration notes still give run 18's figures.
+Views and sign-off
+==================
+
+``make views-commit`` first failed on the project's own view check, which
+expected ``ring_rst_n`` to carry a setup arc on ``ring_clk`` alone; the
+repaired design gives it one on ``core_clk`` too. The check now expects an
+arc on the clock of every synchronizer that a reset reaches (run 18's SS
+model, with the one arc, fails it), and the views then passed in 314 s and
+were committed (commit ``88f8920``; the abstract equals run 18's). The SS
+model gives ``core_rst_n`` a setup of -295.5 ps and ``ring_rst_n`` -34.9 ps,
+and ``core_clk`` insertion from 314.7 to 450.3 ps (excerpt
+``runs/excerpts/run19_route_eco_views.txt``, with the route's iterations and
+the ECO's log). ``make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=14
+SIGNOFF_ARGS=--record`` started on the layout at 17:32, too late to land its
+result in this session.
+
+Stage hashes of run 19 (``scripts/stage_hashes.sh``)::
+
+    1_synth              92d56e81f0143d136a1e
+    2_1_floorplan        4be245ec33154d430879
+    2_4_floorplan_pdn    e1af7d1ef2c8524cd9f9
+    3_3_place_gp         220155ef964727b512e5
+    3_4_place_resized    061e55dd7ac8acb460ee
+    3_5_place_dp         b4f07e6249e6d8e178b2
+    4_1_cts              ab22623ec72e5cf79f68
+    5_1_grt              402c96065734b1411482  def 193ea48f76b99a08b9f7
+    5_2_route            64b458b3dd0d7f44f6b3  def 390fe1490645f6b62215
+    5_1_grt guides       00f74930b9bf118bf3de
+    ecovt 6_1_fill       1f1f0c2bbc0b9c0354d3  def 47d50d628dfdb6eb432f
+
+The ``ecovt`` database is the one from commit ``54e3050``'s ECO stage (its
+hold round), run once as a test variant and copied into ``ecovt`` unchanged
+(same script, same inputs), then finished there by ``make eco_vt``.
+
+Not done in this run: the sign-off result; the hold paths of the chain
+heads, if sign-off reads them as the flow does, need a buffer (a new
+detailed route) or a chain head closer to the mean arrival; the integration
+notes still give run 18's figures.

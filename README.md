@@ -50,11 +50,11 @@ setup (+7.34 ps in its own view on the extraction) but left hold at
 -3.73 ps in that view, on two chain heads under the flow's `scan_in`
 constraint, so a hold round was added to the ECO (commit `54e3050`); it
 swapped six hold buffers to RVT and left those two heads, whose cells are
-all RVT already. Run 19's views and its sign-off (`make signoff` with
-`SIGNOFF_ARGS=--record`) were started on the finished layout too late to
-land in the session: release 1.1 has no sign-off result yet. The views in
-`views/`, the integration notes' layout figures and `runs/signoff.csv` are
-still run 18's.
+all RVT already. Run 19's views are committed (commit `88f8920`, after the view check
+learned that `ring_rst_n` now has a `core_clk` arc too); its sign-off (`make
+signoff` with `SIGNOFF_ARGS=--record`) started at 17:32, too late to land
+in the session, so release 1.1 has no sign-off result yet. The integration
+notes' layout figures and `runs/signoff.csv` are still run 18's.
 
 What stands at the commit of this README:
 
@@ -122,8 +122,8 @@ times as long, detailed route 1.5 times), so `make signoff` from an empty
 build folder takes about 6 h 45 min here, more than a session leaves after
 other work; a session that finds run 19's build folder
 (`/var/cache/gyula_scu/build`, linked as `build/`) continues from its last
-finished stage with `make views-commit` and `make signoff
-SIGNOFF_ARGS=--record`.
+finished stage with `make signoff SIGNOFF_ARGS=--record` (its views are
+committed).
 
 ## Release 1.0 against release 1.1
 
