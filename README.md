@@ -52,9 +52,13 @@ constraint, so a hold round was added to the ECO (commit `54e3050`); it
 swapped six hold buffers to RVT and left those two heads, whose cells are
 all RVT already. Run 19's views are committed (commit `88f8920`, after the view check
 learned that `ring_rst_n` now has a `core_clk` arc too); its sign-off (`make
-signoff` with `SIGNOFF_ARGS=--record`) started at 17:32, too late to land
-in the session, so release 1.1 has no sign-off result yet. The integration
-notes' layout figures and `runs/signoff.csv` are still run 18's.
+signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`,
+17:32 to 18:28) ended **SIGNOFF PASS**, 29 groups, every step passed
+(commit `444c77b`, excerpt `runs/excerpts/run19_make_signoff.txt`): power
+84.482 mW, setup +7.34 ps, hold +3.70 ps, cell area 20,163 um2, wire
+781,240 um. `runs/signoff.csv` now holds run 19's figures. The
+integration notes' layout figures are still run 18's, so release 1.1 is
+not yet named; the release run from a clean checkout is also still to do.
 
 What stands at the commit of this README:
 
