@@ -50,7 +50,18 @@ foreach lib $::so::libs {
   read_liberty $lib
 }
 read_db $::so::odb
+
+# Read the SPEF with its own divider. Under the default one, the gated
+# subtrees' clock nets, whose names hold an escaped '/', are not found and
+# keep no wire capacitance.
+set divider [lindex [exec grep -m1 {^\*DIVIDER} $::so::spef] 1]
+if {$divider eq ""} {
+  puts "POWER SPLIT FAIL: $::so::spef has no *DIVIDER line"
+  exit 2
+}
+sta::set_path_divider $divider
 read_spef $::so::spef
+sta::set_path_divider /
 set_cmd_units -time ns -capacitance pF -resistance kOhm
 source $port_sdc
 source $::so::annotate
@@ -86,7 +97,12 @@ if {[array size group_of] == 0} {
   exit 2
 }
 
+# A gated subtree's clock cells are named after the gate's net, which
+# begins with the unit (clkbuf_1_0__f_clip/..., clkbuf_leaf_3_plane/...).
 proc unit_of {name} {
+  if {[regexp {^clk[a-z]*(?:_leaf)?[_0-9]*(?:f_)?([a-z][a-z_]*)/} $name -> unit]} {
+    return $unit
+  }
   if {[regexp {^([^/]+)/} $name -> unit]} {
     return $unit
   }
