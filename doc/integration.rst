@@ -6,27 +6,22 @@ Gyula-SCU Integration Notes
 =========
 
 Gyula-SCU is delivered as one flat ASAP7 macro, ``gyula_scu``, placed once in
-each graphics cluster beside its rasterizer. These notes describe the layout
-of release 1.1, the power recovery release: the routed and filled layout of
-run 18, kept in the flow's results as variant ``ecovt``. Run 18 is run 17
-(``make signoff`` of commit e54e508: the RTL with clock gates by pipeline
-stage, the stock clock tree with the post-tree hook's SRAM clocks and gate
-balance) through global route, then the flow of commit ef5bc27 from the
-detailed route on: two registers far from their leaf buffer moved to a near
-leaf of their own subtree, the detailed route, the base extraction and the
-threshold-swap ECO on the routed database. Its views are the committed
-ones. The figures in these notes were read from run 18's views and sign-off
-and name run 18.
+each graphics cluster beside its rasterizer. These notes describe the routed
+and filled layout of run 19, kept in the flow's results as variant ``ecovt``
+and built by ``make eco_vt`` of commit 101a25a from an empty build folder.
+Its RTL has clock gates by pipeline stage and the core's own ``core_clk``
+synchronizer of ``ring_rst_n`` (``ring_reset_core_sync``, specification,
+section 2.3). The layout keeps the stock clock tree with the post-tree hook's
+SRAM clocks and gate balance. Before the detailed route, a register farther
+than 60 um from its leaf buffer is moved to a near leaf of its own subtree
+(none was in run 19). The base extraction and the threshold-swap ECO on the
+routed database follow the detailed route.
 
-Release 1.1 is not yet signed off by a clean ``make signoff``: run 18's
-sign-off is given in its record and in the README. Release 1.0, the
-signed-off release, is described by these notes at its own commit
-(7713d3a), and its layout is rebuilt by ``make signoff`` of that commit.
-The views below describe run 18's layout, which is of the design before
-its reset repairs (interface specification, section 2.2): it lacks the
-core's own synchronizer of ``ring_rst_n``. The function and the reset rules
-in these notes are those of the repaired design, and the layout figures,
-views and arcs are renewed from its layout once that is signed off.
+Run 19 passed the whole sign-off. ``make signoff`` on its layout ended
+SIGNOFF PASS, and every check of the project's own that it runs beside the
+sign-off passed. Its views are the committed ones, and the figures in these
+notes were read from its views and sign-off and name run 19. Release 1.0 is
+described by these notes at its own commit (7713d3a).
 
 2. Outline and pins
 ===================
@@ -50,9 +45,9 @@ the notch.
 --------
 
 Every signal pin lies on the die edge of its interface, as a shape 0.024 um
-or 0.032 um wide and 0.24 um deep. The pins of run 18 are given by interface
-in the table below (its abstract equals run 17's and release 1.0's). Positions are measured along the edge from the die's
-lower left corner.
+or 0.032 um wide and 0.24 um deep. The pins of run 19 are given by interface
+in the table below. Its abstract is the same file as release 1.0's. Positions
+are measured along the edge from the die's lower left corner.
 
 =================== ============================================ ===== ============ ================= ============
 Interface           Ports                                        Pins  Edge         Position (um)     Layers
@@ -78,9 +73,9 @@ The supply pins are described in section 8.
 
 The block has two clocks, asynchronous to each other in functional mode. Each
 enters on the south edge and drives its own tree. The insertion delay of each
-tree at run 18 is given in the table below. It runs from the clock pin,
+tree at run 19 is given in the table below. It runs from the clock pin,
 driven by an ideal edge, to the clock pins of the registers and SRAMs, with
-the extracted parasitics of run 18 (``gyula_scu_ss_clocks.txt`` and
+the extracted parasitics of run 19 (``gyula_scu_ss_clocks.txt`` and
 ``gyula_scu_ff_clocks.txt`` of ``make views``). The earliest arrival carries
 the early derate of 0.95 and the latest the late derate of 1.05. The mean is
 taken midway between early and late, as sign-off counts it.
@@ -88,30 +83,37 @@ taken midway between early and late, as sign-off counts it.
 ========== ========== ======== ===== ============= ========= ==========
 Clock      Period     Corner   Pins  Earliest (ps) Mean (ps) Latest (ps)
 ========== ========== ======== ===== ============= ========= ==========
-core_clk   0.909 ns   SS       19951 302.2         383.5     485.7
-core_clk   0.909 ns   FF       19951 189.9         232.9     320.1
-ring_clk   4.0 ns     SS       853   90.4          102.0     113.0
-ring_clk   4.0 ns     FF       853   54.5          62.1      69.1
+core_clk   0.909 ns   SS       19953 281.1         357.4     433.6
+core_clk   0.909 ns   FF       19953 186.2         221.1     268.5
+ring_clk   4.0 ns     SS       853   92.8          107.1     120.8
+ring_clk   4.0 ns     FF       853   56.2          64.8      73.2
 ========== ========== ======== ===== ============= ========= ==========
 
 Both clocks run at 10 ns in shift mode. Sign-off drives each clock pin with a
 ``BUFx4_ASAP7_75t_R``, which adds its own delay to these figures. The mean
-``core_clk`` arrivals of run 18's sign-off were 403.9 ps at SS, 299.2 ps at
-TT and 240.6 ps at FF, and its mean ``ring_clk`` arrivals 116.6, 85.4 and
-68.0 ps.
+``core_clk`` arrivals of run 19's sign-off were 391.4 ps at SS, 289.7 ps at
+TT and 232.8 ps at FF, and its mean ``ring_clk`` arrivals 122.9, 89.6 and
+71.3 ps. The ``core_clk`` pin drives two ``BUFx12`` cells, the tree's root
+buffer and a delay buffer that the tree builder placed beside it, so the
+models give it 16.4 fF at SS and 16.9 fF at FF. The ``ring_clk`` pin drives
+one and is given 4.5 fF and 4.7 fF. The top's clock driver must be sized
+for these loads.
 
 The ``core_clk`` tree has 167 clock gates, one for each pipeline stage
 (specification, section 2.2), and 19,448 of its register clock pins lie
-behind them. With the sign-off driver at SS (late arrivals), the 497
-ungated registers and 6 SRAM clock pins arrive between 370.2 and 507.3 ps
-(mean 423.1 ps), and the mean of each gated group lies between 51.1 ps
-earlier and 44.3 ps later than theirs; 119 of the 167 group means lie within
-20 ps of it. The furthest single sinks are the SRAM clock pins, each driven
-by a buffer of its own: vertex store bank 3 at 84.2 ps after the ungated
-mean, banks 2, 1 and 0 at 52.9, 33.2 and 22.1 ps before it
-(``scripts/report_clock_arrivals.tcl`` on run 18's ``6_final.odb`` with its
-SPEF; its output is not committed). None of these arrivals reaches a port
-directly: no arc of the timing models passes through an SRAM (section 10).
+behind them. With the sign-off driver at SS (late arrivals), the 499
+ungated registers and 6 SRAM clock pins arrive between 353.6 and 445.3 ps
+(mean 409.8 ps). The mean of each gated group lies between 33.1 ps earlier
+and 59.4 ps later than theirs, and 120 of the 167 group means lie within
+20 ps of it. The SRAM clock pins, each driven by a buffer of its own, all
+arrive before the ungated mean: vertex store banks 0, 3, 1 and 2 by 56.2,
+46.7, 36.1 and 23.6 ps, and the two record buffers (low and high half) by
+22.9 and 14.3 ps. The latest single sinks lie behind the clock gates of
+``plane/g_difference[4]`` and ``plane/g_difference[5]``, up to 59.8 ps
+after the ungated mean (``scripts/report_clock_arrivals.tcl`` on run 19's
+``6_final.odb`` with its SPEF, its output not committed). None of these
+arrivals reaches a port directly: no arc of the timing models passes
+through an SRAM (section 10).
 
 The port budgets of section 6 count from the mean arrival at the block's
 registers. The top must therefore clock the neighbor's registers at the
@@ -152,8 +154,18 @@ section 2.2.
 The constraints bound each reset pin to one period of its clock up to the
 first stage of each synchronizer that it reaches, two for ``ring_rst_n``, and
 check no hold there. The timing models carry the matching setup arc alone,
--327.7 ps at SS and -208.1 ps at FF for ``core_rst_n``, and -46.1 ps and
--31.8 ps for ``ring_rst_n`` (run 18).
+one on the clock of each synchronizer, so ``ring_rst_n`` has an arc on
+``ring_clk`` and one on ``core_clk``. The arcs of run 19 are given in the
+table below (the ``setup_rising`` groups of the two models, the larger of
+the rise and fall constraints).
+
+============ ========== ============== ==============
+Reset        Clock      Setup SS (ps)  Setup FF (ps)
+============ ========== ============== ==============
+core_rst_n   core_clk   -295.5         -189.4
+ring_rst_n   ring_clk   -34.9          -25.5
+ring_rst_n   core_clk   -286.0         -185.3
+============ ========== ============== ==============
 
 5. Scan
 =======
@@ -162,20 +174,18 @@ The block is full scan with 16 chains. Chains 0 to 14 hold the ``core_clk``
 registers and chain 15 the ``ring_clk`` registers, so no chain crosses
 clocks. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The ASAP7 scan
 flop has only an inverted output, so whether a chain returns its pattern
-inverted depends on the inversions along it. The chains of run 18 are given
+inverted depends on the inversions along it. The chains of run 19 are given
 in the table below, as traced and shifted by ``scripts/scan_shift.sh`` on
-run 18's final database (``runs/excerpts/run18_signoff_record.txt``); they
-equal run 17's.
+run 19's final database, one of the checks that ``make signoff`` runs beside
+the sign-off.
 
 ========= ========= ================ ============
 Chains    Clock     Length (flops)   Output
 ========= ========= ================ ============
-0, 3, 6,  core_clk  1,329 each       inverted
-9, 12
-1, 2, 4,  core_clk  1,330 each       not inverted
-5, 7, 8,
-10, 11,
-13, 14
+0, 5, 10  core_clk  1,329 each       inverted
+1 to 4,   core_clk  1,330 each       not inverted
+6 to 9,
+11 to 14
 15        ring_clk  853              inverted
 ========= ========= ================ ============
 
@@ -184,7 +194,7 @@ held high and the functional inputs low. ``scan_en`` also opens every clock
 gate through its test enable. Scan inputs and outputs have 3 ns of external
 delay on the shift clock of their chain. The shift simulation was zero-delay,
 so it shows the stitching and not the shift timing. Shift-mode hold is met
-at run 18. Its worst endpoint, +21.1 ps at SS and +4.5 ps at FF, is the
+at run 19. Its worst endpoint, +21.2 ps at SS and +3.7 ps at FF, is the
 same figure as in functional mode, so every scan hop and chain head holds
 with at least that margin. In functional mode ``scan_in`` and
 ``scan_en`` are held at 0, and ``scan_out`` carries no data.
@@ -218,26 +228,26 @@ Ports                               Clock      Input delay Output delay
 
 The timing models give each port its arcs against the rising edge at the
 block's own clock pin, with the insertion delay inside the block included.
-The worst figures of each interface in the models of run 18 are given in the
-table below (``scripts/model_summary.py`` on the two models). Setup and hold are the largest over the interface's bits and
-both data edges. A negative setup lets the data arrive after the clock edge
-at the pin. Clock to output is read at a load of 5 fF, as the range over the
-interface's bits.
+The worst figures of each interface in the models of run 19 are given in the
+table below (``scripts/model_summary.py`` on the two models). Setup and hold
+are the largest over the interface's bits and both data edges. A negative
+setup lets the data arrive after the clock edge at the pin. Clock to output
+is read at a load of 5 fF, as the range over the interface's bits.
 
 =========================== ======= ======= ======= ======= =================== ===================
 Ports                       Setup   Hold    Setup   Hold    Clock to output     Clock to output
                             SS (ps) SS (ps) FF (ps) FF (ps) SS (ps)             FF (ps)
 =========================== ======= ======= ======= ======= =================== ===================
-vertex write inputs         -160.3  254.5   -137.0  180.4
-``vtx_ready``                                               642.9 to 646.4      364.4 to 367.0
-index stream inputs         -205.5  278.9   -147.9  184.2
-``idx_ready``,                                              501.3 to 537.8      299.1 to 311.9
+vertex write inputs         -116.9  267.3   -126.4  181.6
+``vtx_ready``                                               586.9 to 588.0      333.1 to 337.4
+index stream inputs         -191.8  274.9   -137.4  177.2
+``idx_ready``,                                              463.6 to 511.3      278.3 to 296.4
 ``idx_release``
-``rast_credit``             -188.4  229.6   -142.7  167.0
-``rast_valid``,                                             518.8 to 675.7      303.0 to 384.0
+``rast_credit``             -163.4  204.5   -129.0  151.3
+``rast_valid``,                                             456.5 to 618.3      267.9 to 350.9
 ``rast_data``
-ring inputs                 23.7    37.4    -1.3    35.2
-ring outputs                                                225.7 to 273.8      125.7 to 147.2
+ring inputs                 3.1     40.6    -8.9    35.2
+ring outputs                                                226.6 to 284.6      126.5 to 151.3
 =========================== ======= ======= ======= ======= =================== ===================
 
 The hold figures of the ``core_clk`` inputs are large because the block's
@@ -247,7 +257,7 @@ its registers are clocked at the block's mean, as section 3 requires.
 Some ports carry no arc in the functional models. ``scan_en`` and
 ``scan_in`` are held by case analysis, the 49 index bits 61:13 are not read,
 and ``rast_data[159:130]`` are tied to 0 (interface specification, sections
-5.1 and 6.1). ``scan_out`` carries clock-to-output arcs, 291.3 to 743.1 ps
+5.1 and 6.1). ``scan_out`` carries clock-to-output arcs, 313.8 to 709.3 ps
 at SS, which no functional budget uses.
 
 7. Rasterizer link
@@ -291,25 +301,32 @@ between straps of one net and ``VDD`` 3.2 um east of ``VSS``. There are 12
 to 266.23 um, and east of it they end at y = 133.19 um, below the notch. M8
 carries the block's own mesh and is obstructed in the abstract.
 
-The power and static IR drop of run 18, as its sign-off measured them, are
+The power and static IR drop of run 19, as its sign-off measured them, are
 given in the table below. The IR analysis fed each rail at every one of its
 M9 pins and counted each 256x128 SRAM at 4 mW and each 64x256 SRAM at 3 mW.
 
 =============================== =============================================
-Figure                          Run 18
+Figure                          Run 19
 =============================== =============================================
-power, TT, workload test        85.1 mW (macros 40.6 mW, clock 12.6 mW,
+power, TT, workload test        84.5 mW (macros 40.6 mW, clock 12.4 mW,
                                 leakage 0.96 mW)
 static drop on VDD              1.14 % (8.0 mV), limit 3 %
-static drop on VSS              1.08 % (7.6 mV), limit 3 %
+static drop on VSS              2.03 % (14.2 mV), limit 3 %
 =============================== =============================================
 
+The ``VSS`` figure comes from one M1 rail at y = 180.36 um, which drops by
+more than 1% only between x = 82 and 114 um, under clock buffers of the
+assembler and the vertex store. Off that rail the ``VSS`` drop is at most
+0.93% (6.5 mV), at the low record buffer, where the worst ``VDD`` drop lies
+too (``VSS.voltage.csv`` and ``VDD.voltage.csv`` of sign-off's IR
+analysis).
+
 Drops at successive levels add. The specification's limit is 3% per rail, and
-the block's own grid takes 1.14% of it on ``VDD`` and 1.08% on ``VSS`` from
+the block's own grid takes 1.14% of it on ``VDD`` and 2.03% on ``VSS`` from
 ideal supplies at its pins. The top's grid from the bumps to the block's M9
-pins must therefore stay within 1.86% on ``VDD`` and 1.92% on ``VSS``.
-Release 1.0 drew 115.1 mW (1.52% and 1.46%); a top sized for it has margin
-for release 1.1.
+pins must therefore stay within 1.86% on ``VDD`` and 0.97% on ``VSS``.
+Release 1.0 drew 115.1 mW with drops of 1.52% and 1.46%, so a top sized for
+it keeps its margin on ``VDD`` but must be checked on ``VSS``.
 
 9. Views
 ========
@@ -321,7 +338,7 @@ for release 1.1.
 configuration names (``layout`` in its ``[vars]``, ``ecovt`` as committed)
 into ``build/views``. ``make views-commit`` also copies the checked abstract
 and timing models into ``views/``, where they are committed. The views of
-run 18 are listed in the table below.
+run 19 are listed in the table below.
 
 ======================== ========================================== ==========================================
 File                     View                                       Made by
@@ -332,10 +349,10 @@ File                     View                                       Made by
                                                                     rewritten from the die polygon
 ``gyula_scu_ss.lib``     timing model, SS, 0.63 V, 100 C            ``write_timing_model``, SS session
 ``gyula_scu_ff.lib``     timing model, FF, 0.77 V, 0 C              ``write_timing_model``, FF session
-``gyula_scu.v``          netlist, 149,466 cells with the 6 SRAMs,   ``write_verilog -remove_cells`` with every
+``gyula_scu.v``          netlist, 145,309 cells with the 6 SRAMs,   ``write_verilog -remove_cells`` with every
                          no fill, decap or tap cells                master that has only supply pins
-``gyula_scu_physical.v`` netlist, 339,505 cells with 85,058 fill,   ``write_verilog -include_pwr_gnd``
-                         99,059 decap and 5,922 tap cells, supply
+``gyula_scu_physical.v`` netlist, 336,340 cells with 84,585 fill,   ``write_verilog -include_pwr_gnd``
+                         100,524 decap and 5,922 tap cells, supply
                          connections included
 ``gyula_scu_ss.spef``,   extracted parasitics for each corner       copies of the flow's ``6_final.spef``
 ``gyula_scu_ff.spef``
@@ -359,7 +376,7 @@ extracted parasitics, sets ``::clock_tree_built`` so that the clocks
 propagate, and reads the functional constraints without their
 ``set_driving_cell`` line. ``write_timing_model`` would otherwise fold the
 driving cell into every arc and the clock pin's driver into the insertion
-delay (about 20 ps at SS in run 18, the difference between the sign-off
+delay (about 34 ps at SS in run 19, the difference between the sign-off
 mean of section 3 and the model's), and a top adds its own drivers.
 
 The models come out of ``write_timing_model`` with the following properties,
@@ -378,7 +395,7 @@ which a top must allow for:
 standard cells' name (``PVT_0P63V_100C``, ``PVT_0P77V_0C``) with a voltage
 map, writes ``VDD`` and ``VSS`` as supply pins where the tool wrote them as
 inputs, and sets the area to the notched die's 54,020.9 um2 in place of the
-cells' 29,032.3 um2 (run 17).
+cells' 28,695.2 um2 (run 19).
 
 9.3 Checks
 ----------
@@ -407,12 +424,12 @@ seen to fail on a bad input.
   compares their pin counts. It is first run on a good case, which passes,
   and on an abstract without a pin, which fails.
 
-The build of the views of run 18 (``make views-commit`` on its layout,
-before its sign-off) took 248 s: the layout session, then the SS and FF
-sessions side by side (209 s and 217 s, one thread and 2.6 GB each). Its
-abstract and both models, which passed every check above, are the committed
-ones; the abstract equals run 17's, and sign-off's ``rebuilt`` group compares
-them with the next build.
+The build of the views of run 19 (``make views-commit`` on its layout) took
+314 s: the layout session (27 s), then the SS and FF sessions side by side
+(281 s and 268 s, one thread and about 2.6 GB each). Its abstract and both
+models, which passed every check above, are the committed ones. Sign-off's
+``rebuilt`` group compares them with each later build, and ``make signoff``
+of run 19 rebuilt them unchanged.
 
 10. Estimates
 =============
@@ -423,12 +440,11 @@ is an estimate. Sign-off derates their arcs by 10%.
 No arc of the timing models passes through an SRAM. At every signal port the
 first or last cell past the port buffers is a scan flop (356 ports), an AND2
 gate of a synchronous reset ahead of a scan flop (2), a tie cell (30) or
-none (49 unread inputs). The SRAMs enter the
-models only through the load of their 6 clock pins on the ``core_clk`` tree,
-taken from the typical view at both corners, so the insertion delays of
-section 3 carry that estimate.
+none (49 unread inputs). The SRAMs enter the models only through the load of
+their 6 clock pins on the ``core_clk`` tree, taken from the typical view at
+both corners, so the insertion delays of section 3 carry that estimate.
 
-Among the run 18 figures in these notes, the IR drop and the power rest on
+Among the run 19 figures in these notes, the IR drop and the power rest on
 the SRAM powers of the specification, and the block's internal slack at the
 SRAM pins on their typical arcs, so all three are estimates.
 
@@ -441,10 +457,10 @@ The following were not made or not run for these notes:
 * The views were not used in a top, and the models were not compared with
   flat timing of the block. A top that times the block flat may read hold
   inside it a few picoseconds worse than the block alone, against the
-  block's +4.5 ps at FF; the top should leave that margin or check it.
+  block's +3.7 ps at FF; the top should leave that margin or check it.
 * The abstract has no antenna figures. ``write_abstract_lef`` writes none,
   and the kit has no antenna rules.
-* The GDS, the netlists and the SPEF are copies or direct writes of run 18's
-  database. They were not checked again beyond run 18's sign-off (LVS and
+* The GDS, the netlists and the SPEF are copies or direct writes of run 19's
+  database. They were not checked again beyond run 19's sign-off (LVS and
   equivalence passed there), and the netlist with physical cells was read by
   no other tool.
