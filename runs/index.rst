@@ -53,7 +53,7 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 17   2026-12-26   sign-off         +5.95      0        +4.21   0         0         155,388 (a)  72,028       29,405
 17E  2026-12-27   ECO route        n/a        n/a      n/a     n/a       1,427 (h) n/a          72,028       not recorded
 18   2026-12-27   sign-off         +5.19      0        +4.47   0         0         155,388 (a)  72,028       29,405
-19   2026-12-27   ECO finish       +7.34      0        -3.73   0         0         not recorded 72,028       not recorded
+19   2026-12-27   sign-off         +7.34      0        +3.70   0         0         151,231 (a)  72,028       29,066
 ==== ============ ================ ========== ======== ======= ========= ========= ============ ============ ===============
 
 (a) with the 5,922 tap cells; the earlier rows count cells without them.
@@ -134,17 +134,21 @@ ECO, as judged by its sign-off (SIGNOFF PASS, 29 groups; power 85.1 mW);
 study 18G timed run 17's global-route stage step by step (run 18's record).
 Row 19 is the reset-repaired RTL (commit ``101a25a``) from an empty build
 folder on a slower machine, through the threshold-swap ECO with its hold
-round (commit ``54e3050``); setup and hold are the ECO's own view on the
-extraction with the flow's SDC, whose worst hold endpoints are two chain
-heads (run 19's record). Its sign-off was not finished in the session.
+round (commit ``54e3050``), as judged by its sign-off (SIGNOFF PASS, 29
+groups; power 84.5 mW); the ECO's own view on the extraction with the
+flow's SDC had read hold -3.73 ps on two chain heads (run 19's record). Its
+cells and cell area are the ECO finish report's, fill left out.
 
-``runs/signoff.csv`` is written by a whole ``signoff run
-signoff/gyula_scu.toml -D layout=ecovt -j 8 --record`` on run 18's layout
-(2026-12-27, SIGNOFF PASS; excerpt ``runs/excerpts/run18_signoff_record.txt``).
-Before it, the file was written by such a run (``-j 4``) on run 17's layout
+``runs/signoff.csv`` is written by run 19's ``make signoff`` with
+``SIGNOFF_ARGS=--record`` (2026-12-27, SIGNOFF PASS; excerpt
+``runs/excerpts/run19_make_signoff.txt``). Before it, the file was written
+by a whole ``signoff run signoff/gyula_scu.toml -D layout=ecovt -j 8
+--record`` on run 18's layout (2026-12-27, SIGNOFF PASS; excerpt
+``runs/excerpts/run18_signoff_record.txt``), before that by such a run
+(``-j 4``) on run 17's layout
 (2026-12-26, SIGNOFF FAIL on clocks, rebuilt and goals; excerpt
 ``runs/excerpts/run17_signoff_record.txt``), and before that
 by a whole ``signoff run signoff/gyula_scu.toml -j 8 --record`` on run 12V (commit 0c452d7,
 2026-12-25, SIGNOFF PASS; excerpt ``runs/excerpts/run12v_signoff_record.txt``);
-signoff's record check compares later runs with its 15 figures. Before it,
-the file held run 08V3's figures.
+signoff's record check compares later runs with the file's 15 figures.
+Before run 12V, the file held run 08V3's figures.

@@ -195,8 +195,8 @@ model gives ``core_rst_n`` a setup of -295.5 ps and ``ring_rst_n`` -34.9 ps,
 and ``core_clk`` insertion from 314.7 to 450.3 ps (excerpt
 ``runs/excerpts/run19_route_eco_views.txt``, with the route's iterations and
 the ECO's log). ``make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=14
-SIGNOFF_ARGS=--record`` started on the layout at 17:32, too late to land its
-result in this session.
+SIGNOFF_ARGS=--record`` started on the layout at 17:32 and ended at 18:28
+with ``make signoff: every step passed`` (section Sign-off below).
 
 Stage hashes of run 19 (``scripts/stage_hashes.sh``)::
 
@@ -216,7 +216,43 @@ The ``ecovt`` database is the one from commit ``54e3050``'s ECO stage (its
 hold round), run once as a test variant and copied into ``ecovt`` unchanged
 (same script, same inputs), then finished there by ``make eco_vt``.
 
-Not done in this run: the sign-off result; the hold paths of the chain
-heads, if sign-off reads them as the flow does, need a buffer (a new
-detailed route) or a chain head closer to the mean arrival; the integration
-notes still give run 18's figures.
+Sign-off
+========
+
+``make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=14
+SIGNOFF_ARGS=--record`` on run 19's build folder, 2026-12-27 17:32 to 18:28,
+redid no flow stage (every stage's inputs unchanged) and rebuilt the views,
+which equalled the committed ones (``rebuilt`` 3 of 3). Its sign-off ended
+**SIGNOFF PASS** (29 groups; not applicable: frozen, antenna, levels, faults,
+and record, which this run wrote), and every own check passed: fanout, Vt
+mix, floorplan, scan shift through all 16 chains, the four-state reset
+simulation and the stage hashes. The excerpt is
+``runs/excerpts/run19_make_signoff.txt``, and ``runs/signoff.csv`` now holds
+its 15 figures.
+
+============================== ==============================================
+Figure                         Run 19 (sign-off report)
+============================== ==============================================
+Setup, worst                   +7.34 ps (func, SS); +226.1 TT, +265.1 FF
+Hold, worst                    +3.70 ps (func and shift, FF); +21.2 SS, +14.5 TT
+Shift setup                    +6,618.7 ps at SS
+Worst slew                     308.5 of 320 ps (SS)
+Register clock pin slew (TT)   46.0 ps against 60
+Port skew, core_clk (func)     25.8 ps at SS, 30.4 ps at FF, against 45.5
+Mean core_clk arrival          391.4 ps SS, 289.7 ps TT, 232.8 ps FF
+Power at TT on the workload    84.482 mW (goal at most 100)
+Static IR drop                 VSS 2.03%, VDD 1.14% (limit 3%)
+Synthesized cells              126,435
+Placed cells                   145,303 (without taps and SRAMs)
+Cell area, wire length         20,163 um2, 781,238 um
+Timed endpoints, exceptions    85,659; 22 over 1,247 endpoints
+============================== ==============================================
+
+Sign-off times the scan inputs under its own shift constraint, not the
+flow's ``scan_in`` reference, and no chain head is among its worst hold
+paths: shift hold is +3.70 ps at FF on the same register path as in
+function mode (``divide/out_prim[164]`` to ``edge_stage/s1_depth[132]``).
+
+Not done in this run: a ``make signoff`` from a clean checkout (it takes
+about 6 h 45 min on this machine); the run from an empty build folder here
+had its ECO database made by a test variant of the same script (above).
