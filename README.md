@@ -10,55 +10,49 @@ beats. It is hardened as one flat ASAP7 macro, `gyula_scu`, for 1.1 GHz at
 SS, 0.63 V, 100 C, on a notched outline with six SRAMs, full scan and two
 clocks.
 
-![Placement by unit, run 12V as rebuilt by release run 13](runs/images/run12v_units.png)
+![Placement by unit, run 19](runs/images/run19_units.png)
 
-*Run 12V (variant `ecovt`), which release run 13 rebuilt unchanged; final
-placement shaded by unit, drawn by
-`scripts/layout_shapes.tcl` and `scripts/layout_picture.py`. The notch is
-hatched; pins are marked on the west (vertex, index), south (ring, clocks,
-resets, scan) and notch (rasterizer) edges.*
+*Run 19 (variant `ecovt`), the layout of release 1.1; final placement
+shaded by unit, drawn by `scripts/layout_shapes.tcl` and
+`scripts/layout_picture.py`. The notch is hatched; pins are marked on the
+west (vertex, index), south (ring, clocks, resets, scan) and notch
+(rasterizer) edges.*
 
 | Unit | Colour | Cells | Unit | Colour | Cells |
 |---|---|---|---|---|---|
-| vertex_store | blue | 3,270 | plane | red | 32,960 |
-| assembler | cyan | 3,983 | expander | yellow | 2,315 |
-| clip | purple | 15,196 | output_stage | brown | 7,308 |
-| divide | orange | 45,388 | config_regs | pink | 2,251 |
-| edge_stage | green | 19,298 | ring | navy | 3,520 |
-| top level (clock tree, repair buffers, transfer registers) | grey | 19,705 | | | |
+| vertex_store | blue | 2,748 | plane | red | 33,554 |
+| assembler | cyan | 3,765 | expander | yellow | 1,244 |
+| clip | purple | 12,775 | output_stage | brown | 4,841 |
+| divide | orange | 45,478 | config_regs | pink | 1,360 |
+| edge_stage | green | 19,546 | ring | navy | 3,529 |
+| top level (clock tree, repair buffers, transfer registers, reset synchronizers) | grey | 16,463 | | | |
 
 ## Status
 
-**Release 1.0 is the signed-off release** (SIGNOFF PASS, commit `7713d3a`,
-tag `v1.0` where the tag was kept; its layout is rebuilt by `make signoff`
-from a clean checkout of that commit or of `681ed15`, which adds records
-only). Its figures are in the targets table below, from release run 13.
+**Release 1.0 is the signed-off release** (SIGNOFF PASS, commit `7713d3a`;
+its layout is rebuilt by `make signoff` from a clean checkout of that
+commit or of `681ed15`, which adds records only). Its figures are at that
+commit and in the comparison table below.
 
-**Release 1.1 (power recovery at 1.1 GHz, with the reset repairs): not yet
-signed off.** Its design is the gated RTL of the power-recovery job with two
-reset repairs (commits `61be46d` and `101a25a`, `runs/r19_reset_repairs.rst`):
-the core sees the ring reset through a `core_clk` reset synchronizer of its
-own and, while it sees it, takes no commit request and empties its pending
-set, so a power-up request and hold set are never committed; and the credit
-assertion tolerates a pulse that the core reset discards. Run 18's layout,
-which passed sign-off, is of the RTL before the repairs and is not the
-release. Run 19 laid out the repaired RTL from an empty build folder (`make
-eco_vt NUM_CORES=8 ROUTE_CORES=12` of `101a25a`, 2026-12-27 11:05 to 16:38
-on a slower machine): placement, tree and global route with 0 overflow,
-detailed route clean after six iterations. The threshold-swap ECO met
-setup (+7.34 ps in its own view on the extraction) but left hold at
--3.73 ps in that view, on two chain heads under the flow's `scan_in`
-constraint, so a hold round was added to the ECO (commit `54e3050`); it
-swapped six hold buffers to RVT and left those two heads, whose cells are
-all RVT already. Run 19's views are committed (commit `88f8920`, after the view check
-learned that `ring_rst_n` now has a `core_clk` arc too); its sign-off (`make
-signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`,
-17:32 to 18:28) ended **SIGNOFF PASS**, 29 groups, every step passed
-(commit `444c77b`, excerpt `runs/excerpts/run19_make_signoff.txt`): power
-84.482 mW, setup +7.34 ps, hold +3.70 ps, cell area 20,163 um2, wire
-781,240 um. `runs/signoff.csv` now holds run 19's figures. The
-integration notes' layout figures are still run 18's, so release 1.1 is
-not yet named; the release run from a clean checkout is also still to do.
+**Release 1.1 (power recovery at 1.1 GHz, with the reset repairs) is laid
+out and passed sign-off; its release run is in progress.** Its RTL is
+commit `101a25a`: clock gates by pipeline stage, and two reset repairs
+(`runs/r19_reset_repairs.rst`). The core sees the ring reset through a
+`core_clk` reset synchronizer of its own and, while it sees it, takes no
+commit request and empties its pending set, so a power-up request and hold
+set are never committed. The credit assertion tolerates a pulse that the
+core reset discards. Its layout is run 19 (`make eco_vt NUM_CORES=8
+ROUTE_CORES=12` of `101a25a` from an empty build folder, with the
+threshold-swap ECO's hold round of commit `54e3050`), whose views are
+committed (`88f8920`). `make signoff NUM_CORES=8 ROUTE_CORES=12
+SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record` on that build ended **SIGNOFF PASS**,
+29 groups, with every own check passing (2026-12-27; excerpt
+`runs/excerpts/run19_make_signoff.txt`). The figures below and in the
+integration notes are run 19's, from that sign-off. Release 1.1 is named
+once the release run, `make signoff` from a clean checkout, passes; it was
+started at commit `f3e8ad4` (run 20), whose flow, constraints, RTL and
+views equal this commit's (only records, notes, the README and the power
+split script differ).
 
 What stands at the commit of this README:
 
@@ -71,16 +65,28 @@ What stands at the commit of this README:
 - RTL: clock gates by pipeline stage on every floating-point unit and on the
   divide, clip, edge, plane and lanes, configuration, expander, output stage
   and transfer registers, each enabled by the valid of the stage that loads
-  it (specification, section 2.2): 167 gates, 97.5% of the core_clk registers
-  gated against 21.2%, synthesized cells 127,180 against 135,093 (run 17).
-  The locked release 1.0 testbench passes unchanged (latency 62, interval
-  4), coverage 99.26% of lines and 98.74% of branches, mutants 30 of 30 and
-  19 of 20 (the survivor is release 1.0's settle_count). The change was
-  reviewed on its own (design review, section 3, rows G1 to G7; G7, twelve
-  enables two gates deep, was fixed), and the gating comparison
-  (`tests/gating/run.sh`) runs the gated RTL beside release 1.0's under the
-  testbench and compares every output port in every cycle: 492 runs without
-  a mismatch.
+  it (specification, section 2.2): 167 gates, 97.5% of the core_clk
+  registers gated (19,448 of 19,947 in run 19, `scripts/gated_share.tcl`)
+  against release 1.0's 21.2%. The change was reviewed on its own (design
+  review, section 3, rows G1 to G7; G7, twelve enables two gates deep, was
+  fixed), and the gating comparison (`tests/gating/run.sh`) runs the gated
+  RTL beside release 1.0's under the testbench and compares every output
+  port in every cycle (492 runs without a mismatch before the reset
+  repairs; 12 of 12 now, with release 1.0's RTL given the same repairs by
+  `tests/cases/gating_base_reset_repair.patch`).
+- Reset repairs: the directed tests `reset_order`, `reset_credit` and
+  `reset_apply` (a ring reset swept across a commit that a waiting header
+  applies) fail on the RTL before the repairs and pass after them. The
+  interface specification gives the cycle of the first read after a
+  header's wait, so `header_timing` times it exactly and the `settle_count`
+  mutant, the one survivor since release 1.0, is caught: run 19's sign-off
+  has mutants 30 of 30 and 20 of 20, bench 16 of 16, coverage 99.26% of
+  lines and 98.74% of branches, gate-level 24 of 24. The four-state reset
+  simulation passes. The interface specification, the specification and the
+  integration notes state the repaired behaviour and the rules and figures
+  that were missing (area field, registered inputs, outputs after a core
+  reset, ring release, commit order and tag reuse, read issue, index buffer
+  depth, first read after a header's wait, credit return, COMMIT busy time).
 - Clock tree: release 1.1 keeps the stock tree, with a post-tree hook that
   drives each SRAM clock from the tree net that matches its registers and
   moves each clock gate to the ungated net that best leads its subtree
@@ -90,80 +96,46 @@ What stands at the commit of this README:
   repair after the tree started from -301.7 ps (run 16); it was not routed.
   Without the stock tree's gate balance, global route ended at -107.7 ps
   (run 17V0).
-- Reset repairs (run 19's record): the directed tests `reset_order`,
-  `reset_credit` and `reset_apply` (a ring reset swept across a commit that
-  a waiting header applies) fail on the RTL before the repairs and pass
-  after them;
-  bench 16 of 16, coverage 3 of 3 and mutants 2 of 2 on commit `624d396`.
-  The interface specification now gives the cycle of the first read after a
-  header's wait, so `header_timing` times it exactly and the `settle_count`
-  mutant, the one survivor since release 1.0, is caught: mutants 30 of 30
-  and 20 of 20 on commit `4431df8` (`signoff run --only mutants`). The
-  gating comparison gives
-  release 1.0's RTL the same repairs (`tests/cases/gating_base_reset_repair.patch`)
-  and passes 12 of 12 runs; the four-state reset simulation passes. The
-  interface specification, the specification and the integration notes
-  state the repaired behaviour and the rules and figures that were missing
-  (area field, registered inputs, outputs after a core reset, ring release,
-  commit order and tag reuse, read issue, index buffer depth, first read
-  after a header's wait, credit return, COMMIT busy time).
-- Layout before the repairs: run 17 routed clean but one register clock pin
-  saw 70.1 ps of slew at TT (its leaf buffer 77 um away). A scripted ECO on
-  the routed database (run 17E) re-routed the whole die in every router
-  pass and was stopped; the move now happens just before the detailed
-  route (run 18: two registers moved, routed clean after ten iterations,
-  threshold-swap ECO 3 swaps, SIGNOFF PASS). The base variant's stock
-  finish is replaced by its extraction alone, which wrote the same SPEF in
-  1.5 minutes instead of 13. `flow/eco_clock.tcl`, run 17E's stage, stays in
-  the tree outside the flow and CI; it runs at commit `3d56baa`, whose
-  `make signoff` judged its variant `ecoclk`.
-
-Open for release 1.1: run 19's sign-off, and with it the chain heads' hold
-if sign-off reads it as the flow does, then the views, the integration
-notes and `runs/signoff.csv` of the signed-off layout. This machine is
-slower than the one of runs 17 and 18 (synthesis to placement 1.5 to 1.8
-times as long, detailed route 1.5 times), so `make signoff` from an empty
-build folder takes about 6 h 45 min here, more than a session leaves after
-other work; a session that finds run 19's build folder
-(`/var/cache/gyula_scu/build`, linked as `build/`) continues from its last
-finished stage with `make signoff SIGNOFF_ARGS=--record` (its views are
-committed).
+- Layout flow: a register farther than 60 um from its leaf buffer is moved
+  to a near leaf of its own subtree just before the detailed route (run 18;
+  none in run 19), since a routed-database ECO for it (run 17E) re-routed
+  the whole die in every router pass and was stopped. The base variant's
+  stock finish is replaced by its extraction alone, and the threshold-swap
+  ECO has a hold round (run 19: six hold buffers to RVT). `flow/eco_clock.tcl`,
+  run 17E's stage, stays in the tree outside the flow and CI; it runs at
+  commit `3d56baa`, whose `make signoff` judged its variant `ecoclk`.
 
 ## Release 1.0 against release 1.1
 
 Release 1.0's figures are from run 13 (sign-off) unless marked run 14 (its
-rebuild on this machine, the same layout, whose power split is on
-sign-off's own inputs). Release 1.1's are from run 18's sign-off (SIGNOFF
-PASS, not yet a clean `make signoff`, see Status) where marked run 18, and
-otherwise from run 17, whose layout is run 18's through global route; the
-two differ only from the detailed route on. The power split is
-`scripts/power_split.tcl` on run 17's own sign-off power inputs
-(`runs/excerpts/run17_power_split.txt`), whose groups sum to 84.0 mW against
-sign-off's 85.1 mW; the difference of 1.1 mW was not traced (release 1.0's
-split equalled its sign-off figure). It was not run again on run 18, whose
-total differs from run 17's by 0.008 mW.
+rebuild, the same layout, whose power split is on sign-off's own inputs).
+Release 1.1's are from run 19's sign-off and its database. The power split
+is `scripts/power_split.tcl` on each sign-off's own power inputs
+(`runs/excerpts/run14_power_split.txt`, `runs/excerpts/run19_power_split.txt`);
+run 19's groups sum to sign-off's total.
 
-| Figure | Release 1.0 | Release 1.1 (runs 17 and 18) |
+| Figure | Release 1.0 | Release 1.1 (run 19) |
 |---|---|---|
-| Power on the workload at TT (sign-off) | 115.1 mW | 85.1 mW (run 18: 85.056; goal: at most 100) |
-| by group: clock tree (buffers and gates) | 24.9 mW (run 14) | 11.5 mW |
-| by group: register clock pins | 20.4 mW (run 14; divide 7.8, plane 4.4, clip 2.3, edge 1.7, output 1.3) | 9.1 mW (divide 4.4, plane 2.4, edge 0.4, assembler 0.4, output 0.4, clip 0.2) |
-| by group: register data | 8.7 mW (run 14) | 6.1 mW |
-| by group: combinational | 20.2 mW (run 14) | 16.5 mW |
-| by group: SRAMs | 17.9 mW Liberty plus 22.0 mW of the specification's SRAM power (run 14) | 17.9 mW plus 22.0 mW |
+| Power on the workload at TT (sign-off) | 115.1 mW | 84.5 mW (84.482; goal: at most 100) |
+| by group: clock tree (buffers and gates) | 24.9 mW (run 14) | 12.4 mW |
+| by group: register clock pins | 20.4 mW (run 14; divide 7.8, plane 4.4, clip 2.3, edge 1.7, output 1.3) | 9.1 mW (divide 4.4, plane 2.4, edge 0.4, assembler 0.4, output 0.4, clip 0.2, ring 0.2) |
+| by group: register data | 8.7 mW (run 14) | 6.0 mW |
+| by group: combinational | 20.2 mW (run 14) | 16.1 mW |
+| by group: SRAMs | 17.9 mW Liberty plus 22.0 mW of the specification's SRAM power (run 14) | 17.8 mW plus 22.0 mW |
 | by group: leakage | 1.0 mW (run 14) | 1.0 mW |
-| core_clk registers behind a clock gate | 21.2% (4,229 of 19,957), 23 gates | 97.5% (19,483 of 19,981), 167 gates |
-| Clock buffers and dummy loads (core_clk and ring_clk) | about 2,490 and 1,984 (run 14) | 2,740 and 1,798 |
-| Hold buffers | 6,717 (5,869 at the tree, 848 at global route) | 9,445 (run 17, through global route) |
-| Mean core_clk insertion, extracted, SS / FF (views) | 373.9 / 235.9 ps | 383.5 / 232.9 ps (run 18) |
-| Mean core_clk arrival at sign-off, SS / TT / FF | 398.7 / 299.8 / 244.6 ps | 403.9 / 299.2 / 240.6 ps (run 18) |
-| Setup, hold, worst slew at sign-off | +5.16 ps, +3.94 ps, 319.6 of 320 ps | +5.19 ps, +4.47 ps, 317.0 of 320 ps (run 18) |
-| Worst register clock pin slew at TT | 54.2 ps (limit 60) | 47.4 ps (run 18; run 17: 70.1 ps on one pin) |
-| Synthesized cells | 135,093 | 127,174 (sign-off's count; 127,180 in the flow's report) |
-| Placed cells without taps, fill and decap | 155,194 | 149,460 |
-| Cell area, wire length | 21,422 um2, 1,436,800 um | 20,502 um2, 806,115 um (run 18) |
+| core_clk registers behind a clock gate | 21.2% (4,229 of 19,957), 23 gates | 97.5% (19,448 of 19,947), 167 gates |
+| Clock buffers and dummy loads (core_clk and ring_clk) | about 2,490 and 1,984 (run 14) | 2,622 and 1,875 (instances named `clkbuf*` and `clkload*`) |
+| Hold buffers | 6,717 (5,869 at the tree, 848 at global route) | 7,345 (6,300 at the tree, 1,045 at global route, the stage logs) |
+| Mean core_clk insertion, extracted, SS / FF (views) | 373.9 / 235.9 ps | 357.4 / 221.1 ps |
+| Mean core_clk arrival at sign-off, SS / TT / FF | 398.7 / 299.8 / 244.6 ps | 391.4 / 289.7 / 232.8 ps |
+| Setup, hold, worst slew at sign-off | +5.16 ps, +3.94 ps, 319.6 of 320 ps | +7.34 ps, +3.70 ps, 308.5 of 320 ps |
+| Worst register clock pin slew at TT | 54.2 ps (limit 60) | 46.0 ps |
+| Static IR drop, VDD / VSS | 1.52% / 1.46% | 1.14% / 2.03% (one rail under SRAM banks 2 and 3, see open items) |
+| Synthesized cells | 135,093 | 126,435 (sign-off's count) |
+| Placed cells without taps, fill, decap and SRAMs | 155,194 | 145,303 |
+| Cell area, wire length | 21,422 um2, 1,436,800 um | 20,163 um2, 781,238 um |
 | Die | 72,027.8 um2 | 72,027.8 um2 (same outline) |
-| Base flow / make signoff run time | 2 h 52 min / 3 h 48 min (run 13) | 3 h 58 min / 5 h 12 min (run 17); about 4 h 15 min / 5 h 17 min expected for run 18's flow from its stage minutes, not yet run whole |
+| Base flow / make signoff run time | 2 h 52 min / 3 h 48 min (run 13) | synthesis to detailed route 305 min (run 19, on a slower machine); the release run's time is in its record |
 
 ## Rebuilding on another machine
 
@@ -188,70 +160,91 @@ machine's SS and FF models differed from the committed ones in 513 and 509
 entries, e.g. `rast_valid` clock-to-output 584.6 against 577.8 ps), and that
 rebuild is signed off only with its own views committed (`make
 views-commit`). A release names the layout by the commit of its views and
-the stage hashes printed by its release run. Run 17's and run 18's stage
-hashes are in their records (run 18's layout is the one that release 1.1's
-`make signoff` should rebuild), for a rebuild to compare stage by stage.
+the stage hashes printed by its release run. Run 19's stage hashes are in
+its record (run 19's layout is the one that release 1.1's `make signoff`
+rebuilds), for a rebuild to compare stage by stage.
 
-## Targets and results of release 1.0
+## Targets and results of release 1.1
 
-Every figure is from release run 13 and the sign-off run of its `make
-signoff` (signoff 1.6d, commit `7c26103`, 2026-12-26;
-`runs/excerpts/run13_make_signoff.txt` and, item by item,
-`runs/excerpts/run13_signoff_items.txt`) unless the row says otherwise.
-Each equals run 12V's figure, since the layout is the same.
+Every figure is from run 19's `make signoff` (signoff 1.6d, run 19's build of
+commit `101a25a` with the ECO of `54e3050` and the views of `88f8920`,
+2026-12-27; `runs/excerpts/run19_make_signoff.txt`, and the sign-off report
+of that run) unless the row says otherwise. Release 1.0's figures are in
+the README at its commit.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clocks and modes | core_clk 909 ps (1.1 GHz), ring_clk 4 ns; modes func and shift | both clocks and both modes constrained and checked: clocks 16 of 16, SDC 21 of 21, constrained 19 of 19 | sign-off run |
-| Setup, func | met at SS and FF | +5.2 ps at SS, +202.2 at TT, +254.3 at FF | sign-off run |
-| Setup, shift | met at SS and FF | +6,596.2 ps at SS, +6,748.4 at FF | sign-off run |
-| Hold, func | met at SS and FF | +23.5 ps at SS, +13.8 at TT, +3.9 at FF | sign-off run |
-| Hold, shift | met at SS and FF | +23.5 ps at SS, +3.9 at FF (chain heads included) | sign-off run |
-| Port budgets | input and output delays of the interface specification | every port path met: output setup +110.2 ps and output hold +40.0 ps worst (func); port skew 31.0 ps against 45.5 | sign-off run |
+| Setup, func | met at SS and FF | +7.3 ps at SS, +226.1 at TT, +265.1 at FF | sign-off run |
+| Setup, shift | met at SS and FF | +6,618.7 ps at SS, +6,768.3 at FF | sign-off run |
+| Hold, func | met at SS and FF | +21.2 ps at SS, +14.5 at TT, +3.7 at FF | sign-off run |
+| Hold, shift | met at SS and FF | +21.2 ps at SS, +3.7 at FF (chain heads included) | sign-off run |
+| Port budgets | input and output delays of the interface specification | every port path met: output setup +233.6 ps and output hold +27.3 ps worst (func); port skew 30.4 ps against 45.5 | sign-off run |
 | Sustained throughput | at most 4 cycles per triangle | 4 | sign-off run, bench |
 | Unclipped latency | constant, at most 64 cycles | 62 for every unclipped primitive | sign-off run, bench |
-| Register fanout after placement | at most 24 sinks | 20 (`scripts/check_fanout.tcl`); sign-off: 24 at most on any pin | run 13, `6_final.odb` |
-| SLVT share | at most 32% of cells | 0.5% (719 of 155,194) | run 13, `scripts/check_vt_mix.tcl` |
-| Utilization, notched core | 54% at start | 54% planned; 58.6% final (fill and decap left out) | `flow/config.mk`; run 13, `scripts/check_floorplan.tcl` |
-| Static IR drop | at most 3% per rail | VDD 1.52%, VSS 1.46% (estimate: typical-only SRAM views, ideal supplies on the M9 pins) | sign-off run, ir |
+| Register fanout after placement | at most 24 sinks | 23 (`scripts/check_fanout.tcl`); sign-off: 24 at most on any pin | run 19, `6_final.odb` |
+| SLVT share | at most 32% of cells | 0.5% (758 of 145,303) | run 19, `scripts/check_vt_mix.tcl` |
+| Utilization, notched core | 54% at start | 54% planned; 56.2% final (fill and decap left out) | `flow/config.mk`; run 19, `scripts/check_floorplan.tcl` |
+| Static IR drop | at most 3% per rail | VDD 1.14%, VSS 2.03% (estimate: typical-only SRAM views, ideal supplies on the M9 pins) | sign-off run, ir |
 | Layers | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7; grid on M1, M2 and M5 to M9, supply pins on M9 | `scripts/check_floorplan.tcl`, sign-off grid |
-| Slew | Liberty's 320 ps | 0 pins over; worst 319.6 ps at SS | sign-off run |
-| Clock pin slew | 60 ps at TT | 54.2 ps | sign-off run, clocks |
-| Routing | no violation | 0 (53,142, 8,515, 6,581, 239, 4, 0 by iteration); DRC and LVS pass | run 13 route; sign-off run |
-| Cells | about 52,000 planned | 155,194 placed without taps (161,122 with taps and SRAMs); 135,087 synthesized | run 13 (layout of run 12V) |
-| Power | from the bench's sustained workload | 115.1 mW at TT (estimate: typical-only SRAM views, activity without cell delays) | sign-off run, power |
+| Slew | Liberty's 320 ps | 0 pins over; worst 308.5 ps at SS | sign-off run |
+| Clock pin slew | 60 ps at TT | 46.0 ps | sign-off run, clocks |
+| Routing | no violation | 0 (43,050, 5,429, 3,707, 137, 9, 0 by iteration); DRC and LVS pass | run 19 route; sign-off run |
+| Cells | about 52,000 planned | 145,303 placed without taps and SRAMs (151,231 with them); 126,435 synthesized | sign-off run; run 19's finish report |
+| Power | from the bench's sustained workload | 84.5 mW at TT (estimate: typical-only SRAM views, activity without cell delays); goal at most 100 | sign-off run, power |
 | Die area | at most 72,028 um2 (frozen outline) | 72,027.8 um2 bounding box | sign-off run, goals |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.26% / 98.79%; 96.7% and 95% | sign-off run |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.26% / 98.74%; 100% (30 of 30) and 100% (20 of 20) | sign-off run |
 | Gate-level bench, equivalence, crossings, DRC, LVS | pass | pass (24 of 24 gate-level runs) | sign-off run |
-| Four-state reset, scan shift | no unknown control output; every chain returns its pattern | pass; 16 of 16 chains | `scripts/reset4.sh`; `scripts/scan_shift.sh` on run 13 |
-| make signoff run time | within 6 hours | 3 h 48 min (base flow 2 h 52 min, detailed route 69.2 min at 48.9 GB peak); run 12: 3 h 52 min | run 13 |
+| Four-state reset, scan shift | no unknown control output; every chain returns its pattern | pass; 16 of 16 chains | `scripts/reset4.sh`; `scripts/scan_shift.sh` on run 19 |
+| make signoff run time | within 6 hours | not yet measured from a clean checkout for release 1.1 (release run 20); about 6 h 45 min expected on this machine from run 19's stages | run 19 |
 
 ## Open items
 
-Release 1.1 (runs 17 and 18):
+Release 1.1 (run 19):
 
-- The clean `make signoff` that names release 1.1 has not been run (see
-  Status). Until it passes, release 1.0 stays the signed-off release.
+- The release run (run 20, `make signoff SIGNOFF_ARGS=--release` from a
+  clean checkout) had not ended at the commit of this README. Until it
+  passes, release 1.0 stays the signed-off release.
+- `make signoff` from an empty build folder takes about 6 h 45 min on this
+  machine (run 19's stages: synthesis to detailed route 305 minutes, the
+  detailed route 167 of them at 47.7 GB peak), over the project's 6 hours.
+  Release 1.0's took 3 h 48 min on a faster machine of the same kind.
+- Static IR drop on `VSS` is 2.03% against release 1.0's 1.46%, within the
+  3% limit but leaving the top 0.97%. It comes from one M1 rail at y =
+  180.36 um, the top edge of the last row below vertex store banks 2 and 3.
+  Under each pair of banks the core grid's M5 straps end at y = 179.84 um,
+  0.5 um short of that rail, and the SRAM grid's straps begin at the banks'
+  edge (181.44 um), so the rail has no via to M5 between x = 78.0 and 121.2
+  um (and between 18.6 and 56.4 um under banks 0 and 1). In run 19 gated
+  clock buffers of the assembler and the vertex store were placed on it
+  (read from run 19's database and sign-off's drop map). The repair is in
+  the power grid, straps or vias that reach that rail, and needs a new
+  layout; it was not made.
+- Hold repair across gated groups: a chain head on deep gated subtrees sits
+  about 90 ps past the flow's `scan_in` hold reference (35 ps below the mean
+  arrival), and global route's hold repair spent most of its iterations on
+  it (runs 18G and 19). The flow's reference is also why the ECO's own view
+  read -3.73 ps on two chain heads that sign-off passes. Stitching each
+  chain's head on a register near the mean arrival is the change to try.
+- The `core_clk` pin drives the root buffer and a delay buffer that the
+  tree builder put beside it, so its model load is 16.4 fF at SS against
+  8.1 fF in run 18; the integration notes give the figure.
+- The SRAM clock pins arrive 14 to 56 ps before the ungated registers'
+  mean (bank 0 earliest); timing is met, but the post-tree hook's attachment
+  by arrival does not match them more closely.
 - The routed-database ECO of run 17E was stopped: its detailed router found
   1,427 violations in wires that the main route had left clean and went
   over the whole die in every pass; the cause was not found. Far clock sinks
-  are now moved before the detailed route instead.
-- Hold repair across gated groups: 9,445 hold buffers against release 1.0's
-  6,717, and global route plus detailed route 47 minutes longer. `make
-  signoff` took 5 h 12 min here (run 17), so on a machine twice as slow it
-  would not fit a session. Study 18G timed global route: hold repair at the
-  flow's 15 ps margin took 3,337 of its 3,553 s of timing repair, its worst
-  endpoint (a chain head) standing at -29.4 ps for about 2,000 of 2,140
-  iterations; the margin, the chain heads and the gate balance are where to
-  cut. Run 18's detailed route took 113.8 minutes against run 17's 97.5.
-- The power split by group sums to 84.0 mW against sign-off's 85.1 mW; the
-  1.1 mW were not traced. The split also names the gated subtrees' clock
-  buffers by their own names, not by unit.
-- The vertex store's bank 3 SRAM clock arrives 84 ps after the ungated
-  registers' mean (its buffer took the nearest net with room); timing is
-  met, but the attachment did not find a matching net.
+  are moved before the detailed route instead.
 - The designed clock tree was not carried to a routed layout with the gated
   RTL (run 16); the stock tree is release 1.1's.
+- The bench builds the stale reset state of the reset tests at the ports (a
+  commit waiting behind a full pending set across a core reset), not by
+  forcing the request and hold tag inside the design, since sign-off's
+  bench check forbids references into the design; the ring node's own
+  random power-up registers are not emulated.
+- The interface specification's simple tables render a first cell of two
+  lines as an extra row.
 
 Release 1.0:
 
@@ -360,17 +353,20 @@ in 34 min 44 s.
 detailed route and fill (`NUM_CORES=8`, detailed route `ROUTE_CORES=12`,
 far clock sinks moved just before it by `flow/clock_far.tcl`; each count is pinned since
 the results depend on it), the base variant's extraction (`flow/extract.tcl`, in place of its stock
-finish), the threshold-swap ECO on its routed database (setup, then slew by
-threshold swap) and the ECO's finish (`make -C flow eco_vt`, variant
+finish), the threshold-swap ECO on its routed database (setup, slew, then hold,
+each by threshold swap) and the ECO's finish (`make -C flow eco_vt`, variant
 `ecovt`), the views, then the whole sign-off on that layout
 with every own check beside it (fanout, Vt mix, floorplan and utilization,
 scan shift through all 16 chains, the four-state reset simulation, and the
 stage hashes of `scripts/stage_hashes.sh`), and the minutes of each flow
-stage. It fails at the end if any step failed. Release run 13 took 3 h 48
-min on this machine (15 cores) with the checks after the sign-off; the
-second machine's rebuild took over seven hours, about 1.9 times slower in
-every stage, so the release run must stay near three hours here to fit a
-session on such a machine. Detailed routing peaked at 48.9 GB, so a 48 GB
+stage. It fails at the end if any step failed. `SIGNOFF_ARGS` passes
+options to the sign-off (`--record` renews `runs/signoff.csv`, `--release`
+applies the release bars), and `SIGNOFF_JOBS` sets its parallel jobs,
+which change no result. Release run 13 took 3 h 48
+min on the machine of release 1.0 (15 cores) with the checks after the
+sign-off. Run 19's machine is slower (synthesis to placement 1.5 to 1.8
+times as long, detailed route 1.5 times), and there `make signoff` from an
+empty build folder takes about 6 h 45 min. Detailed routing peaked at 48.9 GB, so a 48 GB
 machine needs a swap file (40 GB served). The checkout must sit beside the
 specification's lock (the sign-off's lock check reads it there).
 
