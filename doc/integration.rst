@@ -179,15 +179,13 @@ in the table below, as traced and shifted by ``scripts/scan_shift.sh`` on
 run 19's final database, one of the checks that ``make signoff`` runs beside
 the sign-off.
 
-========= ========= ================ ============
-Chains    Clock     Length (flops)   Output
-========= ========= ================ ============
-0, 5, 10  core_clk  1,329 each       inverted
-1 to 4,   core_clk  1,330 each       not inverted
-6 to 9,
-11 to 14
-15        ring_clk  853              inverted
-========= ========= ================ ============
+======================== ========= ================ ============
+Chains                   Clock     Length (flops)   Output
+======================== ========= ================ ============
+0, 5, 10                 core_clk  1,329 each       inverted
+1 to 4, 6 to 9, 11 to 14 core_clk  1,330 each       not inverted
+15                       ring_clk  853              inverted
+======================== ========= ================ ============
 
 In shift mode ``scan_en`` is 1, both clocks run at 10 ns, the resets are
 held high and the functional inputs low. ``scan_en`` also opens every clock
@@ -234,21 +232,19 @@ are the largest over the interface's bits and both data edges. A negative
 setup lets the data arrive after the clock edge at the pin. Clock to output
 is read at a load of 5 fF, as the range over the interface's bits.
 
-=========================== ======= ======= ======= ======= =================== ===================
-Ports                       Setup   Hold    Setup   Hold    Clock to output     Clock to output
-                            SS (ps) SS (ps) FF (ps) FF (ps) SS (ps)             FF (ps)
-=========================== ======= ======= ======= ======= =================== ===================
-vertex write inputs         -116.9  267.3   -126.4  181.6
-``vtx_ready``                                               586.9 to 588.0      333.1 to 337.4
-index stream inputs         -191.8  274.9   -137.4  177.2
-``idx_ready``,                                              463.6 to 511.3      278.3 to 296.4
-``idx_release``
-``rast_credit``             -163.4  204.5   -129.0  151.3
-``rast_valid``,                                             456.5 to 618.3      267.9 to 350.9
-``rast_data``
-ring inputs                 3.1     40.6    -8.9    35.2
-ring outputs                                                226.6 to 284.6      126.5 to 151.3
-=========================== ======= ======= ======= ======= =================== ===================
+============================== ======= ======= ======= ======= =================== ===================
+Ports                          Setup   Hold    Setup   Hold    Clock to output     Clock to output
+                               SS (ps) SS (ps) FF (ps) FF (ps) SS (ps)             FF (ps)
+============================== ======= ======= ======= ======= =================== ===================
+vertex write inputs            -116.9  267.3   -126.4  181.6
+``vtx_ready``                                                  586.9 to 588.0      333.1 to 337.4
+index stream inputs            -191.8  274.9   -137.4  177.2
+``idx_ready``, ``idx_release``                                 463.6 to 511.3      278.3 to 296.4
+``rast_credit``                -163.4  204.5   -129.0  151.3
+``rast_valid``, ``rast_data``                                  456.5 to 618.3      267.9 to 350.9
+ring inputs                    3.1     40.6    -8.9    35.2
+ring outputs                                                   226.6 to 284.6      126.5 to 151.3
+============================== ======= ======= ======= ======= =================== ===================
 
 The hold figures of the ``core_clk`` inputs are large because the block's
 tree is long. They fall to small or negative values at the neighbor once
@@ -340,25 +336,32 @@ into ``build/views``. ``make views-commit`` also copies the checked abstract
 and timing models into ``views/``, where they are committed. The views of
 run 19 are listed in the table below.
 
-======================== ========================================== ==========================================
-File                     View                                       Made by
-======================== ========================================== ==========================================
-``gyula_scu.gds``        layout, filled, as sign-off judged it      copy of the flow's ``6_final.gds``
-``gyula_scu.lef``        abstract: pins, notched obstructions on    ``write_abstract_lef
-                         M1 to M8, supply pins on M9                -bloat_occupied_layers``, obstructions
-                                                                    rewritten from the die polygon
-``gyula_scu_ss.lib``     timing model, SS, 0.63 V, 100 C            ``write_timing_model``, SS session
-``gyula_scu_ff.lib``     timing model, FF, 0.77 V, 0 C              ``write_timing_model``, FF session
-``gyula_scu.v``          netlist, 145,309 cells with the 6 SRAMs,   ``write_verilog -remove_cells`` with every
-                         no fill, decap or tap cells                master that has only supply pins
-``gyula_scu_physical.v`` netlist, 336,340 cells with 84,585 fill,   ``write_verilog -include_pwr_gnd``
-                         100,524 decap and 5,922 tap cells, supply
-                         connections included
-``gyula_scu_ss.spef``,   extracted parasitics for each corner       copies of the flow's ``6_final.spef``
-``gyula_scu_ff.spef``
-``gyula_scu_func.sdc``,  constraints of each mode as sign-off       copies of ``constraints/func.sdc`` and
-``gyula_scu_shift.sdc``  reads them                                 ``constraints/shift.sdc``
-======================== ========================================== ==========================================
++--------------------------+----------------------------------------+----------------------------------------+
+| File                     | View                                   | Made by                                |
++==========================+========================================+========================================+
+| ``gyula_scu.gds``        | layout, filled, as sign-off judged it  | copy of the flow's ``6_final.gds``     |
++--------------------------+----------------------------------------+----------------------------------------+
+| ``gyula_scu.lef``        | abstract: pins, notched obstructions   | ``write_abstract_lef                   |
+|                          | on M1 to M8, supply pins on M9         | -bloat_occupied_layers``, obstructions |
+|                          |                                        | rewritten from the die polygon         |
++--------------------------+----------------------------------------+----------------------------------------+
+| ``gyula_scu_ss.lib``     | timing model, SS, 0.63 V, 100 C        | ``write_timing_model``, SS session     |
++--------------------------+----------------------------------------+----------------------------------------+
+| ``gyula_scu_ff.lib``     | timing model, FF, 0.77 V, 0 C          | ``write_timing_model``, FF session     |
++--------------------------+----------------------------------------+----------------------------------------+
+| ``gyula_scu.v``          | netlist, 145,309 cells with the 6      | ``write_verilog -remove_cells`` with   |
+|                          | SRAMs, no fill, decap or tap cells     | every master that has only supply pins |
++--------------------------+----------------------------------------+----------------------------------------+
+| ``gyula_scu_physical.v`` | netlist, 336,340 cells with 84,585     | ``write_verilog -include_pwr_gnd``     |
+|                          | fill, 100,524 decap and 5,922 tap      |                                        |
+|                          | cells, supply connections included     |                                        |
++--------------------------+----------------------------------------+----------------------------------------+
+| ``gyula_scu_ss.spef``,   | extracted parasitics for each corner   | copies of the flow's ``6_final.spef``  |
+| ``gyula_scu_ff.spef``    |                                        |                                        |
++--------------------------+----------------------------------------+----------------------------------------+
+| ``gyula_scu_func.sdc``,  | constraints of each mode as sign-off   | copies of ``constraints/func.sdc`` and |
+| ``gyula_scu_shift.sdc``  | reads them                             | ``constraints/shift.sdc``              |
++--------------------------+----------------------------------------+----------------------------------------+
 
 The netlist without physical cells equals the flow's ``6_final.v``. ASAP7
 has one set of extraction rules, so both SPEF names hold the same extraction.

@@ -115,49 +115,53 @@ The two resets may be asserted and released in any order and with any
 overlap. The outcome of each reset, alone and together, is given in the table
 below.
 
-===================================== ===========================================================
-Case                                  Outcome
-===================================== ===========================================================
-``core_rst_n`` alone                  The core clears as listed above. The ring goes on reading
-                                      and writing the shadow registers and starting commits.
-                                      A commit started during the reset waits, with ``COMMIT``
-                                      busy, and is taken after the core leaves reset.
-``core_rst_n`` during a commit        The pending set is emptied. If the request is still high
-handshake                             when the core leaves reset, the core takes the hold set
-                                      again, so one commit may be taken twice. A commit that the
-                                      core had acknowledged before the reset is lost with the
-                                      pending set. Software repeats, with the same tag, the
-                                      commit of every flagged header that it sends again after
-                                      the reset.
-``ring_rst_n`` alone                  The ring node and shadow registers clear as listed above.
-                                      The core goes on drawing with its active configuration and
-                                      empties its pending set, so a commit that it had taken but
-                                      not yet applied is lost, and a header with the flag that
-                                      has not found it waits for a new commit. If ``ring_rst_n``
-                                      is first low in ``core_clk`` cycle p, a header with the
-                                      flag that finds the set by cycle p+2 applies it.
-``ring_rst_n`` during a commit        The request falls, and a hold set that the core had taken
-handshake                             is emptied from the pending set with the rest. ``COMMIT``
-                                      reads busy until the acknowledge has fallen, within the
-                                      minimum reset length. Software writes the registers again
-                                      and repeats the commit with the same tag.
-Both resets                           Both domains clear as listed above, and the hold set keeps
-                                      its contents. Once both have ended, the request is low and
-                                      the pending set empty, unless software has written
-                                      ``COMMIT`` after the ring reset ended. That commit is taken
-                                      as in the row ``core_rst_n`` alone.
-Vertex write in the cycles before     Written. The write path has no reset, so a write taken in
-``vtx_ready`` falls                   the last cycle in which ``vtx_ready`` is high still lands.
-Index beat taken before the reset     A beat whose ``idx_release`` pulse has not appeared is
-                                      discarded and not released. Any slot may be written
-                                      after the reset.
-Record on the link at the reset       The beats stop. The rasterizer's receiver, reset by the
-                                      same pin, discards the partial record.
-``rast_credit`` during core reset     Ignored while ``core_rst_n`` is low, from the cycle in
-                                      which the pin falls. The count restarts at
-                                      ``RAST_CREDITS``.
-Ring flit during ring reset           Neither decoded nor forwarded (section 7.2).
-===================================== ===========================================================
+===================================================== ========================================================
+Case                                                  Outcome
+===================================================== ========================================================
+``core_rst_n`` alone                                  The core clears as listed above. The ring goes on
+                                                      reading and writing the shadow registers and starting
+                                                      commits. A commit started during the reset waits, with
+                                                      ``COMMIT`` busy, and is taken after the core leaves
+                                                      reset.
+``core_rst_n`` during a commit handshake              The pending set is emptied. If the request is still high
+                                                      when the core leaves reset, the core takes the hold set
+                                                      again, so one commit may be taken twice. A commit that
+                                                      the core had acknowledged before the reset is lost with
+                                                      the pending set. Software repeats, with the same tag,
+                                                      the commit of every flagged header that it sends again
+                                                      after the reset.
+``ring_rst_n`` alone                                  The ring node and shadow registers clear as listed
+                                                      above. The core goes on drawing with its active
+                                                      configuration and empties its pending set, so a commit
+                                                      that it had taken but not yet applied is lost, and a
+                                                      header with the flag that has not found it waits for a
+                                                      new commit. If ``ring_rst_n`` is first low in
+                                                      ``core_clk`` cycle p, a header with the flag that finds
+                                                      the set by cycle p+2 applies it.
+``ring_rst_n`` during a commit handshake              The request falls, and a hold set that the core had
+                                                      taken is emptied from the pending set with the rest.
+                                                      ``COMMIT`` reads busy until the acknowledge has fallen,
+                                                      within the minimum reset length. Software writes the
+                                                      registers again and repeats the commit with the same
+                                                      tag.
+Both resets                                           Both domains clear as listed above, and the hold set
+                                                      keeps its contents. Once both have ended, the request is
+                                                      low and the pending set empty, unless software has
+                                                      written ``COMMIT`` after the ring reset ended. That
+                                                      commit is taken as in the row ``core_rst_n`` alone.
+Vertex write in the cycles before ``vtx_ready`` falls Written. The write path has no reset, so a write taken
+                                                      in the last cycle in which ``vtx_ready`` is high still
+                                                      lands.
+Index beat taken before the reset                     A beat whose ``idx_release`` pulse has not appeared is
+                                                      discarded and not released. Any slot may be written
+                                                      after the reset.
+Record on the link at the reset                       The beats stop. The rasterizer's receiver, reset by the
+                                                      same pin, discards the partial record.
+``rast_credit`` during core reset                     Ignored while ``core_rst_n`` is low, from the cycle in
+                                                      which the pin falls. The count restarts at
+                                                      ``RAST_CREDITS``.
+Ring flit during ring reset                           Neither decoded nor forwarded (section 7.2).
+===================================================== ========================================================
 
 3. Ports
 ========
@@ -277,14 +281,14 @@ Each beat on ``idx_data`` is an index beat or a draw header, selected by bits
 Kind         Bits      Field
 ============ ========= ==========================================================
 index        63:62 = 0 beat kind
-             10        restart, which ends the current strip, fan or partial
+..           10        restart, which ends the current strip, fan or partial
                        primitive. Bits 9:0 are then ignored.
-             9:0       vertex slot
+..           9:0       vertex slot
 header       63:62 = 1 beat kind
-             2:0       topology (table below)
-             8         new configuration, which applies the pending set before
+..           2:0       topology (table below)
+..           8         new configuration, which applies the pending set before
                        this draw
-             12:9      configuration tag expected in the pending set
+..           12:9      configuration tag expected in the pending set
 other        63:62 = 2 taken and ignored. No read, no release, no position.
              or 3
 ============ ========= ==========================================================
@@ -572,20 +576,20 @@ effect after the second data flit, and a read replaces the two data flits with
 the register's value. Every other packet passes with its data unchanged. The
 treatment of irregular input is given in the table below.
 
-========================================= ===================================================
-Input                                     Outcome
-========================================= ===================================================
-header with hop 0                         performed here, forwarded with hop 63
-packet cut short by an idle cycle         performed by no node and forwarded as received,
-                                          apart from the hop count
-fourth consecutive flit and later ones    forwarded and ignored until an idle cycle
-flit while the synchronized ring reset    neither decoded nor forwarded
-is asserted
-flits after the ring reset ends, before   neither decoded nor forwarded, so the tail of a
-the first idle input cycle                packet that straddles the release is dropped
-read of address 9 to 14                   returns zero
-write to address 9 to 14                  ignored
-========================================= ===================================================
+================================================================== ===========================================
+Input                                                              Outcome
+================================================================== ===========================================
+header with hop 0                                                  performed here, forwarded with hop 63
+packet cut short by an idle cycle                                  performed by no node and forwarded as
+                                                                   received, apart from the hop count
+fourth consecutive flit and later ones                             forwarded and ignored until an idle cycle
+flit while the synchronized ring reset is asserted                 neither decoded nor forwarded
+flits after the ring reset ends, before the first idle input cycle neither decoded nor forwarded, so the tail
+                                                                   of a packet that straddles the release is
+                                                                   dropped
+read of address 9 to 14                                            returns zero
+write to address 9 to 14                                           ignored
+================================================================== ===========================================
 
 A read sees all writes performed by an earlier packet. Reads return the
 shadow registers, not the configuration that the core is using.
@@ -661,44 +665,60 @@ enable of the clock gates.
 Where two requests can meet on one address or resource, the outcome is given
 in the table below. The cases that involve a reset are in section 2.2.
 
-======================================== ============================================================
-Case                                     Outcome
-======================================== ============================================================
-vertex write and vertex read on one      The write goes first. The read waits for the next cycle in
-bank in one cycle                        which no write claims the bank and returns the contents
-                                         after the write.
-index beat naming a slot written in the  The read of that beat sees the new vertex.
-same cycle
-two writes to one slot                   The later write wins.
-two index beats naming one slot          Both read the same vertex, one read each.
-slot written before the ``idx_release``  Not allowed. The primitive that uses the slot gets the old
-pulse of a beat that names it            or the new vertex. No other record and no port is affected.
-slot written after the pulse while a     Safe. The strip or fan keeps its own copy of the vertex.
-strip or fan still uses the vertex
-commit while busy                        Ignored. The tag field keeps the tag of the commit in
-                                         progress, so software can see that the write was ignored.
-two commits in one draw                  The first fills the pending set and the handshake goes idle.
-                                         The second waits in the hold set, with COMMIT busy, until a
-                                         header with the flag empties the pending set. Each is
-                                         applied at the header that names its tag, and a header
-                                         that names the second tag discards the first.
-ring write in the first packet after a   Written to the shadow register. The commit in progress keeps
-commit                                   the values copied at the commit.
-header tag differs from the pending set  The pending set is discarded and the wait goes on
-                                         (section 5.4).
-pending set moved to the active set      The move comes first. The core takes the hold set from the
-while a commit waits                     next cycle.
-credit returned in the launch cycle      Counted. A pulse in cycle c is first used by a launch
-                                         in cycle c+2, so a launch in cycle c or c+1 sees the
-                                         count before the pulse.
-credit pulse and internal returns in     All are counted in that cycle.
-one cycle
-more credits returned than records       Not allowed. The outcome is not specified.
-received
-ring packet during ring reset            Neither decoded nor forwarded, and the node waits for an
-                                         idle input cycle after the reset (section 7.2).
-ring packet during core reset            Performed as usual. A commit that it starts is taken after
-                                         the core leaves reset.
-ring write and commit copy in one cycle  Cannot meet. The copy is the effect of a COMMIT write, and
-                                         a node performs one packet at a time.
-======================================== ============================================================
++------------------------------------------+--------------------------------------------------------------+
+| Case                                     | Outcome                                                      |
++==========================================+==============================================================+
+| vertex write and vertex read on one      | The write goes first. The read waits for the next cycle in   |
+| bank in one cycle                        | which no write claims the bank and returns the contents      |
+|                                          | after the write.                                             |
++------------------------------------------+--------------------------------------------------------------+
+| index beat naming a slot written in the  | The read of that beat sees the new vertex.                   |
+| same cycle                               |                                                              |
++------------------------------------------+--------------------------------------------------------------+
+| two writes to one slot                   | The later write wins.                                        |
++------------------------------------------+--------------------------------------------------------------+
+| two index beats naming one slot          | Both read the same vertex, one read each.                    |
++------------------------------------------+--------------------------------------------------------------+
+| slot written before the ``idx_release``  | Not allowed. The primitive that uses the slot gets the old   |
+| pulse of a beat that names it            | or the new vertex. No other record and no port is affected.  |
++------------------------------------------+--------------------------------------------------------------+
+| slot written after the pulse while a     | Safe. The strip or fan keeps its own copy of the vertex.     |
+| strip or fan still uses the vertex       |                                                              |
++------------------------------------------+--------------------------------------------------------------+
+| commit while busy                        | Ignored. The tag field keeps the tag of the commit in        |
+|                                          | progress, so software can see that the write was ignored.    |
++------------------------------------------+--------------------------------------------------------------+
+| two commits in one draw                  | The first fills the pending set and the handshake goes idle. |
+|                                          | The second waits in the hold set, with COMMIT busy, until a  |
+|                                          | header with the flag empties the pending set. Each is        |
+|                                          | applied at the header that names its tag, and a header       |
+|                                          | that names the second tag discards the first.                |
++------------------------------------------+--------------------------------------------------------------+
+| ring write in the first packet after a   | Written to the shadow register. The commit in progress keeps |
+| commit                                   | the values copied at the commit.                             |
++------------------------------------------+--------------------------------------------------------------+
+| header tag differs from the pending set  | The pending set is discarded and the wait goes on            |
+|                                          | (section 5.4).                                               |
++------------------------------------------+--------------------------------------------------------------+
+| pending set moved to the active set      | The move comes first. The core takes the hold set from the   |
+| while a commit waits                     | next cycle.                                                  |
++------------------------------------------+--------------------------------------------------------------+
+| credit returned in the launch cycle      | Counted. A pulse in cycle c is first used by a launch        |
+|                                          | in cycle c+2, so a launch in cycle c or c+1 sees the         |
+|                                          | count before the pulse.                                      |
++------------------------------------------+--------------------------------------------------------------+
+| credit pulse and internal returns in     | All are counted in that cycle.                               |
+| one cycle                                |                                                              |
++------------------------------------------+--------------------------------------------------------------+
+| more credits returned than records       | Not allowed. The outcome is not specified.                   |
+| received                                 |                                                              |
++------------------------------------------+--------------------------------------------------------------+
+| ring packet during ring reset            | Neither decoded nor forwarded, and the node waits for an     |
+|                                          | idle input cycle after the reset (section 7.2).              |
++------------------------------------------+--------------------------------------------------------------+
+| ring packet during core reset            | Performed as usual. A commit that it starts is taken after   |
+|                                          | the core leaves reset.                                       |
++------------------------------------------+--------------------------------------------------------------+
+| ring write and commit copy in one cycle  | Cannot meet. The copy is the effect of a COMMIT write, and   |
+|                                          | a node performs one packet at a time.                        |
++------------------------------------------+--------------------------------------------------------------+

@@ -240,13 +240,13 @@ Each beat on ``idx_data`` is an index beat or a draw header, selected by bits
 Kind      Bits      Field
 ========= ========= ===========================================================
 index     63:62 = 0 beat kind
-          10        restart: ends the current strip, fan or partial primitive;
+..        10        restart: ends the current strip, fan or partial primitive;
                     bits 9:0 are ignored
-          9:0       vertex slot
+..        9:0       vertex slot
 header    63:62 = 1 beat kind
-          2:0       topology (table below)
-          8         new configuration: apply the pending set before this draw
-          12:9      configuration tag expected in the pending set
+..        2:0       topology (table below)
+..        8         new configuration: apply the pending set before this draw
+..        12:9      configuration tag expected in the pending set
 ========= ========= ===========================================================
 
 Other bits are ignored. Beats of kinds 2 and 3 cause no read and no release
@@ -521,14 +521,14 @@ Bits       Field    Meaning
 252:251    element  edge or vertex that the record draws
 253        back     back-facing triangle
 254        expanded written by the polygon-mode expander
-255        -        reserved
+255        \-       reserved
 287:256    z0       FP32
 319:288    dzdx     FP32
 351:320    dzdy     FP32
 383:352    q0       FP32, 1/w of vertex 0
 415:384    dqdx     FP32
 447:416    dqdy     FP32
-511:448    -        reserved
+511:448    \-       reserved
 ========== ======== ====================================================
 
 A record leaves as four consecutive beats. Beat b (0 to 3) carries record bits
