@@ -54,6 +54,8 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 17E  2026-12-27   ECO route        n/a        n/a      n/a     n/a       1,427 (h) n/a          72,028       not recorded
 18   2026-12-27   sign-off         +5.19      0        +4.47   0         0         155,388 (a)  72,028       29,405
 19   2026-12-27   sign-off         +7.34      0        +3.70   0         0         151,231 (a)  72,028       29,066
+20   2026-12-27   release run      n/a        n/a      n/a     n/a       n/a       n/a          72,028       not recorded
+20P  2026-12-27   study            n/a        n/a      n/a     n/a       n/a       n/a          72,028       not recorded
 ==== ============ ================ ========== ======== ======= ========= ========= ============ ============ ===============
 
 (a) with the 5,922 tap cells; the earlier rows count cells without them.
@@ -137,7 +139,11 @@ folder on a slower machine, through the threshold-swap ECO with its hold
 round (commit ``54e3050``), as judged by its sign-off (SIGNOFF PASS, 29
 groups; power 84.5 mW); the ECO's own view on the extraction with the
 flow's SDC had read hold -3.73 ps on two chain heads (run 19's record). Its
-cells and cell area are the ECO finish report's, fill left out.
+cells and cell area are the ECO finish report's, fill left out. Row 20 is
+the release run of release 1.1, ``make signoff`` with ``--release`` from a
+clean checkout of commit ``f3e8ad4`` (run 20's record; not ended when the
+row was written), and study 20P the power grid alone on run 19's floorplan
+with the SRAM grid's halo changed (run 20's record).
 
 ``runs/signoff.csv`` is written by run 19's ``make signoff`` with
 ``SIGNOFF_ARGS=--record`` (2026-12-27, SIGNOFF PASS; excerpt

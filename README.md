@@ -213,13 +213,17 @@ Release 1.1 (run 19):
   3% limit but leaving the top 0.97%. It comes from one M1 rail at y =
   180.36 um, the top edge of the last row below vertex store banks 2 and 3.
   Under each pair of banks the core grid's M5 straps end at y = 179.84 um,
-  0.5 um short of that rail, and the SRAM grid's straps begin at the banks'
-  edge (181.44 um), so the rail has no via to M5 between x = 78.0 and 121.2
-  um (and between 18.6 and 56.4 um under banks 0 and 1). In run 19 gated
+  0.5 um short of that rail, below the SRAM grid's halo of 1.08 um
+  (`flow/pdn.tcl`), and the SRAM grid's straps begin at the banks' edge
+  (181.44 um), so the rail has no via to M5 between x = 78.0 and 121.2 um
+  (and between 18.6 and 56.4 um under banks 0 and 1). In run 19 gated
   clock buffers of the assembler and the vertex store were placed on it
   (read from run 19's database and sign-off's drop map). The repair is in
-  the power grid, straps or vias that reach that rail, and needs a new
-  layout; it was not made.
+  the power grid and needs a new layout, so it is not in release 1.1. Study
+  20P ran the grid alone on run 19's floorplan: with the SRAM grid's halo
+  at 0 on the banks' south side, the core straps reach the rail and 7
+  M2-to-M5 via stacks land on it between x = 78.5 and 121 um (none with
+  1.08); that grid was not placed, routed or analysed for drop.
 - Hold repair across gated groups: a chain head on deep gated subtrees sits
   about 90 ps past the flow's `scan_in` hold reference (35 ps below the mean
   arrival), and global route's hold repair spent most of its iterations on
@@ -243,8 +247,6 @@ Release 1.1 (run 19):
   forcing the request and hold tag inside the design, since sign-off's
   bench check forbids references into the design; the ring node's own
   random power-up registers are not emulated.
-- The interface specification's simple tables render a first cell of two
-  lines as an extra row.
 
 Release 1.0:
 
