@@ -312,7 +312,7 @@ Release 1.0:
 | `tests/` | model self-test, four-state reset simulation, gating comparison against release 1.0, inputs of the own checks |
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | ORFS settings and the Tcl library: floorplan, pins, macros, power grid, layer RC, scan, clock, ECO stages |
-| `scripts/` | own checks and studies: fanout, Vt mix, floorplan and scan targets, reset and scan simulation, views, RC fit, hold margin, layout picture, stage minutes |
+| `scripts/` | own checks and studies: fanout, Vt mix, floorplan and scan targets, reset and scan simulation, views, RC fit, hold margin, power split, rail vias, layout picture, stage minutes |
 | `views/` | LEF abstract and SS and FF Liberty models of the judged layout, written by `make views-commit` |
 | `signoff/` | sign-off configuration and the specification's locked limits (open items are in `tb/pending`) |
 | `doc/` | specification, interface, design review, integration notes |
@@ -390,5 +390,6 @@ fit the layer RC to a routed database's extraction (run 08L),
 the estimate with sign-off's (run 08H). `scripts/gated_share.tcl` counts the
 registers behind a clock gate by unit on any database (`ODB=...`),
 `scripts/power_split.tcl` splits a sign-off power run's power by group and
-unit on the same inputs, and `flow/clock_report.tcl` measures a clock tree
+unit on the same inputs, `scripts/rail_vias.tcl` builds the power grid alone
+with a given SRAM halo and counts the vias on one rail (study 20P), and `flow/clock_report.tcl` measures a clock tree
 (insertion by corner, groups, OCV between arms, buffers, clock power).
