@@ -349,7 +349,9 @@ an empty HOME, it passed 16 of 16 in 25 min 28 s on an otherwise idle
 machine. At commit `7e6b53a` (the reset repairs and their tests), in a
 fresh clone beside the lock with an empty HOME, `.ci/run` at `NUM_CORES=4`,
 niced, beside run 19's detailed route on the slower machine, passed 16 of 16
-in 34 min 44 s.
+in 34 min 44 s. At commit `660ec33` (release 1.1's figures in the README
+and notes), the same way beside the release run's placement, it passed 16
+of 16 in 31 min 40 s.
 
 `make signoff` rebuilds from a clean checkout: the base flow through
 detailed route and fill (`NUM_CORES=8`, detailed route `ROUTE_CORES=12`,
