@@ -51,8 +51,8 @@ SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record` on that build ended **SIGNOFF PASS**,
 integration notes are run 19's, from that sign-off. Release 1.1 is named
 once the release run, `make signoff` from a clean checkout, passes; it was
 started at commit `f3e8ad4` (run 20), whose flow, constraints, RTL and
-views equal this commit's (only records, notes, the README and the power
-split script differ).
+views equal this commit's (only records, documents, the README and two
+study scripts differ, none of which the flow or the sign-off reads).
 
 What stands at the commit of this README:
 
