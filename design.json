@@ -70,9 +70,9 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=topology +seed=1",
-      "+test=cull +seed=1",
+      "+test=cull,divide_fma +seed=1",
       "+test=polygon +seed=1",
-      "+test=clip +seed=1",
+      "+test=clip,clip_span +seed=1",
       "+test=stalls +seed=1",
       "+test=spacing +seed=1",
       "+test=config,header_timing +seed=1",
