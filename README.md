@@ -48,11 +48,28 @@ committed (`88f8920`). `make signoff NUM_CORES=8 ROUTE_CORES=12
 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record` on that build ended **SIGNOFF PASS**,
 29 groups, with every own check passing (2026-12-27; excerpt
 `runs/excerpts/run19_make_signoff.txt`). The figures below and in the
-integration notes are run 19's, from that sign-off. Release 1.1 is named
-once the release run, `make signoff` from a clean checkout, passes; it was
-started at commit `f3e8ad4` (run 20), whose flow, constraints, RTL and
-views equal this commit's (only records, documents, the README and two
-study scripts differ, none of which the flow or the sign-off reads).
+integration notes are run 19's, from that sign-off. Release 1.1 is to be
+commit `db3397c`, named once its release run, `make signoff` from a clean
+checkout, passes. That run (run 20) was started at commit `f3e8ad4`, whose
+RTL, testbench, flow, constraints and views equal those of `db3397c` (only
+records, documents, the README and two study scripts differ, none of which
+the flow or the sign-off reads).
+
+After release 1.1's commits, the testbench gained two tests (commit
+`20c7cfd`). A review draw of the mutation run (`signoff run --only mutants
+--seed 2`) caught only 25 of its 30 mutants (83.3%, under the
+specification's 85%): three in the divide's multiply-add instances (final
+adder, normalizer, Booth term), the clip reciprocal's infinity test and the
+plane's `shift_window` reset value. `divide_fma` (in the cull run) uses
+viewport offsets that cancel the product to a few thousand pixels and depth
+scales with every radix-4 +2 digit, and `clip_span` (in the clip run) clips
+across depth spans of 2^120 to 2^127; each hand-emulated survivor fails its
+run. The same draw now catches 29 of 30, and the default draw 30 of 30 and 20
+of 20. The bench passes 16 of 16, coverage rose from 99.26% of lines and
+98.74% of branches to 99.51% and 99.10%, and gate-level passes 24 of 24 on
+run 19's netlist
+(`runs/excerpts/mutants_seed2.txt`). These groups, not a whole `make
+signoff`, judged the tests; the layout and views do not depend on them.
 
 What stands at the commit of this README:
 
@@ -205,6 +222,11 @@ Release 1.1 (run 19):
 - The release run (run 20, `make signoff SIGNOFF_ARGS=--release` from a
   clean checkout) had not ended at the commit of this README. Until it
   passes, release 1.0 stays the signed-off release.
+- The review draw's last survivor, bit 4 of the plane's `shift_window`
+  reset value, has no test: it only adds loads of two difference registers
+  in the cycles after a reset, when no primitive is in flight, and each is
+  overwritten before it is read. That argument is not a proof, and
+  sign-off's own equivalence proof of the mutant did not decide it.
 - `make signoff` from an empty build folder takes about 6 h 45 min on this
   machine (run 19's stages: synthesis to detailed route 305 minutes, the
   detailed route 167 of them at 47.7 GB peak), over the project's 6 hours.
