@@ -226,7 +226,7 @@ Release 1.1 (run 19):
   reset value, has no test: it only adds loads of two difference registers
   in the cycles after a reset, when no primitive is in flight, and each is
   overwritten before it is read. That argument is not a proof, and
-  sign-off's own equivalence proof of the mutant did not decide it.
+  sign-off did not prove the mutant equivalent.
 - `make signoff` from an empty build folder takes about 6 h 45 min on this
   machine (run 19's stages: synthesis to detailed route 305 minutes, the
   detailed route 167 of them at 47.7 GB peak), over the project's 6 hours.
