@@ -4,8 +4,9 @@ Gyula-SCU run records
 
 Each run of the flow that decided something is listed in the table below. Its
 record has the run's number in its title; runs 08L to 11 and study 10R are
-in run 10's record. Run 13 is the release run, a clean ``make signoff`` that
-rebuilt run 12V's layout. Figures are at the SS corner unless a record says otherwise.
+in run 10's record. Run 13 is the release run of release 1.0, a clean ``make signoff`` that
+rebuilt run 12V's layout, and run 20 that of release 1.1, which rebuilt run
+19's. Figures are at the SS corner unless a record says otherwise.
 
 ==== ============ ================ ========== ======== ======= ========= ========= ============ ============ ===============
 Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC       Cells        Die (um2)    Cell area (um2)
@@ -54,7 +55,7 @@ Run  Date         Stage reached    WNS (ps)   TNS (ns) Hold    Overflow  DRC    
 17E  2026-12-27   ECO route        n/a        n/a      n/a     n/a       1,427 (h) n/a          72,028       not recorded
 18   2026-12-27   sign-off         +5.19      0        +4.47   0         0         155,388 (a)  72,028       29,405
 19   2026-12-27   sign-off         +7.34      0        +3.70   0         0         151,231 (a)  72,028       29,066
-20   2026-12-27   release run      n/a        n/a      n/a     n/a       n/a       n/a          72,028       not recorded
+20   2026-12-27   release sign-off +7.34      0        +3.70   0         0         151,231 (a)  72,028       29,066
 20P  2026-12-27   study            n/a        n/a      n/a     n/a       n/a       n/a          72,028       not recorded
 ==== ============ ================ ========== ======== ======= ========= ========= ============ ============ ===============
 
@@ -141,8 +142,8 @@ groups; power 84.5 mW); the ECO's own view on the extraction with the
 flow's SDC had read hold -3.73 ps on two chain heads (run 19's record). Its
 cells and cell area are the ECO finish report's, fill left out. Row 20 is
 the release run of release 1.1, ``make signoff`` with ``--release`` from a
-clean checkout of commit ``f3e8ad4`` (run 20's record; not ended when the
-row was written), and study 20P the power grid alone on run 19's floorplan
+clean checkout of commit ``f3e8ad4``, which rebuilt run 19's layout
+(SIGNOFF PASS, 30 groups; run 20's record), and study 20P the power grid alone on run 19's floorplan
 with the SRAM grid's halo changed (run 20's record).
 
 ``runs/signoff.csv`` is written by run 19's ``make signoff`` with

@@ -11,10 +11,61 @@ has run 19's RTL, flow, constraints and committed views; the commits after
 it change records, documents, the README and study scripts only, none of
 which the flow or the sign-off reads.
 
-Its synthesis, floorplan and power grid databases have the same hashes as
-run 19's (``1_synth`` ``92d56e81f0143d136a1e``, ``2_1_floorplan``
-``4be245ec33154d430879``, ``2_4_floorplan_pdn`` ``e1af7d1ef2c8524cd9f9``).
-The run had not ended when this record was written.
+It ended at 01:22 UTC on 2026-12-28, after 6 h 16 min, with ``make
+signoff: every step passed``, and its sign-off with the release bars ended
+**SIGNOFF PASS** (30 groups passed, lock, rebuilt and record among them;
+not applicable: frozen, antenna, levels, faults). The excerpt is
+``runs/excerpts/run20_make_signoff.txt``.
+
+Run 20 rebuilt run 19's layout exactly:
+
+- Every stage hash that ``scripts/stage_hashes.sh`` prints equals run 19's:
+  the databases from synthesis to the tree, the DEF written from global
+  route and detailed route, the route guides, and the ``ecovt`` finish. Only
+  the global-route database file's own hash differs, as it does from run to
+  run.
+- Global route inserted the same 1,045 hold buffers with the same wire and
+  via counts, the detailed route went through the same iterations (43,050,
+  5,429, 3,707, 137, 9, 0 violations), and ``6_final.def`` and ``6_final.v``
+  of ``ecovt`` are byte for byte run 19's.
+- The views that it built equal the committed ones byte for byte, and the
+  sign-off's ``rebuilt`` group passed.
+- The record group compared the run's 15 figures with ``runs/signoff.csv``
+  (run 19's) and passed 17 of 17: setup +7.337 ps, hold +3.703 ps, power
+  84.482 mW, cell area 20,163 um2, wire 781,238 um.
+
+Every own check passed: fanout (largest 23), Vt mix (SLVT 0.5%),
+floorplan and utilization (56.2%), scan shift through all 16 chains, the
+four-state reset simulation and the stage hashes.
+
+================================ ======= ============================================
+Stage                            Minutes Result
+================================ ======= ============================================
+Synthesis                        8.1     run 19: 10.5
+Floorplan to power grid          5.5
+Placement                        26.2
+Clock tree                       23.8
+Global route and repair          53.2    run 19: 66.7
+Detailed route                   159.1   46.1 GB peak (stage log); run 19: 167.1
+Base flow in all                 276.3   ``scripts/stage_minutes.py``
+Fill and extraction              2.2     23:43 to 23:45
+Threshold-swap ECO and finish    21.8    23:45 to 00:07; the same swaps as run 19
+Views                            4.7     279 s, VIEWS PASS
+Whole sign-off, -j 8             70.4    00:12 to 01:22, own checks beside it
+================================ ======= ============================================
+
+The machine ran other work beside it for part of the time (CI, two
+mutation runs, a gate-level run and testbench builds, each niced), so the
+minutes are no clean measure. ``make signoff`` from a clean checkout took
+6 h 16 min here, over the project's 6 hours.
+
+What it decided
+===============
+
+Release 1.1 is run 19's layout: one ``make signoff`` from a clean checkout
+of ``f3e8ad4`` gives SIGNOFF PASS with the release bars and every own check
+passing, and commit ``db3397c``, which differs from ``f3e8ad4`` only in
+records, documents, the README and study scripts, is the release.
 
 Study 20P: rail vias under the SRAMs
 ====================================

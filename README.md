@@ -29,31 +29,35 @@ west (vertex, index), south (ring, clocks, resets, scan) and notch
 
 ## Status
 
-**Release 1.0 is the signed-off release** (SIGNOFF PASS, commit `7713d3a`;
-its layout is rebuilt by `make signoff` from a clean checkout of that
-commit or of `681ed15`, which adds records only). Its figures are at that
-commit and in the comparison table below.
+**Release 1.1 (power recovery at 1.1 GHz, with the reset repairs) is the
+signed-off release: commit `db3397c`.** Its release run, run 20, `make
+signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`
+from a clean checkout of commit `f3e8ad4` beside the lock, ended **SIGNOFF
+PASS** with the release bars (30 groups; not applicable: frozen, antenna,
+levels, faults) and every own check passing, in 6 h 16 min
+(2026-12-27 19:06 to 2026-12-28 01:22; `runs/r20_release.rst`, excerpt
+`runs/excerpts/run20_make_signoff.txt`). Commit `db3397c` differs from
+`f3e8ad4` only in records, documents, the README and two study scripts,
+none of which the flow or the sign-off reads. Run 20 rebuilt run 19's
+layout exactly: every stage hash, the final DEF and netlist and the views
+equal run 19's, and its figures equal `runs/signoff.csv` (the record group
+passed).
 
-**Release 1.1 (power recovery at 1.1 GHz, with the reset repairs) is laid
-out and passed sign-off; its release run is in progress.** Its RTL is
-commit `101a25a`: clock gates by pipeline stage, and two reset repairs
-(`runs/r19_reset_repairs.rst`). The core sees the ring reset through a
-`core_clk` reset synchronizer of its own and, while it sees it, takes no
-commit request and empties its pending set, so a power-up request and hold
-set are never committed. The credit assertion tolerates a pulse that the
-core reset discards. Its layout is run 19 (`make eco_vt NUM_CORES=8
-ROUTE_CORES=12` of `101a25a` from an empty build folder, with the
-threshold-swap ECO's hold round of commit `54e3050`), whose views are
-committed (`88f8920`). `make signoff NUM_CORES=8 ROUTE_CORES=12
-SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record` on that build ended **SIGNOFF PASS**,
-29 groups, with every own check passing (2026-12-27; excerpt
-`runs/excerpts/run19_make_signoff.txt`). The figures below and in the
-integration notes are run 19's, from that sign-off. Release 1.1 is to be
-commit `db3397c`, named once its release run, `make signoff` from a clean
-checkout, passes. That run (run 20) was started at commit `f3e8ad4`, whose
-RTL, testbench, flow, constraints and views equal those of `db3397c` (only
-records, documents, the README and two study scripts differ, none of which
-the flow or the sign-off reads).
+Release 1.1's RTL is commit `101a25a`: clock gates by pipeline stage, and
+two reset repairs (`runs/r19_reset_repairs.rst`). The core sees the ring
+reset through a `core_clk` reset synchronizer of its own and, while it
+sees it, takes no commit request and empties its pending set, so a
+power-up request and hold set are never committed. The credit assertion
+tolerates a pulse that the core reset discards. Its layout is run 19
+(`make eco_vt NUM_CORES=8 ROUTE_CORES=12` of `101a25a` from an empty build
+folder, with the threshold-swap ECO's hold round of commit `54e3050`),
+whose views are committed (`88f8920`). The figures below and in the
+integration notes are run 19's, which run 20 repeated.
+
+Release 1.0 (commit `7713d3a`; its layout is rebuilt by `make signoff` from
+a clean checkout of that commit or of `681ed15`, which adds records only)
+was the previous release. Its figures are at that commit and in the
+comparison table below.
 
 After release 1.1's commits, the testbench gained two tests (commit
 `20c7cfd`). A review draw of the mutation run (`signoff run --only mutants
@@ -152,7 +156,7 @@ run 19's groups sum to sign-off's total.
 | Placed cells without taps, fill, decap and SRAMs | 155,194 | 145,303 |
 | Cell area, wire length | 21,422 um2, 1,436,800 um | 20,163 um2, 781,238 um |
 | Die | 72,027.8 um2 | 72,027.8 um2 (same outline) |
-| Base flow / make signoff run time | 2 h 52 min / 3 h 48 min (run 13) | synthesis to detailed route 305 min (run 19, on a slower machine); the release run's time is in its record |
+| Base flow / make signoff run time | 2 h 52 min / 3 h 48 min (run 13) | 4 h 36 min / 6 h 16 min (run 20, on a slower machine) |
 
 ## Rebuilding on another machine
 
@@ -178,16 +182,17 @@ entries, e.g. `rast_valid` clock-to-output 584.6 against 577.8 ps), and that
 rebuild is signed off only with its own views committed (`make
 views-commit`). A release names the layout by the commit of its views and
 the stage hashes printed by its release run. Run 19's stage hashes are in
-its record (run 19's layout is the one that release 1.1's `make signoff`
-rebuilds), for a rebuild to compare stage by stage.
+its record, and release run 20 printed the same ones on the same machine,
+for a rebuild to compare stage by stage.
 
 ## Targets and results of release 1.1
 
 Every figure is from run 19's `make signoff` (signoff 1.6d, run 19's build of
 commit `101a25a` with the ECO of `54e3050` and the views of `88f8920`,
 2026-12-27; `runs/excerpts/run19_make_signoff.txt`, and the sign-off report
-of that run) unless the row says otherwise. Release 1.0's figures are in
-the README at its commit.
+of that run) unless the row says otherwise; release run 20 gave the same
+figures (`runs/excerpts/run20_make_signoff.txt`). Release 1.0's figures
+are in the README at its commit.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -213,24 +218,21 @@ the README at its commit.
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.26% / 98.74%; 100% (30 of 30) and 100% (20 of 20) | sign-off run |
 | Gate-level bench, equivalence, crossings, DRC, LVS | pass | pass (24 of 24 gate-level runs) | sign-off run |
 | Four-state reset, scan shift | no unknown control output; every chain returns its pattern | pass; 16 of 16 chains | `scripts/reset4.sh`; `scripts/scan_shift.sh` on run 19 |
-| make signoff run time | within 6 hours | not yet measured from a clean checkout for release 1.1 (release run 20); about 6 h 45 min expected on this machine from run 19's stages | run 19 |
+| make signoff run time | within 6 hours | not met: 6 h 16 min from a clean checkout (base flow 4 h 36 min, detailed route 159 min at 46.1 GB peak), with other work beside it | run 20 |
 
 ## Open items
 
-Release 1.1 (run 19):
+Release 1.1 (runs 19 and 20):
 
-- The release run (run 20, `make signoff SIGNOFF_ARGS=--release` from a
-  clean checkout) had not ended at the commit of this README. Until it
-  passes, release 1.0 stays the signed-off release.
 - The review draw's last survivor, bit 4 of the plane's `shift_window`
   reset value, has no test: it only adds loads of two difference registers
   in the cycles after a reset, when no primitive is in flight, and each is
   overwritten before it is read. That argument is not a proof, and
   sign-off did not prove the mutant equivalent.
-- `make signoff` from an empty build folder takes about 6 h 45 min on this
-  machine (run 19's stages: synthesis to detailed route 305 minutes, the
-  detailed route 167 of them at 47.7 GB peak), over the project's 6 hours.
-  Release 1.0's took 3 h 48 min on a faster machine of the same kind.
+- `make signoff` from a clean checkout took 6 h 16 min on this machine
+  (run 20: base flow 276 minutes, the detailed route 159 of them at 46.1 GB
+  peak, with other work beside it), over the project's 6 hours. Release
+  1.0's took 3 h 48 min on a faster machine of the same kind.
 - Static IR drop on `VSS` is 2.03% against release 1.0's 1.46%, within the
   3% limit but leaving the top 0.97%. It comes from one M1 rail at y =
   180.36 um, the top edge of the last row below vertex store banks 2 and 3.
@@ -391,8 +393,8 @@ applies the release bars), and `SIGNOFF_JOBS` sets its parallel jobs,
 which change no result. Release run 13 took 3 h 48
 min on the machine of release 1.0 (15 cores) with the checks after the
 sign-off. Run 19's machine is slower (synthesis to placement 1.5 to 1.8
-times as long, detailed route 1.5 times), and there `make signoff` from an
-empty build folder takes about 6 h 45 min. Detailed routing peaked at 48.9 GB, so a 48 GB
+times as long, detailed route 1.5 times), and there release run 20 took
+6 h 16 min. Detailed routing peaked at 48.9 GB, so a 48 GB
 machine needs a swap file (40 GB served). The checkout must sit beside the
 specification's lock (the sign-off's lock check reads it there).
 
