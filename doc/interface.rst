@@ -136,8 +136,8 @@ Case                                                  Outcome
                                                       that it had taken but not yet applied is lost, and a
                                                       header with the flag that has not found it waits for a
                                                       new commit. If ``ring_rst_n`` is first low in
-                                                      ``core_clk`` cycle p, a header with the flag that finds
-                                                      the set by cycle p+2 applies it.
+                                                      ``core_clk`` cycle p, a header with the flag whose wait
+                                                      ends (section 5.4) by cycle p applies it.
 ``ring_rst_n`` during a commit handshake              The request falls, and a hold set that the core had
                                                       taken is emptied from the pending set with the rest.
                                                       ``COMMIT`` reads busy until the acknowledge has fallen,
