@@ -75,6 +75,14 @@ run 19's netlist
 (`runs/excerpts/mutants_seed2.txt`). These groups, not a whole `make
 signoff`, judged the tests; the layout and views do not depend on them.
 
+Also after release 1.1's commits, one sentence of the interface
+specification was corrected (commit `cabff7e`, documents only; the design
+is release 1.1's): in section 2.2, row `ring_rst_n` alone, a header with
+the new-configuration flag applies the pending set across a ring reset
+that is first low in `core_clk` cycle p only if its wait (section 5.4)
+ends by cycle p. Release 1.1's copy at `db3397c` gave two cycles more,
+which the design does not meet.
+
 What stands at the commit of this README:
 
 - Measured first (run 14, a rebuild of release 1.0): power by group of cells
